@@ -1,0 +1,341 @@
+Massasauga-RCE microarchitecture
+================================
+
+The engine is eight identical combining tiles (``rce_tile``) under a shared top
+(``rce_engine``). The top takes requests at the west, hashes them to a
+(tile, bank) pair and broadcasts the winners down a spine between the two rows
+of tiles. Each tile looks the request up in its pending-read table, appends a
+waiter and, on a miss, marks the entry for a read. Reads leave at the east
+through an 8-to-1 arbiter. Responses enter at the east, are dispatched to the
+tile named in their tag, and each tile walks the waiter list and hands the
+waiters to the top's response crossbar, which returns them at the west.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES_PER_BANK``
+     - 12 (8 to 16)
+     - pending-read entries in each bank
+   * - ``SLOTS``
+     - 48
+     - waiter slots in each tile
+   * - ``QUEUE_DEPTH``
+     - 3
+     - waiters queued in a tile for each response port
+   * - ``STORE_DEPTH``
+     - 4
+     - responses held in a tile's drain
+   * - ``RSP_BUFFER``
+     - 8
+     - responses held in the top's ingress
+   * - ``OUT_DEPTH``
+     - 4
+     - waiters held in each response port's output stage
+   * - ``QUIET_CYCLES``
+     - 1024
+     - quiet time after core reset
+   * - ``CREDIT_DELAY``
+     - 32
+     - wait before the initial response credits
+
+Request path
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - 0
+     - west, ``rce_core_port``
+     - request taken into the 2-entry skid buffer
+   * - 1
+     - west, ``rce_hash``, ``rce_req_xbar``
+     - hash of the head request, arbitration of the four heads over the 32
+       banks against the tiles' room flags, broadcast register
+   * - 2
+     - spine to tile
+     - broadcast registered at the tile's input
+   * - 3
+     - tile, ``rce_lane_select``, ``rce_bank``
+     - bank cycle: lane select, compare against every entry, hit or free
+       entry, waiter slot taken from the free list, tail updated, link of the
+       old tail written; a miss allocates the entry and sets its read-pending
+       bit
+   * - 4
+     - tile
+     - waiter data written; the read select may register the new entry as
+       its offer
+   * - 5
+     - spine, east, ``rce_read_arb``
+     - offer granted, ``rtr_req`` registered at the east edge
+   * - 6
+     - east pins
+     - ``rtr_req_valid`` high
+
+Response path
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - 0
+     - east, ``rce_rsp_ingress``
+     - response on the pins, registered at the edge
+   * - 1
+     - spine to tile
+     - passed straight to the dispatch bus (buffer empty, tile has a store
+       credit) and registered at the tile's input
+   * - 2
+     - tile, ``rce_bank``, ``rce_drain``
+     - bank cycle: entry closed by tag, generation and echo checked, head and
+       tail read (the tail after any append in this cycle); the response
+       stored
+   * - 3
+     - tile, ``rce_drain``
+     - head waiter and its link read, waiter pushed into its port's queue,
+       push pulse registered to the top
+   * - 4
+     - west, ``rce_rsp_xbar``
+     - the port granted to the tile, grant registered
+   * - 5
+     - tile
+     - the granted queue word and its response data registered onto the
+       port's spine bus
+   * - 6
+     - spine, west
+     - the AND-OR chain combines the tiles' buses; the waiter is written into
+       the port's output stage
+   * - 7
+     - west pins
+     - ``core_rspN_valid`` high
+
+One spare register stage may be added on the push or on the port bus (not on
+the dispatch) if placement needs it, which makes 8 cycles, the limit.
+
+Flow control
+------------
+
+A tile's room flags are registered at the end of cycle t and steer the
+arbitration of cycle t+1. Requests granted in cycles t-1, t and t+1 can still
+reach the tile. Each flag is computed from the state at the start of the bank
+cycle less the requests in the bank cycle, counting every request as an
+allocation:
+
+* ``room_entry[b]``: free entries of bank b, less 1 if bank b has a request in
+  this cycle, is at least 3;
+* ``room_slot``: free waiter slots, less the requests in this cycle, is at
+  least 12.
+
+The top therefore never sends a request that finds no entry or no slot, and a
+tile asserts this.
+
+The drain's response store uses credits instead of flags. The ingress holds
+``STORE_DEPTH`` credits for each tile, spends one for each response it
+dispatches to that tile, and gets one back for every ``dsp_credit`` pulse.
+
+The response crossbar counts, for each (port, tile), the waiters queued in the
+tile (``wq_push`` adds one, a grant takes one), and holds ``OUT_DEPTH`` credits
+for each port's output stage (a grant spends one, a delivery or discard returns
+one). It grants a port to one tile a cycle with a queued waiter, round robin,
+and may grant the same tile on consecutive cycles. A queue of 3 covers the
+round trip from push to pop (push in cycle t, pop in t+2, and a push may go
+into the word popped in the same cycle), and an output stage of 4 covers the
+round trip from grant to credit return.
+
+The read arbiter holds the read credits. It grants one tile's offer a cycle,
+round robin, only while it holds a credit, and does not grant the same tile in
+the cycle after a grant, because that tile's offer register still shows the
+granted entry then.
+
+Tile ports
+----------
+
+All tile outputs are registered in the tile. All inputs from the top are
+registered at the top's side (broadcast, dispatch and grant registers), except
+``tile_id``, which is tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's core reset synchronizer; registered
+       once more inside the tile
+   * - ``tile_id``
+     - in
+     - 3
+     - the tile's number, tied at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains (``scan_out`` tied low in the RTL, stitched in the layout)
+   * - ``req_valid``
+     - in
+     - 4
+     - broadcast lane N (from port N) holds a request
+   * - ``req_tile``
+     - in
+     - 4 x 3
+     - lane N's tile, bits ``3N+2:3N``
+   * - ``req_bank``
+     - in
+     - 4 x 2
+     - lane N's bank
+   * - ``req_addr``
+     - in
+     - 4 x 52
+     - lane N's word address
+   * - ``req_id``
+     - in
+     - 4 x 8
+     - lane N's requester ID
+   * - ``req_tag``
+     - in
+     - 4 x 12
+     - lane N's requester tag
+   * - ``room_entry``
+     - out
+     - 4
+     - bank b can take a request granted in the next cycle
+   * - ``room_slot``
+     - out
+     - 1
+     - the tile can take four requests granted in the next cycle
+   * - ``ev_alloc``, ``ev_merge``
+     - out
+     - 4, 4
+     - bank b allocated an entry, or merged a request, in its last bank cycle
+   * - ``rd_valid``, ``rd_addr``, ``rd_tag``
+     - out
+     - 1, 52, 12
+     - the tile's read offer
+   * - ``rd_grant``
+     - in
+     - 1
+     - the offer shown in the previous cycle was sent
+   * - ``dsp_valid``, ``dsp_tag``, ``dsp_echo``, ``dsp_data``
+     - in
+     - 1, 12, 28, 64
+     - response dispatch bus, shared by all tiles; a tile takes it when the
+       tag's tile field equals ``tile_id``
+   * - ``dsp_credit``
+     - out
+     - 1
+     - one response-store entry was freed
+   * - ``ev_drop``
+     - out
+     - 1
+     - a dispatched response matched no entry and was dropped
+   * - ``wq_push``
+     - out
+     - 4
+     - a waiter was pushed into port N's queue
+   * - ``wq_grant``
+     - in
+     - 4
+     - port N's bus is granted to this tile in this cycle
+   * - ``wtr_valid``
+     - out
+     - 4
+     - port N's bus carries a waiter; all fields of a port are zero unless
+       valid
+   * - ``wtr_id``, ``wtr_tag``, ``wtr_data``
+     - out
+     - 4 x 8, 4 x 12, 4 x 64
+     - port N's waiter: requester ID, tag and the response's data
+
+Tile units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``rce_lane_select``
+     - for each bank, the one lane addressed to it (the top sends at most one)
+   * - ``rce_bank`` (x4)
+     - ``ENTRIES_PER_BANK`` entries of valid, generation, address, head, tail
+       and read-pending; lookup and insert in one cycle, close by index
+   * - ``rce_waiter_store``
+     - 48 slots of ID, tag, port and link; four appends and one walk read a
+       cycle; the free list, four takes and one return a cycle
+   * - ``rce_read_select``
+     - round-robin pick of one read-pending entry, registered as the offer
+   * - ``rce_drain``
+     - the response store, the walk of one waiter a cycle, the per-port
+       queues and the registered port buses
+   * - ``rce_tile_status``
+     - registered room flags and event pulses
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``rce_core_port`` (x4)
+     - request skid buffer (2), response output stage (4), port fence and
+       ``OUTSTANDING`` count
+   * - ``rce_hash`` (x4)
+     - H3 hash of a word address to tile and bank
+   * - ``rce_req_xbar``
+     - arbitration of the four heads over the 32 banks, broadcast register
+   * - ``rce_rsp_xbar``
+     - per-port grant of one tile a cycle, waiter counts and output credits,
+       grant registers, and the AND-OR chain of the port buses
+   * - ``rce_read_arb``
+     - 8-to-1 round-robin read grant, read credits, ``rtr_req`` register
+   * - ``rce_rsp_ingress``
+     - edge register, 8-entry response buffer, dispatch of the oldest response
+       whose tile has a store credit, quiet time, initial and returned
+       response credits
+   * - ``rce_ahb_regs``
+     - AHB-Lite slave, configuration and its transfer to the core domain, the
+       read handshake for core-domain registers
+   * - ``rce_counters``
+     - event counters, snapshot and core-domain register read mux
+   * - ``rce_sync``, ``rce_reset_sync``, ``rce_handshake``, ``rce_clock_gate``
+     - wrappers of the synchronizer, reset synchronizer, request and
+       acknowledge handshake, and the kit's clock gate
+
+Clock gating and reset
+----------------------
+
+Every group of registers that is written only now and then (a table entry, a
+waiter slot, a queue word, a response-store entry, a buffer word) sits behind
+its own ``rce_clock_gate``, whose enable includes the synchronous reset, so a
+reset clears valid bits, read-pending bits and the free list whatever the gates
+were doing. The gate's test enable is ``scan_en``.
+
+ASAP7's scan flops have no asynchronous reset. The logic therefore uses
+synchronous reset from ``rce_reset_sync``, whose own flops are the only ones
+with an asynchronous reset and are left out of the scan chains, as are the
+stages of every ``rce_sync``. ``test_mode`` holds the synchronized resets
+inactive during shift.

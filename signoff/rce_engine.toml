@@ -1,0 +1,31 @@
+include = "signoff/rce_engine.limits.toml"
+design = "designs/rce_engine.json"
+patience = 4
+
+[files]
+synth = "build/flow/engine/results/asap7/rce_engine/base/1_synth.v"
+odb = "build/flow/engine/results/asap7/rce_engine/base/6_final.odb"
+gds = "build/flow/engine/results/asap7/rce_engine/base/6_final.gds"
+
+[[macro]]
+name = "rce_tile"
+lef = "build/flow/tile/views/rce_tile.lef"
+gds = "build/flow/tile/results/asap7/rce_tile/base/6_final.gds"
+lib = { slow = "build/flow/tile/views/rce_tile_slow.lib", fast = "build/flow/tile/views/rce_tile_fast.lib", typical = "build/flow/tile/views/rce_tile_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the seventeen chains stitched by location after synthesis"
+
+[power]
+workload = "test=workload"
