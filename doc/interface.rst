@@ -228,8 +228,10 @@ stated here.
      - Taken one per cycle. The first allocates (or merges), every later one
        merges, and the responses come back on that port in request order.
    * - Waiters of one entry
-     - Delivered in the order in which their requests were taken into the
-       bank. For waiters of one port this is their request order.
+     - Handed to the response crossbar in the order in which their requests
+       were taken into the bank. Waiters of one port are delivered in that
+       order, which is their request order; between ports, delivery depends on
+       each core's ready and its order is free.
    * - A hit in the cycle in which its entry closes
      - The request is appended to the closing entry and is answered by that
        response. The entry becomes free the cycle after.
@@ -277,10 +279,16 @@ it holds a response credit.
        buffer, whether buffered, passed straight through or dropped
    * - read credits that the engine can hold
      - up to 63; the router must not grant more
-   * - router's maximum response lifetime (the link's limit)
+   * - router's maximum response lifetime (the link's limit; the router
+       discards a response that it cannot deliver within it)
      - 1,000 cycles from the read
    * - quiet time after core reset (``QUIET_CYCLES``)
      - 1,024 cycles
+   * - engine's share of the response credit loop (``rtr_rsp_valid`` on the
+       pins to its ``rtr_rsp_credit`` pulse on the pins, no backlog)
+     - 2 cycles
+   * - router's share of that loop for one response a cycle
+     - at most 6 cycles (8 credits in all)
 
 Because the wait is longer than the largest skew, a credit pulse never reaches
 a side that is still in reset. After every release of ``core_rst_n`` the engine
@@ -294,6 +302,11 @@ otherwise it is dropped.
 
 The response buffer holds 8 responses, so at most 8 response credits are
 outstanding. A response is taken in every cycle in which one arrives.
+
+The router latency is counted from the cycle in which ``rtr_req_valid`` is high
+on the pins to the cycle in which its response's ``rtr_rsp_valid`` is high. To
+send one read a cycle, the router must grant at least as many read credits as
+its latency plus its own credit return time.
 
 Fixed latencies
 ---------------
@@ -368,8 +381,10 @@ response. Fabric-domain registers answer without wait states. Core-domain
 registers (offset 0x100 and up) are read through a handshake between the
 clocks, which inserts wait states, and are read only; writes to them are
 ignored. While the core domain is in reset, every access to offset 0x100 and
-up ends with ERROR, and so does a core-domain read that was waiting when the
-core reset began.
+up ends with ERROR, after up to four wait states, and so does a core-domain
+read that was waiting when the core reset began. The wait lets an access that
+arrives just as the core reset ends be served, because the fabric sees the end
+of a core reset up to three of its cycles late.
 
 .. list-table:: Fabric-domain registers
    :header-rows: 1
@@ -522,9 +537,10 @@ it is held.
        acknowledged), and the quiet time and the credit delay start.
    * - ``fab_rst_n``
      - Clears every fabric-domain register to its reset value, staged and
-       committed seeds and ``PORT_ENABLE`` included. While it is held the AHB
-       slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no
-       transfer. The core domain goes on with its configuration, and its half
+       committed seeds and ``PORT_ENABLE`` included. From the first ``fab_clk``
+       edge of the reset the AHB slave drives ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY, and it takes no transfer until the synchronized
+       release, two ``fab_clk`` edges after ``fab_rst_n`` rises. The core domain goes on with its configuration, and its half
        of each handshake returns to idle. After release the fabric sends its
        reset configuration, so the seeds in use return to their reset value
        and every port is enabled, subject to the fence rule.

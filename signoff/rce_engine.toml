@@ -29,3 +29,46 @@ reason = "scan flops are swapped in and the seventeen chains stitched by locatio
 
 [power]
 workload = "test=workload"
+
+# Drivers and loads of the engine's ports, and the scan ports' budgets
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en", "test_mode"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["core_req*", "core_rsp*"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rtr_*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["core_clk", "fab_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["core_rst_n", "fab_rst_n"]
+driver = "BUFx2_ASAP7_75t_L"

@@ -22,3 +22,34 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the tile, derived from the spine's wire delay in the constraints document
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["req_*", "dsp_valid", "dsp_tag", "dsp_echo", "dsp_data", "rst_n", "scan_in"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rd_grant", "wq_grant", "scan_en"]
+input_ns = [0.0, 0.575]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tile_id"
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["room_entry", "room_slot", "ev_*", "rd_valid", "rd_addr", "rd_tag", "dsp_credit", "wq_push", "wtr_*", "scan_out"]
+output_ns = [0.0, 0.7]
+load_ff = 10
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_L"
