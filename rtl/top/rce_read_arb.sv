@@ -1,0 +1,159 @@
+// Read arbiter at the east edge: holds the router's read credits and sends one
+// tile's read offer a cycle. The pick is round robin over the offers while a
+// credit is held, and skips the tile granted in the previous cycle, because
+// that tile's offer register still shows the entry just sent. The granted
+// offer is registered onto the rtr_req pins and the grant back to the tile.
+module rce_read_arb (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic [7:0]   rd_valid,
+    input  logic [415:0] rd_addr,
+    input  logic [95:0]  rd_tag,
+    output logic [7:0]   rd_grant,
+
+    input  logic         rtr_req_credit,
+    output logic         rtr_req_valid,
+    output logic [51:0]  rtr_req_addr,
+    output logic [11:0]  rtr_req_tag,
+
+    output logic         ev_read
+);
+
+    // Read credits
+    // Both neighbours of the count are formed early, so the late grant only
+    // selects among them.
+    logic       credit_in_q;
+    logic [5:0] credit_q;
+    logic [5:0] credit_up;
+    logic [5:0] credit_down;
+    logic       credit_held;
+    logic [7:0] grant_q;
+    logic [7:0] grant_now;
+    logic       grant_any;
+
+    assign credit_up = credit_q + 6'd1;
+    assign credit_down = credit_q - 6'd1;
+    assign credit_held = (credit_q != 6'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credit_in_q <= 1'b0;
+            credit_q <= '0;
+        end else begin
+            credit_in_q <= rtr_req_credit;
+            if (credit_in_q & !grant_any) begin
+                credit_q <= credit_up;
+            end else if (grant_any & !credit_in_q) begin
+                credit_q <= credit_down;
+            end
+        end
+    end
+
+    // Round-robin pick
+    logic [7:0] eligible;
+    logic [7:0] mask_q;
+    logic [7:0] masked;
+    logic [7:0] pick_masked;
+    logic [7:0] pick_all;
+    logic [7:0] mask_next;
+    logic       below;
+
+    always_comb begin
+        eligible = rd_valid & ~grant_q;
+        masked = eligible & mask_q;
+        pick_masked = '0;
+        pick_all = '0;
+        for (int t = 7; t >= 0; t--) begin
+            if (masked[t]) begin
+                pick_masked = 8'(1 << t);
+            end
+            if (eligible[t]) begin
+                pick_all = 8'(1 << t);
+            end
+        end
+        if (!credit_held) begin
+            grant_now = '0;
+        end else if (masked != '0) begin
+            grant_now = pick_masked;
+        end else begin
+            grant_now = pick_all;
+        end
+        grant_any = (grant_now != '0);
+        below = 1'b0;
+        for (int t = 0; t < 8; t++) begin
+            mask_next[t] = below;
+            below = below | grant_now[t];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mask_q <= '1;
+            grant_q <= '0;
+        end else begin
+            if (grant_any) begin
+                mask_q <= mask_next;
+            end
+            grant_q <= grant_now;
+        end
+    end
+
+    assign rd_grant = grant_q;
+
+    // Router request register
+    logic        req_valid_q;
+    logic [51:0] req_addr_q;
+    logic [11:0] req_tag_q;
+    logic [51:0] offer_addr;
+    logic [11:0] offer_tag;
+    logic        req_gated_clk;
+
+    always_comb begin
+        offer_addr = '0;
+        offer_tag = '0;
+        for (int t = 0; t < 8; t++) begin
+            offer_addr = offer_addr | (rd_addr[52*t +: 52] & {52{grant_now[t]}});
+            offer_tag = offer_tag | (rd_tag[12*t +: 12] & {12{grant_now[t]}});
+        end
+    end
+
+    rce_clock_gate u_req_gate (
+        .clk         (clk),
+        .enable      (grant_any | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (req_gated_clk)
+    );
+
+    always_ff @(posedge req_gated_clk) begin
+        if (!rst_n) begin
+            req_addr_q <= '0;
+            req_tag_q <= '0;
+        end else begin
+            req_addr_q <= offer_addr;
+            req_tag_q <= offer_tag;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid_q <= 1'b0;
+        end else begin
+            req_valid_q <= grant_any;
+        end
+    end
+
+    assign rtr_req_valid = req_valid_q;
+    assign rtr_req_addr = req_addr_q;
+    assign rtr_req_tag = req_tag_q;
+    assign ev_read = req_valid_q;
+
+    // Checks
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(credit_in_q & !grant_any & (credit_q == 6'h3f)));
+        end
+    end
+
+endmodule

@@ -1,0 +1,156 @@
+// Request crossbar: hashes the four skid heads and grants them over the 32
+// (tile, bank) pairs. A head is granted when its bank and tile show room and no
+// head of higher priority wants the same bank, so at most one lane reaches a
+// bank in a cycle. Priority is least recently granted, kept as one bit per
+// pair of ports, and the winners are registered on the broadcast lanes.
+module rce_req_xbar (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic [259:0] cfg_seed,
+
+    input  logic [3:0]   head_valid,
+    input  logic [207:0] head_addr,
+    input  logic [31:0]  head_id,
+    input  logic [47:0]  head_tag,
+    output logic [3:0]   head_pop,
+
+    input  logic [31:0]  room_entry,
+    input  logic [7:0]   room_slot,
+
+    output logic [3:0]   req_valid,
+    output logic [11:0]  req_tile,
+    output logic [7:0]   req_bank,
+    output logic [207:0] req_addr,
+    output logic [31:0]  req_id,
+    output logic [47:0]  req_tag
+);
+
+    // Hash of each head
+    logic [2:0] head_tile [4];
+    logic [1:0] head_bank [4];
+    logic [4:0] head_target [4];
+    logic [3:0] room_ok;
+    logic [3:0] blocked;
+    logic [3:0] grant;
+
+    for (genvar p = 0; p < 4; p++) begin : g_hash
+        rce_hash u_hash (
+            .addr (head_addr[52*p +: 52]),
+            .seed (cfg_seed),
+            .tile (head_tile[p]),
+            .bank (head_bank[p])
+        );
+
+        assign head_target[p] = {head_tile[p], head_bank[p]};
+        assign room_ok[p] = room_entry[head_target[p]] & room_slot[head_tile[p]];
+    end
+
+    // Pairwise priority
+    // A pair register is set while the lower-numbered port beats the other.
+    // The winners of a cycle move below the ports that were not granted, which
+    // keeps the order total and lets a waiting port rise to the top.
+    logic [3:0] beats [4];
+
+    for (genvar p = 0; p < 4; p++) begin : g_prio_row
+        assign beats[p][p] = 1'b0;
+
+        for (genvar q = p + 1; q < 4; q++) begin : g_prio_col
+            logic prio_q;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    prio_q <= 1'b1;
+                end else if (grant[p] & !grant[q]) begin
+                    prio_q <= 1'b0;
+                end else if (grant[q] & !grant[p]) begin
+                    prio_q <= 1'b1;
+                end
+            end
+
+            assign beats[p][q] = prio_q;
+            assign beats[q][p] = !prio_q;
+        end
+    end
+
+    // Grant
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            blocked[p] = 1'b0;
+            for (int q = 0; q < 4; q++) begin
+                if (q != p) begin
+                    blocked[p] = blocked[p] | (head_valid[q] & beats[q][p] & (head_target[q] == head_target[p]));
+                end
+            end
+            grant[p] = head_valid[p] & room_ok[p] & !blocked[p];
+        end
+    end
+
+    assign head_pop = grant;
+
+    // Broadcast lanes
+    logic [3:0] req_valid_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid_q <= '0;
+        end else begin
+            req_valid_q <= grant;
+        end
+    end
+
+    assign req_valid = req_valid_q;
+
+    // The lane payload follows its head whenever the head is valid, so it
+    // changes only when a new request reaches the head.
+    for (genvar p = 0; p < 4; p++) begin : g_lane
+        logic        lane_gated_clk;
+        logic [2:0]  tile_q;
+        logic [1:0]  bank_q;
+        logic [51:0] addr_q;
+        logic [7:0]  id_q;
+        logic [11:0] tag_q;
+
+        rce_clock_gate u_lane_gate (
+            .clk         (clk),
+            .enable      (head_valid[p] | !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (lane_gated_clk)
+        );
+
+        always_ff @(posedge lane_gated_clk) begin
+            if (!rst_n) begin
+                tile_q <= '0;
+                bank_q <= '0;
+                addr_q <= '0;
+                id_q <= '0;
+                tag_q <= '0;
+            end else begin
+                tile_q <= head_tile[p];
+                bank_q <= head_bank[p];
+                addr_q <= head_addr[52*p +: 52];
+                id_q <= head_id[8*p +: 8];
+                tag_q <= head_tag[12*p +: 12];
+            end
+        end
+
+        assign req_tile[3*p +: 3] = tile_q;
+        assign req_bank[2*p +: 2] = bank_q;
+        assign req_addr[52*p +: 52] = addr_q;
+        assign req_id[8*p +: 8] = id_q;
+        assign req_tag[12*p +: 12] = tag_q;
+    end
+
+    // Checks
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            for (int p = 0; p < 4; p++) begin
+                for (int q = p + 1; q < 4; q++) begin
+                    assert (!(grant[p] & grant[q] & (head_target[p] == head_target[q])));
+                end
+            end
+        end
+    end
+
+endmodule
