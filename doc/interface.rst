@@ -12,8 +12,10 @@ Ports
 -----
 
 All core and router ports are synchronous to ``core_clk`` and sampled on its
-rising edge. Every output is driven straight from a register, and no input
-reaches an output in the same cycle.
+rising edge. Every core and router output is driven straight from a register,
+and every input is registered at the edge, so no input reaches an output in the
+same cycle. The AHB read data is selected from registers by the registered
+address of the data phase.
 
 .. list-table:: Core request ports (N = 0 to 3)
    :header-rows: 1

@@ -1,12 +1,10 @@
 // One bank of the pending-read table.
 // In the bank cycle the request address is compared against every entry; a hit
-// moves the entry's tail to the request's waiter slot and hands the old tail to
-// the waiter store for its link, while a miss allocates the first free entry
-// with the slot as head and tail. The entry registers are the forward between
-// back-to-back requests. A close checks the entry named by the dispatched tag
-// against the response's generation and echo, returns head and tail (the tail
-// after any append in the same cycle) and frees the entry from the next cycle
-// on.
+// moves the entry's tail to the request's slot and hands the old tail to the
+// waiter store for its link, a miss allocates the first free entry. The entry
+// registers themselves are the forward between back-to-back requests. A close
+// checks generation and echo, returns head and the tail after any append in the
+// same cycle, and frees the entry from the next cycle on.
 module rce_bank #(
     parameter int ENTRIES = 12,
     parameter int SLOT_BITS = 6

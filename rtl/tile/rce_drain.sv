@@ -1,12 +1,10 @@
 // Response store, waiter walk and port queues of the tile.
-// A dispatched response for this tile is written into a free store entry and,
-// in the next cycle, closes its bank entry if generation and echo match;
-// otherwise it is dropped and its store entry is released at once. Closed
-// responses are walked in arrival order, one waiter a cycle, each waiter going
-// into the queue of its response port and its slot back to the free list. A
-// granted queue pops onto its port bus with the data of its response, and a
-// store entry is released, with a credit to the top, once its walk is done and
-// none of its waiters is still queued.
+// A response for this tile is stored on arrival and, a cycle later, closes its
+// bank entry or is dropped if generation or echo differ. Closed responses are
+// walked in arrival order, one waiter a cycle, each waiter going into the queue
+// of its port and its slot back to the free list. A granted queue pops onto its
+// port bus with its response's data, and a store entry is released, with a
+// credit to the top, once its walk is done and no waiter of it is queued.
 module rce_drain #(
     parameter int ENTRIES = 12,
     parameter int SLOTS = 48,
@@ -102,7 +100,8 @@ module rce_drain #(
     logic [STORE_DEPTH-1:0] close_store;
     logic                   dispatch_clk;
 
-    // An entry number past the last entry selects no entry, so it is dropped.
+    // An entry number past the last entry selects nothing and the response is
+    // dropped.
     always_ff @(posedge core_clk) begin
         if (reset) begin
             close_take <= 1'b0;
@@ -233,8 +232,7 @@ module rce_drain #(
     // next walk state
     // Both outcomes of the port check are worked out and walk_push, which
     // waits for the port grants from the top, picks one at the end. The slot
-    // is kept in binary and one-hot, so the slot read starts without a
-    // decoder.
+    // is kept one-hot as well as in binary for the slot read.
     function automatic logic [SLOTS-1:0] decode_slot(input logic [SLOT_BITS-1:0] slot);
         logic [SLOTS-1:0] position;
         for (int s = 0; s < SLOTS; s++) begin

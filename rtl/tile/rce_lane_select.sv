@@ -1,10 +1,8 @@
 // Broadcast input register and the per-bank pick of the lane addressed to it.
 // The lane select is done ahead of the input register, so each bank's compare
-// starts straight from its own address register. Requester ID and tag stay per
-// lane, for the waiter slot writes. The order of each request among this
-// cycle's takes from the free list is decoded here too, one-hot, so that the
-// slot of every bank and lane is a single 4:1 pick in the bank cycle. Payload
-// registers are clocked only when they take a request.
+// starts straight from its own address register, and so is the one-hot order of
+// each request among this cycle's takes from the free list. Requester ID and
+// tag stay per lane for the waiter slot writes.
 module rce_lane_select #(
     parameter int LANES = 4,
     parameter int BANKS = 4

@@ -147,8 +147,8 @@ module rce_read_select #(
         end
     end
 
-    // The offered one-hot is cleared on a grant with nothing to follow, so it
-    // is zero whenever no offer stands and the candidates need no rd_valid.
+    // A grant with nothing to follow clears the offered one-hot. It is then zero
+    // whenever no offer stands, and the candidates need no rd_valid.
     logic follow_clk;
 
     rce_clock_gate u_follow_gate (

@@ -5,7 +5,7 @@
 // closes its entry and the drain walks the entry's waiter list, one waiter a
 // cycle, into per-port queues that the top drains through its response buses.
 module rce_tile #(
-    parameter int ENTRIES_PER_BANK = 12
+    parameter int ENTRIES_PER_BANK = 8
 ) (
     input  logic           core_clk,
     input  logic           rst_n,

@@ -1,11 +1,9 @@
 // Waiter slots and their free list.
 // Free slot numbers sit in a FIFO whose four head words are kept in registers,
-// refetched every cycle from the next head. Bank b takes the head word at the
-// number of lower banks with a request, which the input stage decodes one-hot,
-// so the four slots of a cycle are ready long before the compare settles.
-// Each slot keeps requester ID, tag and port behind one clock gate and its link
-// behind another, because the link is written later, when the next waiter of
-// the list arrives. The drain reads one slot a cycle and returns it.
+// refetched every cycle, and bank b takes the word at the number of lower banks
+// with a request, so the slots are ready long before the compare settles. The
+// link of a slot has its own clock gate, because it is written later, when the
+// next waiter of its list arrives.
 module rce_waiter_store #(
     parameter int SLOTS = 48,
     parameter int SLOT_BITS = 6,
@@ -76,7 +74,6 @@ module rce_waiter_store #(
     end
 
     // free list pointers
-    // The head is one-hot, so moving it by the number of takes is a rotate.
     logic [SLOTS-1:0] next_position;
 
     always_comb begin

@@ -129,17 +129,13 @@ module rce_core_port #(
 
         rce_clock_gate u_word_gate (
             .clk         (clk),
-            .enable      ((req_take & (write_slot_q == 1'(i))) | !rst_n),
+            .enable      (req_take & (write_slot_q == 1'(i))),
             .test_enable (scan_en),
             .gated_clk   (word_gated_clk)
         );
 
         always_ff @(posedge word_gated_clk) begin
-            if (!rst_n) begin
-                word_q <= '0;
-            end else begin
-                word_q <= req_word;
-            end
+            word_q <= req_word;
         end
 
         assign skid_word[i] = word_q;
@@ -249,17 +245,13 @@ module rce_core_port #(
 
         rce_clock_gate u_word_gate (
             .clk         (clk),
-            .enable      (word_write | !rst_n),
+            .enable      (word_write),
             .test_enable (scan_en),
             .gated_clk   (word_gated_clk)
         );
 
         always_ff @(posedge word_gated_clk) begin
-            if (!rst_n) begin
-                word_q <= '0;
-            end else begin
-                word_q <= in_word;
-            end
+            word_q <= in_word;
         end
 
         assign fifo_word[i] = word_q;

@@ -73,17 +73,13 @@ module rce_rsp_ingress #(
 
     rce_clock_gate u_edge_gate (
         .clk         (clk),
-        .enable      (rtr_rsp_valid | !rst_n),
+        .enable      (rtr_rsp_valid),
         .test_enable (scan_en),
         .gated_clk   (edge_gated_clk)
     );
 
     always_ff @(posedge edge_gated_clk) begin
-        if (!rst_n) begin
-            edge_word_q <= '0;
-        end else begin
-            edge_word_q <= {rtr_rsp_tag, rtr_rsp_echo, rtr_rsp_data};
-        end
+        edge_word_q <= {rtr_rsp_tag, rtr_rsp_echo, rtr_rsp_data};
     end
 
     // Store credits per tile
@@ -235,17 +231,13 @@ module rce_rsp_ingress #(
 
         rce_clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (entry_write[i] | !rst_n),
+            .enable      (entry_write[i]),
             .test_enable (scan_en),
             .gated_clk   (entry_gated_clk)
         );
 
         always_ff @(posedge entry_gated_clk) begin
-            if (!rst_n) begin
-                word_q <= '0;
-            end else begin
-                word_q <= edge_word_q;
-            end
+            word_q <= edge_word_q;
         end
 
         assign entry_word[i] = word_q;

@@ -1,0 +1,37 @@
+# Massasauga-RCE build and sign-off
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+RTL_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv)
+TB_FILES := tb/rce_model_pkg.sv tb/rce_engine_tb.sv
+TESTS ?= workload workload_high latency collide core_reset fab_reset both_reset ahb limits nomatch random
+SEED ?= 1
+
+.PHONY: all lint sim model early check signoff signoff-tile signoff-engine clean-signoff
+
+all: sim
+
+# RTL lint and the project's own bench runs
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module rce_engine sim/asap7_icg.v $(RTL_FILES)
+
+$(BUILD)/sim/Vrce_engine_tb: $(RTL_FILES) $(TB_FILES) sim/asap7_icg.v
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --timescale 1ns/1ps --top-module rce_engine_tb --Mdir $(BUILD)/sim -o Vrce_engine_tb \
+	  sim/asap7_icg.v $(RTL_FILES) $(TB_FILES)
+
+sim: $(BUILD)/sim/Vrce_engine_tb
+	@for test in $(TESTS); do \
+	  $(BUILD)/sim/Vrce_engine_tb +test=$$test +seed=$(SEED) +period_ns=0.888 > $(BUILD)/sim/$$test.log 2>&1; \
+	  printf '%-14s %s\n' $$test "$$(tail -n 1 $(BUILD)/sim/$$test.log)"; \
+	done
+
+# protocol models (rumur), outside CI
+model:
+	$(MAKE) -C model
+
+-include flow/flow.mk
