@@ -12,6 +12,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 source [file join [file dirname [info script]] rce_engine_common.sdc]
 
+# Flow only: the test pins are static in functional use, and their setup is timed in the shift mode at 10 ns.
+# Their hold stays timed here, so that the flow's repair still sees the scan paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # Scan chains
 set core_scan_in [get_ports -filter {full_name != scan_in[16]} scan_in*]
 set core_scan_out [get_ports -filter {full_name != scan_out[16]} scan_out*]

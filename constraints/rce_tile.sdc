@@ -11,6 +11,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 source [file join [file dirname [info script]] rce_tile_common.sdc]
 
+# Flow only: the test pins are static in functional use, and their setup is timed in the shift mode at 10 ns.
+# Their hold stays timed here, so that the flow's repair still sees the scan paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Scan chains
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -149,9 +149,10 @@ tile (``wq_push`` adds one, a grant takes one), and holds ``OUT_DEPTH`` credits
 for each port's output stage (a grant spends one, a delivery or discard returns
 one). It grants a port to one tile a cycle with a queued waiter, round robin,
 and may grant the same tile on consecutive cycles. A queue of 3 covers the
-round trip from push to pop (push in cycle t, pop in t+2, and a push may go
-into the word popped in the same cycle), and an output stage of 4 covers the
-round trip from grant to credit return.
+round trip from push to pop (push in cycle t, pop in t+2) without looking at
+the pop of the current cycle, so the grant arriving from across the spine feeds
+no logic in the walk, and an output stage of 4 covers the round trip from grant
+to credit return.
 
 The read arbiter holds the read credits. It grants one tile's offer a cycle,
 round robin, only while it holds a credit, and does not grant the same tile in

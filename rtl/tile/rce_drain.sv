@@ -181,9 +181,12 @@ module rce_drain #(
 
     assign pop = wq_grant;
 
+    // A queue's room ignores this cycle's pop, so that the grant from across the
+    // spine does not reach the walk. Three words still take one push a cycle,
+    // because a word pushed in cycle t is popped in cycle t+2.
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
-            queue_open[p] = (queue_count[p] != QUEUE_BITS'(QUEUE_DEPTH)) || pop[p];
+            queue_open[p] = (queue_count[p] != QUEUE_BITS'(QUEUE_DEPTH));
         end
     end
 
@@ -499,7 +502,7 @@ module rce_drain #(
             assert (!order_push || (order_count != (STORE_BITS+1)'(STORE_DEPTH)));
             for (int p = 0; p < PORTS; p++) begin
                 assert (!pop[p] || (queue_count[p] != '0));
-                assert (!push[p] || (queue_count[p] != QUEUE_BITS'(QUEUE_DEPTH)) || pop[p]);
+                assert (!push[p] || (queue_count[p] != QUEUE_BITS'(QUEUE_DEPTH)));
             end
         end
     end

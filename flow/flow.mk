@@ -1,0 +1,111 @@
+# Physical design flow of rce_tile and rce_engine on ORFS
+# Each stage keeps its database under build/flow/LEVEL and is rerun when its inputs or its own scripts
+# change, so that a change restarts the flow at the stage it touches.
+
+FLOW_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+RCE_ROOT  := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(RCE_ROOT)/build/flow
+FLOW_SCRIPTS := $(RCE_ROOT)/flow/scripts
+
+# Four threads for every tool run, whatever the machine has
+FLOW_CORES := 4
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(RCE_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+
+TILE_RESULTS   := $(FLOW_BUILD)/tile/results/asap7/rce_tile/base
+ENGINE_RESULTS := $(FLOW_BUILD)/engine/results/asap7/rce_engine/base
+
+TILE_RTL   := $(wildcard $(RCE_ROOT)/rtl/common/*.sv $(RCE_ROOT)/rtl/tile/*.sv)
+ENGINE_RTL := $(wildcard $(RCE_ROOT)/rtl/common/*.sv $(RCE_ROOT)/rtl/top/*.sv)
+TILE_SDC   := $(wildcard $(RCE_ROOT)/constraints/rce_tile*.sdc)
+ENGINE_SDC := $(wildcard $(RCE_ROOT)/constraints/rce_engine*.sdc)
+
+SYNTH_SCRIPTS     := $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_SCRIPTS)/synth_counts.tcl $(FLOW_SCRIPTS)/reports.tcl
+CONSTRAINT_SCRIPTS := $(FLOW_SCRIPTS)/check_constraints.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_DIR)/orfs_steps.mk
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/grid.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/check_macros.tcl \
+                     $(FLOW_SCRIPTS)/check_supply.tcl
+PLACE_SCRIPTS     := $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/placed_checks.tcl \
+                     $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/check_supply.tcl
+
+.PHONY: tile-synth tile-constraints tile-floorplan tile-gplace tile-place tile-abstract
+.PHONY: engine-synth engine-constraints engine-floorplan engine-gplace engine-place
+
+# Tile
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-constraints: $(TILE_RESULTS)/1_4_constraints.ok
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-gplace: $(TILE_RESULTS)/3_3_place_gp.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-abstract: $(TILE_RESULTS)/rce_tile.lef
+
+# ORFS reads a copy of SDC_FILE from its results folder. The flow therefore reads a one-line file that
+# sources the functional SDC where it lies, so that the SDC's own relative sources still resolve. The
+# file is rewritten only when the checkout has moved, which leaves its date alone otherwise.
+$(FLOW_BUILD)/%/flow.sdc: FORCE
+	@mkdir -p $(dir $@)
+	@line="source $(RCE_ROOT)/constraints/rce_$(if $(filter tile,$*),tile,engine).sdc"; \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$line" ] || echo "$$line" > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_SDC) $(FLOW_DIR)/tile/config.mk $(SYNTH_SCRIPTS) \
+    $(FLOW_BUILD)/tile/flow.sdc
+	$(call orfs,tile) clean_synth
+	$(call orfs,tile) synth
+
+$(TILE_RESULTS)/1_4_constraints.ok: $(TILE_RESULTS)/1_synth.odb $(TILE_SDC) $(CONSTRAINT_SCRIPTS)
+	$(call orfs,tile) rce-constraints
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_4_constraints.ok $(FLOORPLAN_SCRIPTS) \
+    $(FLOW_SCRIPTS)/tile_outline.tcl $(FLOW_SCRIPTS)/tile_floorplan.tcl $(FLOW_SCRIPTS)/tile_pdn.tcl
+	$(call orfs,tile) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/tile_pins.tcl
+	$(call orfs,tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
+	$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call orfs,tile) rce-abstract
+
+# Engine
+engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+engine-constraints: $(ENGINE_RESULTS)/1_4_constraints.ok
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+engine-gplace: $(ENGINE_RESULTS)/3_3_place_gp.odb
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) $(ENGINE_SDC) $(FLOW_DIR)/engine/config.mk $(SYNTH_SCRIPTS) \
+    $(FLOW_BUILD)/engine/flow.sdc $(TILE_RESULTS)/rce_tile.lef
+	$(call orfs,engine) clean_synth
+	$(call orfs,engine) synth
+
+$(ENGINE_RESULTS)/1_4_constraints.ok: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_SDC) $(CONSTRAINT_SCRIPTS)
+	$(call orfs,engine) rce-constraints
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_4_constraints.ok $(FLOORPLAN_SCRIPTS) \
+    $(FLOW_SCRIPTS)/engine_outline.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
+    $(FLOW_SCRIPTS)/engine_bumps.tcl
+	$(call orfs,engine) do-floorplan
+
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl
+	$(call orfs,engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
+	$(call orfs,engine) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Functional path summaries of the placed levels
+.PHONY: tile-paths engine-paths
+tile-paths:
+	$(call orfs,tile) rce-paths RCE_STAGE=3_place
+engine-paths:
+	$(call orfs,engine) rce-paths RCE_STAGE=3_place

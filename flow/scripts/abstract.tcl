@@ -1,0 +1,82 @@
+# Tile abstract: timing view of one corner and the LEF
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] grid.tcl]
+
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+estimate_parasitics -placement
+
+# The model must not carry the port's source latency.
+set_clock_latency -source 0 [all_clocks]
+
+# Before the clock tree, the clock is ideal: the unbuffered clock net would otherwise put some 400 ps of
+# wire delay into the model as clock insertion.
+if {[string compare $stage 4_cts] < 0} {
+  unset_propagated_clock [all_clocks]
+  set_clock_latency 0 [all_clocks]
+}
+set corner $::env(RCE_ABSTRACT_CORNER)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# LEF
+# Every occupied layer is bloated to a full obstruction, so that the top's grid and routes stay off the
+# tile, except M6 over the band: there the obstruction is cut back to the band's top edge, so that the
+# abstract shows the band open to the top.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] == "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set die [$block getDieArea]
+set band_top [ord::dbu_to_microns [expr {[$die yMin] + [m6_band_height [$die dy]]}]]
+set stream [open $lef]
+set lines [split [read $stream] "\n"]
+close $stream
+set layer ""
+set in_obstruction 0
+set cut {}
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    OBS { set in_obstruction 1 }
+    END { set in_obstruction 0 }
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$in_obstruction && $layer == "M6" && [lindex $words 2] < $band_top} {
+        lassign [lrange $words 1 4] x1 y1 x2 y2
+        if {$y2 > $band_top} {
+          lappend cut "     RECT  $x1 $band_top $x2 $y2 ;"
+        }
+        continue
+      }
+    }
+  }
+  lappend cut $line
+}
+set stream [open $lef w]
+puts -nonewline $stream [join $cut "\n"]
+close $stream
+
+# Band check on the written LEF
+set layer ""
+set faults 0
+foreach line $cut {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$layer == "M6" && [lindex $words 2] < $band_top} {
+        incr faults
+      }
+    }
+  }
+}
+if {$faults > 0} {
+  utl::error FLW 970 "$faults M6 shapes of $lef lie in the reserved band below $band_top um."
+}
+puts "Abstract $corner: $lef, M6 band below $band_top um open"

@@ -1,0 +1,3 @@
+# Checks and figures at detailed placement
+set report_stage "detailed placement"
+source [file join [file dirname [info script]] placed_checks.tcl]

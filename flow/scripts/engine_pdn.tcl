@@ -1,0 +1,59 @@
+# Engine power grid
+source [file join [file dirname [info script]] grid.tcl]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set pitch $::env(RCE_BUMP_PITCH_UM)
+set first_bump [lindex [bump_sites $pitch] 0]
+
+define_pdn_grid -name engine -voltage_domains CORE -pins M9
+
+# Rails, tied up to M6 through M3 straps, so that M4 stays free for the spine
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M3 -width 0.09 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 strap pairs every 8.64 um in the spine and the strips
+# The M6 blockages over the reserved bands keep these straps out of them.
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0
+
+# M7 straps over the whole engine, down to the tiles' M6 pins
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+
+# M8 and M9 strap pairs under every bump row and column
+# A pair is centred on its bumps, so that every bump pad covers a strap of its own net.
+set wide 1.6
+set gap 2.0
+set pair_offset [expr {($wide + $gap) / 2}]
+add_pdn_stripe -grid engine -layer M8 -width $wide -spacing $gap -pitch $pitch \
+  -offset [expr {[lindex $first_bump 2] - $core_y - $pair_offset}]
+add_pdn_stripe -grid engine -layer M9 -width $wide -spacing $gap -pitch $pitch \
+  -offset [expr {[lindex $first_bump 1] - $core_x - $pair_offset}]
+
+# Vias
+# The cut pitches keep V6 and V8 arrays at the spacing of the kit's rules, which pdngen's default arrays
+# break.
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M3}
+add_pdn_connect -grid engine -layers {M3 M6}
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M7 M8}
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
+
+# Tile copies, joined at their M6 pins by the M7 straps above them
+set tile_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $tile_masters} {
+    lappend tile_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name tiles -macro -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
