@@ -10,7 +10,7 @@ TB_FILES := tb/rce_model_pkg.sv tb/rce_engine_tb.sv
 TESTS ?= workload workload_high latency collide core_reset fab_reset both_reset ahb limits nomatch random
 SEED ?= 1
 
-.PHONY: all lint sim model early check signoff signoff-tile signoff-engine clean-signoff
+.PHONY: all lint sim model ci
 
 all: sim
 
@@ -35,3 +35,8 @@ model:
 	$(MAKE) -C model
 
 -include flow/flow.mk
+
+# The checks of every landing (CI): sign-off's function checks, the tile through global placement, the
+# floorplan and scan targets, and the early constraint checks of both levels
+ci:
+	checks/run_ci.sh

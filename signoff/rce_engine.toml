@@ -3,15 +3,15 @@ design = "designs/rce_engine.json"
 patience = 4
 
 [files]
-synth = "build/flow/engine/results/asap7/rce_engine/base/1_synth.v"
+synth = "build/flow/engine/results/asap7/rce_engine/base/1_2_yosys.v"
 odb = "build/flow/engine/results/asap7/rce_engine/base/6_final.odb"
 gds = "build/flow/engine/results/asap7/rce_engine/base/6_final.gds"
 
 [[macro]]
 name = "rce_tile"
-lef = "build/flow/tile/views/rce_tile.lef"
+lef = "build/flow/tile/results/asap7/rce_tile/base/rce_tile.lef"
 gds = "build/flow/tile/results/asap7/rce_tile/base/6_final.gds"
-lib = { slow = "build/flow/tile/views/rce_tile_slow.lib", fast = "build/flow/tile/views/rce_tile_fast.lib", typical = "build/flow/tile/views/rce_tile_typical.lib" }
+lib = { slow = "build/flow/tile/results/asap7/rce_tile/base/rce_tile_slow.lib", fast = "build/flow/tile/results/asap7/rce_tile/base/rce_tile_fast.lib", typical = "build/flow/tile/results/asap7/rce_tile/base/rce_tile_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ include = "signoff/rce_tile.limits.toml"
 design = "designs/rce_tile.json"
 
 [files]
-synth = "build/flow/tile/results/asap7/rce_tile/base/1_synth.v"
+synth = "build/flow/tile/results/asap7/rce_tile/base/1_2_yosys.v"
 odb = "build/flow/tile/results/asap7/rce_tile/base/6_final.odb"
 gds = "build/flow/tile/results/asap7/rce_tile/base/6_final.gds"
 
