@@ -34,7 +34,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/grid.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FL
 PLACE_SCRIPTS     := $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/placed_checks.tcl \
                      $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/check_supply.tcl
 
-.PHONY: tile-synth tile-constraints tile-floorplan tile-gplace tile-place tile-abstract
+.PHONY: tile-synth tile-constraints tile-floorplan tile-gplace tile-place tile-cts tile-abstract
 .PHONY: engine-synth engine-constraints engine-floorplan engine-gplace engine-place
 
 # Tile
@@ -43,6 +43,7 @@ tile-constraints: $(TILE_RESULTS)/1_4_constraints.ok
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-gplace: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-abstract: $(TILE_RESULTS)/rce_tile.lef
 
 # ORFS reads a copy of SDC_FILE from its results folder. The flow therefore reads a one-line file that
@@ -74,7 +75,11 @@ $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPT
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
 	$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $(FLOW_SCRIPTS)/pre_cts.tcl \
+    $(FLOW_SCRIPTS)/post_cts.tcl
+	$(call orfs,tile) do-4_1_cts do-4_cts
+
+$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/abstract.tcl
 	$(call orfs,tile) rce-abstract
 
 # Engine

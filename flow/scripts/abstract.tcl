@@ -14,6 +14,8 @@ set_clock_latency -source 0 [all_clocks]
 if {[string compare $stage 4_cts] < 0} {
   unset_propagated_clock [all_clocks]
   set_clock_latency 0 [all_clocks]
+} else {
+  set_propagated_clock [all_clocks]
 }
 set corner $::env(RCE_ABSTRACT_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

@@ -61,4 +61,5 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+include $(FLOW_DIR)/tile/cts.mk
 include $(FLOW_DIR)/orfs_steps.mk

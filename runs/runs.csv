@@ -1,0 +1,7 @@
+run,commit,level,stage_reached,instances,utilization_pct,wns_ps,tns_ps,hold_violations,overflow,drc,cell_area_um2,note
+r01-tile-e12,before d681989 (uncommitted RTL),tile,detailed placement,37384,60.2,-164.9,not kept,not run,not run,not run,5513,ENTRIES_PER_BANK 12; decided the table depth
+r02-tile-e8,3473108,tile,detailed placement,29496,58.1,-62.2,not kept,not run,not run,not run,not recorded,walk waits on wq_grant
+r03-tile-e8,565bb90 RTL with the flow before its outline and SDC changes,tile,detailed placement,29288,57.8,-27.1,not kept,not run,not run,not run,not recorded,worst paths on scan_en (flow SDC)
+r04-tile-e8,565bb90,tile,detailed placement,29236,52.3,-27.5,-735.9,not run,not run,not run,4342.1,lane select input path
+e01-engine,before 565bb90 (tile at 12 entries),engine,detailed placement,not recorded,not recorded,-376.3,not kept,not run,not run,not run,not recorded,own SDC; scan_en and tile abstract dominate
+e02-engine,565bb90,engine,detailed placement,40075,11.6,-238.0,-130599.8,1718,not run,not run,4752.4,tile abstract with unbuffered clock (-387 ps clock insertion)
