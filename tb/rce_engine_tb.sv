@@ -255,7 +255,6 @@ module rce_engine_tb;
     bit      fab_judging      = 1'b0;
     int      fab_reset_edges  = 0;
     longint  fab_release_edge = 0;
-    realtime fab_rst_change   = 0;
 
     // -------------------------------------------------------------------
     // Register mirror and seeds in use
@@ -468,6 +467,8 @@ module rce_engine_tb;
     bit          stream_repeat [4];
     logic [51:0] stream_addr   [4];
     int          stream_left   [4];
+    int          stream_hit_pct = 0;
+    bit          cur_repeat    [4];
 
     // Power-virus pattern
     int          wl_tile_base = 0;
@@ -487,6 +488,7 @@ module rce_engine_tb;
     fair_t       fair_wait [8][$];
     logic [51:0] fill_addrs [8][$];
     int          fair_worst = 0;
+    logic [15:0] entries_used [32];
     int          entries_seen = 0;
 
     // Measurement window and take log
@@ -515,6 +517,7 @@ module rce_engine_tb;
     endfunction
 
     function automatic void present(int p, logic [51:0] addr);
+        cur_repeat[p] = 1'b0;
         cur_valid[p] = 1'b1;
         cur_addr[p]  = addr;
         cur_key[p]   = next_key(p);
@@ -553,7 +556,10 @@ module rce_engine_tb;
                         stream_left[p]--;
                     if (stream_repeat[p])
                         present(p, stream_addr[p]);
-                    else
+                    else if (($urandom % 100) < stream_hit_pct && bank_of(cur_addr[p], seeds_now()) == stream_bank[p]) begin
+                        present(p, cur_addr[p]);
+                        cur_repeat[p] = 1'b1;
+                    end else
                         present(p, addr_for(stream_bank[p], seeds_now()));
                 end
             end
@@ -562,7 +568,7 @@ module rce_engine_tb;
     endfunction
 
     // -------------------------------------------------------------------
-    // Core-domain cycle: drive, sample and check, decide
+    // Core-domain cycle: decide, drive, then sample and check
     // -------------------------------------------------------------------
 
     function automatic void drive_core();
@@ -657,7 +663,7 @@ module rce_engine_tb;
         counts.taken++;
         taken_port[p]++;
         last_take[p] = cyc;
-        if (fairness_on) begin
+        if (fairness_on && !cur_repeat[p]) begin
             int t = bank_of(r.addr, seeds_now()) >> 2;
             fair_t f;
             f.addr      = r.addr;
@@ -788,6 +794,8 @@ module rce_engine_tb;
         end
         if (int'(t[3:0]) + 1 > entries_seen)
             entries_seen = int'(t[3:0]) + 1;
+        if (fairness_on)
+            entries_used[t[8:4]][t[3:0]] = 1'b1;
         e = tag_entry(t);
         if (gen_last[e] >= 0 && tag_generation(t) != 3'(gen_last[e] + 1))
             fail($sformatf("entry %03h allocated with generation %0d after %0d", e, tag_generation(t), gen_last[e]));
@@ -1128,6 +1136,10 @@ module rce_engine_tb;
         join_none
     end
 
+    // Inputs change and outputs are sampled at the falling edge. Verilator
+    // clocks a gated register after the non-blocking updates of its edge, so
+    // an input driven at the rising edge would reach gated registers early.
+    // The values sampled are the ones the next rising edge takes.
     initial begin : core_cycle
         wait (clocks_running);
         forever begin
@@ -1177,7 +1189,6 @@ module rce_engine_tb;
     longint snap_start = -1;
     longint snap_end   = -1;
     int     snap_epoch = -1;
-    logic [31:0] snap_value [16];
 
     function automatic ahb_op_t op_read(logic [11:0] addr);
         ahb_op_t op = '{ours: 1'b1, write: 1'b0, addr: addr, size: 3'd2, wdata: 32'h0, seq: 1'b0, other_waits: 0};
@@ -1254,6 +1265,9 @@ module rce_engine_tb;
         bit          hi_known;
         counts_t     lo_c;
         counts_t     hi_c;
+        // A read that a core reset overlaps may return either side of it
+        if (!engine_up || core_assert_cyc >= res.start_cyc - 2)
+            return;
         if (op.addr == REG_CORE_STATUS) begin
             if (v[31:10] != 0)
                 fail($sformatf("CORE_STATUS %08h has bits above 9 set", v));
@@ -1274,13 +1288,11 @@ module rce_engine_tb;
             return;
         end
         if (op.addr >= REG_REQUESTS && op.addr <= REG_DISCARDED) begin
-            int slot = (op.addr - REG_REQUESTS) / 4;
             if (op.addr == REG_REQUESTS) begin
                 snap_start = res.start_cyc;
                 snap_end   = res.end_cyc;
                 snap_epoch = core_epoch;
             end
-            snap_value[slot] = v;
             if (snap_epoch != core_epoch)
                 return;
             lo_c = counts_at(snap_start - 16, lo_known);
@@ -1611,8 +1623,7 @@ module rce_engine_tb;
     endfunction
 
     function automatic void set_fab_reset(bit value);
-        fab_rst_n      = value;
-        fab_rst_change = $realtime;
+        fab_rst_n = value;
         if (value)
             fab_release_edge = fab_cyc;
     endfunction
@@ -1856,7 +1867,7 @@ module rce_engine_tb;
             ready_mode[p] = READY_ALWAYS;
     endtask
 
-    // Plan one request at an absolute cycle and return its port's key sequence
+    // Plan one request for a port, offered no earlier than cycle at
     function automatic void plan_at(int p, logic [51:0] addr, longint at);
         plan_q[p].push_back('{addr: addr, at: at});
     endfunction
@@ -2901,14 +2912,17 @@ module rce_engine_tb;
         check_counters();
     endtask
 
-    // Sustained cold misses into the four banks of each tile in turn, with
-    // reads flowing at the tile's own rate: the entries and slots of every
-    // bank fill through their reserve, and reads must take turns
+    // Sustained misses into the four banks of each tile in turn, then misses
+    // and hits, with reads flowing at the tile's own rate: the entries and
+    // slots of every bank fill through their reserve, every entry is
+    // allocated and appended to, and reads must take turns
     task automatic fill_every_tile();
         rd_cap  = 16;
         lat_min = 8;
         lat_max = 8;
-        fair_worst  = 0;
+        fair_worst     = 0;
+        for (int b = 0; b < 32; b++)
+            entries_used[b] = '0;
         fairness_on = 1'b1;
         for (int t = 0; t < 8; t++) begin
             fair_wait[t]  = {};
@@ -2919,11 +2933,18 @@ module rce_engine_tb;
                 stream_left[p]   = -1;
                 gen_mode[p]      = GEN_STREAM;
             end
-            wait_cycles(180);
+            stream_hit_pct = 0;
+            wait_cycles(90);
+            stream_hit_pct = 75;
+            wait_cycles(90);
         end
         drain();
-        fairness_on = 1'b0;
+        fairness_on    = 1'b0;
+        stream_hit_pct = 0;
         note($sformatf("every tile filled: %0d entries a bank, a read overtaken by at most %0d", entries_seen, fair_worst));
+        for (int b = 0; b < 32; b++)
+            if (entries_used[b] != 16'((32'h1 << entries_seen) - 1))
+                fail($sformatf("tile %0d bank %0d allocated only entries %04h of %0d under sustained misses", b >> 2, b & 3, entries_used[b], entries_seen));
 
         // The addresses that last held each tile's entries, asked for again
         for (int t = 0; t < 8; t++)
@@ -2934,20 +2955,24 @@ module rce_engine_tb;
         check_counters();
     endtask
 
-    // A burst of hits into each tile with the responses held, so that appends
-    // reach the high waiter slots of every tile
+    // A burst of hits into each tile with the responses held, past the slot
+    // reserve, so that appends reach the high waiter slots of every tile;
+    // the waiters then leave through response ports that take them only now
+    // and then
     task automatic hits_every_tile();
         logic [51:0] burst [4];
+        for (int p = 0; p < 4; p++) begin
+            ready_mode[p] = READY_RANDOM;
+            ready_pct[p]  = 50;
+        end
         for (int t = 0; t < 8; t++) begin
             for (int p = 0; p < 4; p++) begin
                 burst[p] = addr_for({3'(t), 2'(p)}, seeds_now());
                 hold_addr[longint'(burst[p])] = 1'b1;
-                for (int i = 0; i < 9; i++)
+                for (int i = 0; i < 12; i++)
                     plan_at(p, burst[p], 0);
             end
-            for (int p = 0; p < 4; p++)
-                wait_until_idle(p);
-            wait_cycles(8);
+            wait_cycles(24);
             for (int p = 0; p < 4; p++)
                 release_held(burst[p], cyc + 1 + p);
         end

@@ -8,7 +8,6 @@ package rce_model_pkg;
     localparam int MAX_READ_CREDITS = 63;
     localparam int LINK_SKEW        = 16;
     localparam int RSP_LIFETIME     = 1000;
-    localparam int PORTS            = 4;
 
     // Fixed latencies
     localparam int READ_LATENCY      = 6;

@@ -16,6 +16,10 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M2" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -resolution $resolution $::env(RCE_PNG)

@@ -6,5 +6,4 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RCE_SCRIPTS)/post_cts.tcl
 export RCE_FUNC_SDC           = $(RCE_ROOT)/constraints/rce_tile.sdc
-export HOLD_SLACK_MARGIN      = 15
 export ABSTRACT_SOURCE        = 4_cts
