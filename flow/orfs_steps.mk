@@ -23,7 +23,7 @@ rce-constraints:
 .PHONY: rce-abstract
 rce-abstract:
 	@mkdir -p $(LOG_DIR)
-	@for corner in $(CORNERS); do \
+	@for corner in $(or $(RCE_VIEW_CORNERS),$(CORNERS)); do \
 	  RCE_ABSTRACT_CORNER=$$corner CORNERS=$$corner \
 	    $(OPENROAD_CMD) -no_splash $(RCE_SCRIPTS)/abstract.tcl > $(LOG_DIR)/7_abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/7_abstract_$$corner.log; exit 1; }; \

@@ -5,3 +5,5 @@ r03-tile-e8,565bb90 RTL with the flow before its outline and SDC changes,tile,de
 r04-tile-e8,565bb90,tile,detailed placement,29236,52.3,-27.5,-735.9,not run,not run,not run,4342.1,lane select input path
 e01-engine,before 565bb90 (tile at 12 entries),engine,detailed placement,not recorded,not recorded,-376.3,not kept,not run,not run,not run,not recorded,own SDC; scan_en and tile abstract dominate
 e02-engine,565bb90,engine,detailed placement,40075,11.6,-238.0,-130599.8,1718,not run,not run,4752.4,tile abstract with unbuffered clock (-387 ps clock insertion)
+r05-tile-cts,c36b8dd,tile,clock tree,not recorded,not recorded,-81.9,not kept,-45.1 (worst),not run,not run,not recorded,setup skew 169 ps; ICG enable of the response store; hold left for after routing
+e03-engine,c36b8dd,engine,detailed placement,38062,11.0,4.4,0.0,not recorded,not run,not run,4491.0,tile view from r05; engine total 271942 instances as placed

@@ -7,3 +7,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RCE_SCRIPTS)/post_cts.tcl
 export RCE_FUNC_SDC           = $(RCE_ROOT)/constraints/rce_tile.sdc
 export ABSTRACT_SOURCE        = 4_cts
+
+# Timing views of the tile, one session a corner; the typical one serves power at the top
+export RCE_VIEW_CORNERS  = slow fast typical
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

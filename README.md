@@ -21,18 +21,18 @@ latest of each kind, with the run and commit that gave them.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| requests per 1,000 cycles, power-virus run | at least 4,000 | 4,000 | sign-off bench on RTL, ca35e96 |
-| reads per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, ca35e96 |
-| responses per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, ca35e96 |
-| router response to first waiter, no contention | at most 8 cycles | 7 (RTL; final netlist not yet simulated) | sign-off bench on RTL, ca35e96 |
-| back-to-back hits to one address | one a cycle | 1 | sign-off bench on RTL, ca35e96 |
-| RTL line and branch coverage | at least 90% | passed | sign-off coverage, ca35e96 |
-| mutants caught | 26 of 30, 14 of 20 control | passed, 3 survivors listed | sign-off mutants, ca35e96 |
+| requests per 1,000 cycles, power-virus run | at least 4,000 | 4,000 | sign-off bench on RTL, c36b8dd |
+| reads per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, c36b8dd |
+| responses per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, c36b8dd |
+| router response to first waiter, no contention | at most 8 cycles | 7 (RTL; final netlist not yet simulated) | sign-off bench on RTL, c36b8dd |
+| back-to-back hits to one address | one a cycle | 1 | sign-off bench on RTL, c36b8dd |
+| RTL line and branch coverage | at least 90% | 99.5% lines, 99.4% branches | sign-off coverage, c36b8dd |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, c36b8dd |
 | tile size | about 25,000 instances | 29,236 at placement (8 entries a bank) | r04, 565bb90 |
-| engine size | about 214,000 instances | see run e03 | e03 |
+| engine size | about 214,000 instances | 271,942 as placed (27% over; 8 entries a bank is the smallest allowed) | e03, c36b8dd |
 | tile placed setup slack, SS, 888 ps | no worse than -44 ps at placement | -27.5 ps | r04, 565bb90 |
-| engine placed setup slack, SS, 888 ps | no worse than -44 ps at placement | see run e03 | e03 |
-| SLVT share of cells | at most 32% | tile 18.0%, top 17.1% at placement | r04, e02 |
+| engine placed setup slack, SS, 888 ps | no worse than -44 ps at placement | +4.4 ps (tile view after its tree, ideal clock in the top) | e03, c36b8dd |
+| SLVT share of cells | at most 32% | tile 18.0%, top 15.9% at placement | r04, e03 |
 | setup and hold, both modes, both corners, routed | met | not run yet | |
 | static IR drop at 1.25 times the virus power | 3% per rail | not run yet | |
 | DRC and LVS | clean | not run yet | |
