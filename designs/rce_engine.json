@@ -74,13 +74,14 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/rce_model_pkg.sv",
-  "macros": ["rce_tile"],
+  "macros": [
+    "rce_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/engine/config.mk",
     "sdc": [
-      "constraints/rce_engine.sdc",
-      "constraints/rce_engine_shift.sdc"
+      "constraints/rce_engine.sdc"
     ]
   },
   "goal": {

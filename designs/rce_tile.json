@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/tile/config.mk",
     "sdc": [
-      "constraints/rce_tile.sdc",
-      "constraints/rce_tile_shift.sdc"
+      "constraints/rce_tile.sdc"
     ]
   },
   "goal": {
