@@ -72,3 +72,31 @@ driver = "BUFx8_ASAP7_75t_L"
 [[timing.port]]
 name = ["core_rst_n", "fab_rst_n"]
 driver = "BUFx2_ASAP7_75t_L"
+
+# Clock-domain crossings of the specification: core_clk and fab_clk are asynchronous
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through rce_reset_sync and copied into the other domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_handshake.request", "u_ahb_regs.u_config_handshake.acknowledge", "u_ahb_regs.u_read_handshake.request", "u_ahb_regs.u_read_handshake.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshakes between the fabric and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_config_handshake.hold", "u_ahb_regs.u_read_handshake.hold", "u_ahb_regs.u_read_handshake.return_hold"]
+reason = "held words, captured with an enable that follows from the handshake's synchronized request or acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
