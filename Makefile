@@ -10,7 +10,7 @@ TB_FILES := tb/rce_model_pkg.sv tb/rce_engine_tb.sv
 TESTS ?= workload workload_high latency collide core_reset fab_reset both_reset ahb limits nomatch random
 SEED ?= 1
 
-.PHONY: all lint sim model ci
+.PHONY: all lint sim model ci signoff
 
 all: sim
 
@@ -40,3 +40,10 @@ model:
 # floorplan and scan targets, and the early constraint checks of both levels
 ci:
 	checks/run_ci.sh
+
+# Full sign-off of both levels. The flow ends at placement for now, so the layout, deck and timing checks
+# that need a routed database and a GDS fail until the routing stages are in place.
+signoff:
+	$(MAKE) tile-abstract engine-place
+	signoff run signoff/rce_tile.toml
+	signoff run signoff/rce_engine.toml
