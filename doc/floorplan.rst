@@ -8,11 +8,14 @@ abstract. The sizes, grids and pitches below are derived the way the flow
 computes them, with the figures of the run that set them. The plan behind them
 is in *Massasauga-RCE implementation plan* (Floorplan, Power grid).
 
-The figures below come from one run of ``make tile-abstract`` and of the
-engine through detailed placement on the RTL of this revision, with
-``ENTRIES_PER_BANK`` = 12. The engine run used the functional SDC with input
-delays added on ``core_rst_n`` and ``fab_rst_n``, which the flow's constraint
-check asks for (see Checks).
+The derivations below were first worked on a run with ``ENTRIES_PER_BANK`` =
+12. The build now uses 8, with which the same scripts give a tile core of
+111.456 x 74.520 um (die 112.320 x 75.600 um) at 51.9% of the cell area with
+scan flops counted, and an engine die of 529.632 x 206.820 um (run records r04
+and e03). The arithmetic is unchanged; only the inputs differ.
+In the first run, the engine used the functional SDC with input delays added
+on ``core_rst_n`` and ``fab_rst_n``; the flow's constraint check now accepts
+those two as asynchronous inputs bounded by ``set_max_delay`` instead.
 
 Grids
 -----

@@ -352,7 +352,7 @@ receives a request every cycle grants only while four of its entries are free
 latency plus about 6 cycles, and the power-virus pattern allocates in a hot
 bank once every 4 cycles, so full throughput holds for a router latency up to
 ``4 * ENTRIES_PER_BANK - 22`` cycles: 10 cycles at the smallest setting of 8, 26
-at the planned 12.
+at 12. The engine is built with 8.
 
 Port fence
 ----------

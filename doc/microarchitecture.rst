@@ -20,7 +20,7 @@ Parameters
      - value
      - meaning
    * - ``ENTRIES_PER_BANK``
-     - 12 (8 to 16)
+     - 8 (accepted 8 to 16, set from the first synthesis)
      - pending-read entries in each bank
    * - ``SLOTS``
      - 48

@@ -51,6 +51,12 @@ within 8 to 16 after the first synthesis to come nearest 214,000 instances as
 placed. Throughput does not depend on it as long as the router latency stays
 within the limit derived below.
 
+The first synthesis at 12 entries gave 35,076 cells and 37,384 instances at
+placement for one tile, so eight tiles alone would be 300,000. The depth is
+therefore set to 8, the smallest accepted value, which places the tile at
+29,236 instances and the engine at about 272,000 (run records r01, r04 and
+e03). The engine stays above the planned size at any accepted depth.
+
 Clocks and modes
 ----------------
 
@@ -375,8 +381,8 @@ cycle after). By Little's law:
              ENTRIES_PER_BANK = 12                   ->  L <= 48 - 22 = 26 cycles
    slots     36 / (L + 10) >= 1 waiter a cycle       ->  L <= 26 cycles
 
-At the smallest setting of 8, full throughput holds for a router latency of up
-to 10 cycles. At the planned 12 both limits give 26 cycles, and above 12 the
+At the chosen setting of 8, full throughput holds for a router latency of up
+to 10 cycles; beyond it, the power-virus rate falls as entries run out. At the planned 12 both limits give 26 cycles, and above 12 the
 waiter store sets the limit at 26.
 
 Resets, quiet time and credit delay
