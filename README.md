@@ -50,7 +50,10 @@ latest of each kind, with the run and commit that gave them.
 | `make tile-paths`, `engine-paths` | the functional paths of a placed level, by start point |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
-Four threads are used for every tool run.
+Four threads are used for every tool run. `.ci/run` took 38 minutes on a clean
+clone of commit 3d6475d (eight steps, `8 passed, 0 failed`),
+most of it in the tile's placement and clock tree and the top's synthesis;
+the aim is 20 minutes.
 
 ## Tools the project needs
 
