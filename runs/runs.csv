@@ -7,3 +7,4 @@ e01-engine,before 565bb90 (tile at 12 entries),engine,detailed placement,not rec
 e02-engine,565bb90,engine,detailed placement,40075,11.6,-238.0,-130599.8,1718,not run,not run,4752.4,tile abstract with unbuffered clock (-387 ps clock insertion)
 r05-tile-cts,c36b8dd,tile,clock tree,not recorded,not recorded,-81.9,not kept,-45.1 (worst),not run,not run,not recorded,setup skew 169 ps; ICG enable of the response store; hold left for after routing
 e03-engine,c36b8dd,engine,detailed placement,38062,11.0,4.4,0.0,not recorded,not run,not run,4491.0,tile view from r05; engine total 271942 instances as placed
+r06-tile-grt,4266f3c,tile,global route (before its repair),29619,not recorded,not recorded,not recorded,not recorded,0,not run,not recorded,first global route: no overflow; M2 60.6% M3 48.6% M4 46.9% M5 15.9% M6 28.9%
