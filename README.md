@@ -33,6 +33,7 @@ latest of each kind, with the run and commit that gave them.
 | tile placed setup slack, SS, 888 ps | no worse than -44 ps at placement | -27.5 ps | r04, 565bb90 |
 | engine placed setup slack, SS, 888 ps | no worse than -44 ps at placement | +4.4 ps (tile view after its tree, ideal clock in the top) | e03, c36b8dd |
 | SLVT share of cells | at most 32% | tile 18.0%, top 15.9% at placement | r04, e03 |
+| tile global route overflow | none | 0, 41.9% of resource used | r06, e9eeb29 |
 | setup and hold, both modes, both corners, routed | met | not run yet | |
 | static IR drop at 1.25 times the virus power | 3% per rail | not run yet | |
 | DRC and LVS | clean | not run yet | |
