@@ -59,7 +59,8 @@ Request path
    * - 1
      - west, ``rce_hash``, ``rce_req_xbar``
      - hash of the head request, arbitration of the four heads over the 32
-       banks against the tiles' room flags, broadcast register
+       banks against the tiles' room flags, broadcast register with a valid
+       for each lane in each tile
    * - 2
      - spine to tile
      - broadcast registered at the tile's input
@@ -91,11 +92,12 @@ Response path
      - what
    * - 0
      - east, ``rce_rsp_ingress``
-     - response on the pins, registered at the edge
+     - response on the pins, registered at the edge; its tile's dispatch
+       valid registered (buffer empty, tile has a store credit)
    * - 1
      - spine to tile
-     - passed straight to the dispatch bus (buffer empty, tile has a store
-       credit) and registered at the tile's input
+     - passed straight to the dispatch bus and registered at the tile's
+       input
    * - 2
      - tile, ``rce_bank``, ``rce_drain``
      - bank cycle: entry closed by tag, generation and echo checked, head and
@@ -143,6 +145,11 @@ tile asserts this.
 The drain's response store uses credits instead of flags. The ingress holds
 ``STORE_DEPTH`` credits for each tile, spends one for each response it
 dispatches to that tile, and gets one back for every ``dsp_credit`` pulse.
+The ingress chooses each cycle's dispatch at the end of the cycle before,
+from the response arriving at the pins, the buffer and the credits as they
+will stand, and registers it as one ``dsp_valid`` per tile. A tile therefore
+takes the dispatch bus on its own valid and needs no compare of the tag at its
+pins.
 
 The response crossbar counts, for each (port, tile), the waiters queued in the
 tile (``wq_push`` adds one, a grant takes one), and holds ``OUT_DEPTH`` credits
@@ -163,8 +170,11 @@ Tile ports
 ----------
 
 All tile outputs are registered in the tile. All inputs from the top are
-registered at the top's side (broadcast, dispatch and grant registers), except
-``tile_id``, which is tied.
+registered at the top's side (broadcast, dispatch valid and grant registers),
+except ``tile_id``, which is tied, and the dispatch word, which the ingress
+selects from its edge register and buffer with registered selects. The top
+decodes the tile number of each request and response into the valids that it
+sends, so ``req_valid`` and ``dsp_valid`` reach only the tile they are for.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +195,7 @@ registered at the top's side (broadcast, dispatch and grant registers), except
    * - ``tile_id``
      - in
      - 3
-     - the tile's number, tied at the top
+     - the tile's number, tied at the top, used in the read tag
    * - ``scan_en``
      - in
      - 1
@@ -197,11 +207,7 @@ registered at the top's side (broadcast, dispatch and grant registers), except
    * - ``req_valid``
      - in
      - 4
-     - broadcast lane N (from port N) holds a request
-   * - ``req_tile``
-     - in
-     - 4 x 3
-     - lane N's tile, bits ``3N+2:3N``
+     - broadcast lane N (from port N) holds a request for this tile
    * - ``req_bank``
      - in
      - 4 x 2
@@ -238,11 +244,14 @@ registered at the top's side (broadcast, dispatch and grant registers), except
      - in
      - 1
      - the offer shown in the previous cycle was sent
-   * - ``dsp_valid``, ``dsp_tag``, ``dsp_echo``, ``dsp_data``
+   * - ``dsp_valid``
      - in
-     - 1, 12, 28, 64
-     - response dispatch bus, shared by all tiles; a tile takes it when the
-       tag's tile field equals ``tile_id``
+     - 1
+     - the dispatch bus holds a response for this tile
+   * - ``dsp_tag``, ``dsp_echo``, ``dsp_data``
+     - in
+     - 12, 28, 64
+     - response dispatch bus, shared by all tiles
    * - ``dsp_credit``
      - out
      - 1
@@ -278,7 +287,8 @@ Tile units
    * - unit
      - job
    * - ``rce_lane_select``
-     - for each bank, the one lane addressed to it (the top sends at most one)
+     - for each bank, the one valid lane addressed to it (the top sends at
+       most one)
    * - ``rce_bank`` (x4)
      - ``ENTRIES_PER_BANK`` entries of valid, generation, address, head, tail
        and read-pending; lookup and insert in one cycle, close by index
@@ -307,7 +317,8 @@ Top units
    * - ``rce_hash`` (x4)
      - H3 hash of a word address to tile and bank
    * - ``rce_req_xbar``
-     - arbitration of the four heads over the 32 banks, broadcast register
+     - arbitration of the four heads over the 32 banks, broadcast register,
+       lane valids for each tile
    * - ``rce_rsp_xbar``
      - per-port grant of one tile a cycle, waiter counts and output credits,
        grant registers, and the AND-OR chain of the port buses
@@ -315,8 +326,8 @@ Top units
      - 8-to-1 round-robin read grant, read credits, ``rtr_req`` register
    * - ``rce_rsp_ingress``
      - edge register, 8-entry response buffer, dispatch of the oldest response
-       whose tile has a store credit, quiet time, initial and returned
-       response credits
+       whose tile has a store credit (chosen a cycle ahead, one dispatch valid
+       per tile), quiet time, initial and returned response credits
    * - ``rce_ahb_regs``
      - AHB-Lite slave, configuration and its transfer to the core domain, the
        read handshake for core-domain registers

@@ -1,5 +1,6 @@
 // Response store, waiter walk and port queues of the tile.
-// A response for this tile is stored on arrival and, a cycle later, closes its
+// The top raises dsp_valid only for a response addressed to this tile. The
+// response is stored on arrival and, a cycle later, closes its
 // bank entry or is dropped if generation or echo differ. Closed responses are
 // walked in arrival order, one waiter a cycle, each waiter going into the queue
 // of its port and its slot back to the free list. A granted queue pops onto its
@@ -17,7 +18,6 @@ module rce_drain #(
     input  logic                                core_clk,
     input  logic                                reset,
     input  logic                                scan_en,
-    input  logic [2:0]                          tile_id,
 
     input  logic                                dsp_valid,
     input  logic [11:0]                         dsp_tag,
@@ -62,19 +62,12 @@ module rce_drain #(
     logic [STORE_DEPTH-1:0][SLOT_BITS-1:0]  store_tail;
 
     // dispatch take
+    // The first free store entry is kept in a register, so every gate enable
+    // fed by dsp_valid is the pin, one AND and the reset.
     logic                   take;
     logic [STORE_DEPTH-1:0] store_free;
 
-    assign take = dsp_valid && (dsp_tag[8:6] == tile_id);
-
-    always_comb begin
-        logic found;
-        found = 1'b0;
-        for (int i = 0; i < STORE_DEPTH; i++) begin
-            store_free[i] = !busy[i] && !found;
-            found = found || !busy[i];
-        end
-    end
+    assign take = dsp_valid;
 
     // response data
     for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store_data
@@ -470,9 +463,32 @@ module rce_drain #(
         end
     end
 
+    // store occupancy and next free entry
+    logic [STORE_DEPTH-1:0] busy_next;
+    logic [STORE_DEPTH-1:0] free_next;
+
+    always_comb begin
+        logic found;
+        found = 1'b0;
+        for (int i = 0; i < STORE_DEPTH; i++) begin
+            busy_next[i] = !release_pick[i] && (busy[i] || (take && store_free[i]));
+            free_next[i] = !busy_next[i] && !found;
+            found = found || !busy_next[i];
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (reset) begin
             busy <= '0;
+            store_free <= STORE_DEPTH'(1);
+        end else begin
+            busy <= busy_next;
+            store_free <= free_next;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
             walked <= '0;
             queued <= '0;
             dsp_credit <= 1'b0;
@@ -481,12 +497,8 @@ module rce_drain #(
             for (int i = 0; i < STORE_DEPTH; i++) begin
                 queued[i] <= queued[i] + COUNT_BITS'(walk_push && (walk_store == STORE_BITS'(i))) - store_pops[i];
                 if (release_pick[i]) begin
-                    busy[i] <= 1'b0;
                     walked[i] <= 1'b0;
                 end else begin
-                    if (take && store_free[i]) begin
-                        busy[i] <= 1'b1;
-                    end
                     if ((drop && close_store[i]) || (walk_finish && (walk_store == STORE_BITS'(i)))) begin
                         walked[i] <= 1'b1;
                     end

@@ -1,8 +1,9 @@
 // Broadcast input register and the per-bank pick of the lane addressed to it.
-// The lane select is done ahead of the input register, so each bank's compare
-// starts straight from its own address register, and so is the one-hot order of
-// each request among this cycle's takes from the free list. Requester ID and
-// tag stay per lane for the waiter slot writes.
+// A lane's valid is already decoded for this tile by the top. The lane select
+// is done ahead of the input register, so each bank's compare starts straight
+// from its own address register, and so is the one-hot order of each request
+// among this cycle's takes from the free list. Requester ID and tag stay per
+// lane for the waiter slot writes.
 module rce_lane_select #(
     parameter int LANES = 4,
     parameter int BANKS = 4
@@ -10,10 +11,8 @@ module rce_lane_select #(
     input  logic                         core_clk,
     input  logic                         reset,
     input  logic                         scan_en,
-    input  logic [2:0]                   tile_id,
 
     input  logic [LANES-1:0]             req_valid,
-    input  logic [LANES*3-1:0]           req_tile,
     input  logic [LANES*2-1:0]           req_bank,
     input  logic [LANES*52-1:0]          req_addr,
     input  logic [LANES*8-1:0]           req_id,
@@ -29,7 +28,6 @@ module rce_lane_select #(
     output logic [LANES-1:0][11:0]       lane_tag
 );
 
-    logic [LANES-1:0]            lane_here;
     logic [LANES-1:0][BANKS-1:0] select_next;
     logic [BANKS-1:0]            request_next;
     logic [BANKS-1:0][BANKS-1:0] bank_order_next;
@@ -40,9 +38,8 @@ module rce_lane_select #(
     always_comb begin
         request_next = '0;
         for (int l = 0; l < LANES; l++) begin
-            lane_here[l] = req_valid[l] && (req_tile[3*l +: 3] == tile_id);
             for (int b = 0; b < BANKS; b++) begin
-                select_next[l][b] = lane_here[l] && (req_bank[2*l +: 2] == 2'(b));
+                select_next[l][b] = req_valid[l] && (req_bank[2*l +: 2] == 2'(b));
                 request_next[b] = request_next[b] | select_next[l][b];
             end
         end
@@ -74,7 +71,7 @@ module rce_lane_select #(
             take_count <= (BANKS+1)'(1);
         end else begin
             bank_request <= request_next;
-            lane_take <= lane_here;
+            lane_take <= req_valid;
             take_count <= count_next;
         end
         bank_order <= bank_order_next;
@@ -89,7 +86,7 @@ module rce_lane_select #(
 
         rce_clock_gate u_gate (
             .clk         (core_clk),
-            .enable      (lane_here[l] || reset),
+            .enable      (req_valid[l] || reset),
             .test_enable (scan_en),
             .gated_clk   (lane_clk)
         );

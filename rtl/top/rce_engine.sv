@@ -243,8 +243,7 @@ module rce_engine (
     // Request crossbar and broadcast
     logic [31:0]  room_entry;
     logic [7:0]   room_slot;
-    logic [3:0]   req_valid;
-    logic [11:0]  req_tile;
+    logic [31:0]  req_valid;
     logic [7:0]   req_bank;
     logic [207:0] req_addr;
     logic [31:0]  req_id;
@@ -263,7 +262,6 @@ module rce_engine (
         .room_entry (room_entry),
         .room_slot  (room_slot),
         .req_valid  (req_valid),
-        .req_tile   (req_tile),
         .req_bank   (req_bank),
         .req_addr   (req_addr),
         .req_id     (req_id),
@@ -317,7 +315,7 @@ module rce_engine (
     );
 
     // Response ingress
-    logic        dsp_valid;
+    logic [7:0]  dsp_valid;
     logic [11:0] dsp_tag;
     logic [27:0] dsp_echo;
     logic [63:0] dsp_data;
@@ -357,8 +355,7 @@ module rce_engine (
             .scan_en    (scan_en),
             .scan_in    (4'b0000),
             .scan_out   (),
-            .req_valid  (req_valid),
-            .req_tile   (req_tile),
+            .req_valid  (req_valid[4*t +: 4]),
             .req_bank   (req_bank),
             .req_addr   (req_addr),
             .req_id     (req_id),
@@ -371,7 +368,7 @@ module rce_engine (
             .rd_addr    (rd_addr[52*t +: 52]),
             .rd_tag     (rd_tag[12*t +: 12]),
             .rd_grant   (rd_grant[t]),
-            .dsp_valid  (dsp_valid),
+            .dsp_valid  (dsp_valid[t]),
             .dsp_tag    (dsp_tag),
             .dsp_echo   (dsp_echo),
             .dsp_data   (dsp_data),

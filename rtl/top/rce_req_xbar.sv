@@ -2,7 +2,8 @@
 // (tile, bank) pairs. A head is granted when its bank and tile show room and no
 // head of higher priority wants the same bank, so at most one lane reaches a
 // bank in a cycle. Priority is least recently granted, kept as one bit per
-// pair of ports, and the winners are registered on the broadcast lanes.
+// pair of ports, and the winners are registered on the broadcast lanes, with
+// a valid for each lane in each tile.
 module rce_req_xbar (
     input  logic         clk,
     input  logic         rst_n,
@@ -19,8 +20,7 @@ module rce_req_xbar (
     input  logic [31:0]  room_entry,
     input  logic [7:0]   room_slot,
 
-    output logic [3:0]   req_valid,
-    output logic [11:0]  req_tile,
+    output logic [31:0]  req_valid,
     output logic [7:0]   req_bank,
     output logic [207:0] req_addr,
     output logic [31:0]  req_id,
@@ -89,14 +89,20 @@ module rce_req_xbar (
 
     assign head_pop = grant;
 
-    // Broadcast lanes
-    logic [3:0] req_valid_q;
+    // Lane valids for each tile
+    // The tile decode is registered here, so a tile takes its lanes without a
+    // compare at its input pins.
+    logic [7:0][3:0] req_valid_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_valid_q <= '0;
         end else begin
-            req_valid_q <= grant;
+            for (int t = 0; t < 8; t++) begin
+                for (int p = 0; p < 4; p++) begin
+                    req_valid_q[t][p] <= grant[p] & (head_tile[p] == 3'(t));
+                end
+            end
         end
     end
 
@@ -106,7 +112,6 @@ module rce_req_xbar (
     // changes only when a new request reaches the head.
     for (genvar p = 0; p < 4; p++) begin : g_lane
         logic        lane_gated_clk;
-        logic [2:0]  tile_q;
         logic [1:0]  bank_q;
         logic [51:0] addr_q;
         logic [7:0]  id_q;
@@ -121,13 +126,11 @@ module rce_req_xbar (
 
         always_ff @(posedge lane_gated_clk) begin
             if (!rst_n) begin
-                tile_q <= '0;
                 bank_q <= '0;
                 addr_q <= '0;
                 id_q <= '0;
                 tag_q <= '0;
             end else begin
-                tile_q <= head_tile[p];
                 bank_q <= head_bank[p];
                 addr_q <= head_addr[52*p +: 52];
                 id_q <= head_id[8*p +: 8];
@@ -135,7 +138,6 @@ module rce_req_xbar (
             end
         end
 
-        assign req_tile[3*p +: 3] = tile_q;
         assign req_bank[2*p +: 2] = bank_q;
         assign req_addr[52*p +: 52] = addr_q;
         assign req_id[8*p +: 8] = id_q;

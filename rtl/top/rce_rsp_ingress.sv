@@ -2,8 +2,10 @@
 // its edge register and hands responses to the tiles on the shared dispatch
 // bus. The oldest response whose tile holds a store credit goes first, the
 // edge register counting as the youngest, and the others wait in an 8-word
-// buffer ordered by an age matrix. Every response that leaves, dispatched or
-// dropped in the quiet time after a core reset, returns one router credit.
+// buffer ordered by an age matrix. The choice is made a cycle ahead and
+// registered as one dispatch valid per tile. Every response that leaves,
+// dispatched or dropped in the quiet time after a core reset, returns one
+// router credit.
 module rce_rsp_ingress #(
     parameter int RSP_BUFFER = 8,
     parameter int STORE_DEPTH = 4,
@@ -20,7 +22,7 @@ module rce_rsp_ingress #(
     input  logic [63:0] rtr_rsp_data,
     output logic        rtr_rsp_credit,
 
-    output logic        dsp_valid,
+    output logic [7:0]  dsp_valid,
     output logic [11:0] dsp_tag,
     output logic [27:0] dsp_echo,
     output logic [63:0] dsp_data,
@@ -116,19 +118,19 @@ module rce_rsp_ingress #(
     end
 
     // Dispatch in this cycle
-    // The buffered response to go in this cycle was chosen in the previous
-    // cycle, so only the edge register's own check lies between the registers
-    // and the dispatch bus.
+    // Both the buffered response and the edge register's response to go in
+    // this cycle were chosen in the previous cycle, so the dispatch valids and
+    // the word's select come straight from registers.
     logic [RSP_BUFFER-1:0] entry_valid_q;
     logic [RSP_BUFFER-1:0] select_q;
+    logic                  edge_select_q;
+    logic [7:0]            dispatch_q;
     logic [7:0]            entry_tile [RSP_BUFFER];
     logic [WORD_WIDTH-1:0] entry_word [RSP_BUFFER];
     logic [RSP_BUFFER-1:0] entry_write;
     logic                  older [RSP_BUFFER][RSP_BUFFER];
     logic [7:0]            edge_tile;
     logic                  edge_live;
-    logic                  edge_ok;
-    logic                  edge_select;
     logic                  edge_store;
     logic                  edge_drop;
     logic                  dispatch;
@@ -139,14 +141,9 @@ module rce_rsp_ingress #(
         end
         edge_live = edge_valid_q & !quiet_q;
         edge_drop = edge_valid_q & quiet_q;
-        edge_ok = edge_live & ((edge_tile & credit_ok) != '0);
-        edge_select = edge_ok & (select_q == '0);
-        edge_store = edge_live & !edge_select;
-        dispatch = edge_select | (select_q != '0);
-        spend = edge_tile & {8{edge_select}};
-        for (int i = 0; i < RSP_BUFFER; i++) begin
-            spend = spend | (entry_tile[i] & {8{select_q[i]}});
-        end
+        edge_store = edge_live & !edge_select_q;
+        dispatch = (dispatch_q != '0);
+        spend = dispatch_q;
     end
 
     // Free slot for a response that has to wait
@@ -170,14 +167,14 @@ module rce_rsp_ingress #(
     logic [RSP_BUFFER-1:0] valid_next;
     logic [RSP_BUFFER-1:0] ok_next;
     logic [RSP_BUFFER-1:0] select_next;
-    logic [7:0]            tile_next;
+    logic [7:0]            tile_next [RSP_BUFFER];
     logic                  older_next;
 
     always_comb begin
         valid_next = entry_write | (entry_valid_q & ~select_q);
         for (int i = 0; i < RSP_BUFFER; i++) begin
-            tile_next = entry_write[i] ? edge_tile : entry_tile[i];
-            ok_next[i] = valid_next[i] & ((tile_next & credit_ok_next) != '0);
+            tile_next[i] = entry_write[i] ? edge_tile : entry_tile[i];
+            ok_next[i] = valid_next[i] & ((tile_next[i] & credit_ok_next) != '0);
         end
         for (int i = 0; i < RSP_BUFFER; i++) begin
             select_next[i] = ok_next[i];
@@ -190,13 +187,36 @@ module rce_rsp_ingress #(
         end
     end
 
+    // The response now arriving at the pins goes in the next cycle when its
+    // tile will hold a credit and no buffered response can go. Some entry is
+    // selected exactly when some entry is ready, so ok_next stands in for the
+    // later select_next there.
+    logic [7:0] pin_tile;
+    logic       pin_first;
+    logic [7:0] dispatch_next;
+
+    always_comb begin
+        for (int t = 0; t < 8; t++) begin
+            pin_tile[t] = (rtr_rsp_tag[8:6] == 3'(t));
+        end
+        pin_first = rtr_rsp_valid & (since_q == QUIET_LAST) & (ok_next == '0);
+        dispatch_next = pin_tile & credit_ok_next & {8{pin_first}};
+        for (int i = 0; i < RSP_BUFFER; i++) begin
+            dispatch_next = dispatch_next | (tile_next[i] & {8{select_next[i]}});
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid_q <= '0;
             select_q <= '0;
+            edge_select_q <= 1'b0;
+            dispatch_q <= '0;
         end else begin
             entry_valid_q <= valid_next;
             select_q <= select_next;
+            edge_select_q <= pin_first & ((pin_tile & credit_ok_next) != '0);
+            dispatch_q <= dispatch_next;
         end
     end
 
@@ -248,18 +268,19 @@ module rce_rsp_ingress #(
     end
 
     // Dispatch bus
-    // The bus is left combinational here because the tiles register it at
-    // their inputs, which keeps the edge-to-tile path at one cycle.
+    // The word is left combinational here because the tiles register it at
+    // their inputs, which keeps the edge-to-tile path at one cycle. Its
+    // selects are registers.
     logic [WORD_WIDTH-1:0] dispatch_word;
 
     always_comb begin
-        dispatch_word = edge_word_q & {WORD_WIDTH{edge_select}};
+        dispatch_word = edge_word_q & {WORD_WIDTH{edge_select_q}};
         for (int i = 0; i < RSP_BUFFER; i++) begin
             dispatch_word = dispatch_word | (entry_word[i] & {WORD_WIDTH{select_q[i]}});
         end
     end
 
-    assign dsp_valid = dispatch;
+    assign dsp_valid = dispatch_q;
     assign dsp_tag = dispatch_word[103:92];
     assign dsp_echo = dispatch_word[91:64];
     assign dsp_data = dispatch_word[63:0];
@@ -301,6 +322,15 @@ module rce_rsp_ingress #(
     // Checks
     always_ff @(posedge clk) begin
         if (rst_n) begin
+            logic       edge_now;
+            logic [7:0] spend_now;
+            edge_now = edge_live & ((edge_tile & credit_ok) != '0) & (select_q == '0);
+            spend_now = edge_tile & {8{edge_now}};
+            for (int i = 0; i < RSP_BUFFER; i++) begin
+                spend_now = spend_now | (entry_tile[i] & {8{select_q[i]}});
+            end
+            assert (edge_select_q == edge_now);
+            assert (dispatch_q == spend_now);
             assert (!(edge_store & (free_slot == '0)));
             assert ((select_q & ~entry_valid_q) == '0);
             assert (!(leave & !pulse & (owed_q == OWED_RESET)));
