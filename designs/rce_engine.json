@@ -13,6 +13,7 @@
     "rtl/tile/rce_tile_status.sv",
     "rtl/tile/rce_tile.sv",
     "rtl/top/rce_hash.sv",
+    "rtl/top/rce_round_robin.sv",
     "rtl/top/rce_core_port.sv",
     "rtl/top/rce_req_xbar.sv",
     "rtl/top/rce_rsp_xbar.sv",

@@ -34,6 +34,7 @@
       "rtl/common/rce_reset_sync.sv",
       "rtl/common/rce_handshake.sv",
       "rtl/top/rce_hash.sv",
+      "rtl/top/rce_round_robin.sv",
       "rtl/top/rce_core_port.sv",
       "rtl/top/rce_req_xbar.sv",
       "rtl/top/rce_rsp_xbar.sv",

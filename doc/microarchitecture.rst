@@ -324,6 +324,10 @@ Top units
        grant registers, and the AND-OR chain of the port buses
    * - ``rce_read_arb``
      - 8-to-1 round-robin read grant, read credits, ``rtr_req`` register
+   * - ``rce_round_robin``
+     - the round-robin pick of ``rce_read_arb`` and of each port of
+       ``rce_rsp_xbar``: the lowest request above the last grant, else the
+       lowest request
    * - ``rce_rsp_ingress``
      - edge register, 8-entry response buffer, dispatch of the oldest response
        whose tile has a store credit (chosen a cycle ahead, one dispatch valid

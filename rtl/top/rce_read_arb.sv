@@ -53,49 +53,24 @@ module rce_read_arb (
 
     // Round-robin pick
     logic [7:0] eligible;
-    logic [7:0] mask_q;
-    logic [7:0] masked;
-    logic [7:0] pick_masked;
-    logic [7:0] pick_all;
-    logic [7:0] mask_next;
-    logic       below;
 
-    always_comb begin
-        eligible = rd_valid & ~grant_q;
-        masked = eligible & mask_q;
-        pick_masked = '0;
-        pick_all = '0;
-        for (int t = 7; t >= 0; t--) begin
-            if (masked[t]) begin
-                pick_masked = 8'(1 << t);
-            end
-            if (eligible[t]) begin
-                pick_all = 8'(1 << t);
-            end
-        end
-        if (!credit_held) begin
-            grant_now = '0;
-        end else if (masked != '0) begin
-            grant_now = pick_masked;
-        end else begin
-            grant_now = pick_all;
-        end
-        grant_any = (grant_now != '0);
-        below = 1'b0;
-        for (int t = 0; t < 8; t++) begin
-            mask_next[t] = below;
-            below = below | grant_now[t];
-        end
-    end
+    assign eligible = rd_valid & ~grant_q;
+
+    rce_round_robin #(
+        .WIDTH (8)
+    ) u_round_robin (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .request   (eligible),
+        .allow     (credit_held),
+        .grant     (grant_now),
+        .grant_any (grant_any)
+    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            mask_q <= '1;
             grant_q <= '0;
         end else begin
-            if (grant_any) begin
-                mask_q <= mask_next;
-            end
             grant_q <= grant_now;
         end
     end

@@ -36,16 +36,10 @@ module rce_rsp_xbar #(
         logic [CREDIT_WIDTH-1:0] credit_q;
         logic [CREDIT_WIDTH-1:0] credit_up;
         logic [CREDIT_WIDTH-1:0] credit_down;
-        logic [7:0]              mask_q;
         logic [7:0]              push;
         logic [7:0]              waiting;
-        logic [7:0]              masked;
-        logic [7:0]              pick_masked;
-        logic [7:0]              pick_all;
         logic [7:0]              grant_now;
-        logic [7:0]              mask_next;
         logic                    grant_any;
-        logic                    below;
         logic [7:0]              grant_q;
         logic                    arrive_q;
 
@@ -60,45 +54,28 @@ module rce_rsp_xbar #(
                 push[t] = wq_push[4*t+n];
                 waiting[t] = (count_q[t] != '0) | push[t];
             end
-            masked = waiting & mask_q;
-            pick_masked = '0;
-            pick_all = '0;
-            for (int t = 7; t >= 0; t--) begin
-                if (masked[t]) begin
-                    pick_masked = 8'(1 << t);
-                end
-                if (waiting[t]) begin
-                    pick_all = 8'(1 << t);
-                end
-            end
-            if (credit_q == '0) begin
-                grant_now = '0;
-            end else if (masked != '0) begin
-                grant_now = pick_masked;
-            end else begin
-                grant_now = pick_all;
-            end
-            grant_any = (grant_now != '0);
-            below = 1'b0;
-            for (int t = 0; t < 8; t++) begin
-                mask_next[t] = below;
-                below = below | grant_now[t];
-            end
         end
+
+        rce_round_robin #(
+            .WIDTH (8)
+        ) u_round_robin (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .request   (waiting),
+            .allow     (credit_q != '0),
+            .grant     (grant_now),
+            .grant_any (grant_any)
+        );
 
         // Queued waiters and output credits
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                mask_q <= '1;
                 credit_q <= CREDIT_RESET;
                 arrive_q <= 1'b0;
                 for (int t = 0; t < 8; t++) begin
                     count_q[t] <= '0;
                 end
             end else begin
-                if (grant_any) begin
-                    mask_q <= mask_next;
-                end
                 if (grant_any & !out_free[n]) begin
                     credit_q <= credit_down;
                 end else if (out_free[n] & !grant_any) begin
