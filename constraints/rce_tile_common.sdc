@@ -41,7 +41,7 @@ set_input_delay {*}$outside -min 0 $grants
 
 # Tile number
 # tile_id is tied at the top and never changes. A nominal budget keeps its paths timed without making the
-# dispatch compare look critical.
+# read tag look critical.
 set_input_delay {*}$outside -max 100 [get_ports tile_id*]
 set_input_delay {*}$outside -min 0 [get_ports tile_id*]
 

@@ -289,7 +289,7 @@ they are what the RTL on each side must stay within.
      - nothing
      - 100 ps
      - 761 ps
-     - the dispatch compare
+     - the read tag
      -
 
 .. list-table:: Outputs
@@ -355,8 +355,8 @@ chain gate. ``core_clk`` is driven by a BUFx8, the top tree's branch buffer.
 copies of the one hardened tile. Case analysis would time one copy only, and
 a false path would leave an input cut in every mode, which sign-off fails. We
 time it as an ordinary input with a nominal budget of 100 ps, so that nothing
-is unconstrained and no exception is needed, while the dispatch compare is not
-timed as if the tie could arrive late. At the top the tie cells give it no
+is unconstrained and no exception is needed, while the read tag is not timed as
+if the tie could arrive late. At the top the tie cells give it no
 path to check.
 
 In ``shift`` the tile keeps these budgets, except the scan pins, which get

@@ -198,10 +198,13 @@ top's units.
    * - bus
      - from, to
      - wires
-   * - request broadcast (``req_valid``, ``req_tile``, ``req_bank``,
-       ``req_addr``, ``req_id``, ``req_tag``)
+   * - request broadcast (``req_bank``, ``req_addr``, ``req_id``,
+       ``req_tag``)
      - west strip to every tile, shared
-     - 4 x 78 = 312
+     - 4 x 74 = 296
+   * - request valids (``req_valid``)
+     - west strip to each tile
+     - 4 per tile
    * - room flags (``room_entry``, ``room_slot``)
      - each tile to the west strip
      - 5 per tile
@@ -214,10 +217,12 @@ top's units.
    * - read grants (``rd_grant``)
      - east strip to each tile
      - 1 per tile
-   * - response dispatch (``dsp_valid``, ``dsp_tag``, ``dsp_echo``,
-       ``dsp_data``)
+   * - response dispatch (``dsp_tag``, ``dsp_echo``, ``dsp_data``)
      - east strip to every tile, shared
-     - 105
+     - 104
+   * - dispatch valid (``dsp_valid``)
+     - east strip to each tile
+     - 1 per tile
    * - store credits (``dsp_credit``)
      - each tile to the east strip
      - 1 per tile
@@ -255,6 +260,11 @@ therefore largest at the boundary between columns 2 and 3.
      - 1,225
    * - column 3 to east strip
      - 645
+
+These counts were made when the tiles still compared a shared tile number.
+With the valids decoded per tile at the top, the shared broadcast lost 16
+wires and the dispatch one, and each tile gained four request valids and one
+dispatch valid, which moves every boundary by fewer than ten wires.
 
 The tile's pin order follows this. Pins of the buses that run west (broadcast,
 room flags, events, push and grant, port buses) sit in the west part of the
