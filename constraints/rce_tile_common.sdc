@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Request broadcast, from the west
-set broadcast [get_ports {req_valid* req_bank* req_addr* req_id* req_tag*}]
+set broadcast [get_ports {req_valid* req_bank_valid* req_bank* req_addr* req_id* req_tag*}]
 set_input_delay {*}$outside -max 600 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 

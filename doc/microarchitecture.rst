@@ -60,7 +60,8 @@ Request path
      - west, ``rce_hash``, ``rce_req_xbar``
      - hash of the head request, arbitration of the four heads over the 32
        banks against the tiles' room flags, broadcast register with a valid
-       for each lane in each tile
+       for each lane in each tile and a request bit for each bank in each
+       tile
    * - 2
      - spine to tile
      - broadcast registered at the tile's input
@@ -175,6 +176,15 @@ except ``tile_id``, which is tied, and the dispatch word, which the ingress
 selects from its edge register and buffer with registered selects. The top
 decodes the tile number of each request and response into the valids that it
 sends, so ``req_valid`` and ``dsp_valid`` reach only the tile they are for.
+It also decodes the bank of each granted lane into ``req_bank_valid``, which
+is the OR over the tile's lanes of ``req_valid`` and a match of ``req_bank``.
+The tile opens its bank address gates and counts its takes from the free list
+on these bits without decoding the lanes first, and keeps ``req_valid`` and
+``req_bank`` to steer each lane's address, ID and tag into its bank and slot.
+The two encodings must agree, and the tile asserts that they do. For example,
+if lane 2 carries a request for bank 1 and lane 0 one for bank 3, the tile sees
+``req_valid`` 0101 and ``req_bank_valid`` 1010 (bit 3 first), and bank 1 takes
+the first free slot and bank 3 the second.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +218,10 @@ sends, so ``req_valid`` and ``dsp_valid`` reach only the tile they are for.
      - in
      - 4
      - broadcast lane N (from port N) holds a request for this tile
+   * - ``req_bank_valid``
+     - in
+     - 4
+     - some lane holds a request for bank b of this tile
    * - ``req_bank``
      - in
      - 4 x 2
@@ -318,7 +332,7 @@ Top units
      - H3 hash of a word address to tile and bank
    * - ``rce_req_xbar``
      - arbitration of the four heads over the 32 banks, broadcast register,
-       lane valids for each tile
+       lane valids and bank request bits for each tile
    * - ``rce_rsp_xbar``
      - per-port grant of one tile a cycle, waiter counts and output credits,
        grant registers, and the AND-OR chain of the port buses
@@ -349,6 +363,15 @@ waiter slot, a queue word, a response-store entry, a buffer word) sits behind
 its own ``rce_clock_gate``, whose enable includes the synchronous reset, so a
 reset clears valid bits, read-pending bits and the free list whatever the gates
 were doing. The gate's test enable is ``scan_en``.
+
+A gate's clock pin sits ahead of its registers in the clock tree, so its
+enable has less time than a data input. In the tile, an enable that starts at
+an input pin is therefore the pin, at most one AND or OR with a register or
+with logic of registers only, and the reset. The bank address gates use
+``req_bank_valid``, the lane gates ``req_valid``, the response store gates
+``dsp_valid`` and the registered free entry. The read offer registers are
+clocked on ``rd_grant``, or on a pending read while no offer stands, and hold
+their value in the data path when the select finds nothing.
 
 ASAP7's scan flops have no asynchronous reset. The logic therefore uses
 synchronous reset from ``rce_reset_sync``, whose own flops are the only ones

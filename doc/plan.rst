@@ -205,6 +205,9 @@ top's units.
    * - request valids (``req_valid``)
      - west strip to each tile
      - 4 per tile
+   * - bank requests (``req_bank_valid``)
+     - west strip to each tile
+     - 4 per tile
    * - room flags (``room_entry``, ``room_slot``)
      - each tile to the west strip
      - 5 per tile

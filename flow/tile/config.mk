@@ -41,7 +41,7 @@ export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M3 M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/tile_pins.tcl
 export RCE_PIN_ORDER = room_entry room_slot wq_push wq_grant ev_alloc ev_merge ev_drop \
-                       req_valid req_bank req_addr req_id req_tag \
+                       req_valid req_bank_valid req_bank req_addr req_id req_tag \
                        core_clk \
                        wtr_valid wtr_id wtr_tag wtr_data rst_n tile_id scan_en scan_in scan_out \
                        dsp_valid dsp_tag dsp_echo dsp_data dsp_credit rd_grant rd_valid rd_addr rd_tag

@@ -1,9 +1,9 @@
 // Broadcast input register and the per-bank pick of the lane addressed to it.
-// A lane's valid is already decoded for this tile by the top. The lane select
-// is done ahead of the input register, so each bank's compare starts straight
-// from its own address register, and so is the one-hot order of each request
-// among this cycle's takes from the free list. Requester ID and tag stay per
-// lane for the waiter slot writes.
+// Lane valids and bank requests arrive already decoded for this tile, so each
+// bank's address gate opens on its own request pin and the take order starts
+// from the four request bits. The lane select is done ahead of the input
+// register, so each bank's compare starts straight from its own address
+// register. Requester ID and tag stay per lane for the waiter slot writes.
 module rce_lane_select #(
     parameter int LANES = 4,
     parameter int BANKS = 4
@@ -13,6 +13,7 @@ module rce_lane_select #(
     input  logic                         scan_en,
 
     input  logic [LANES-1:0]             req_valid,
+    input  logic [BANKS-1:0]             req_bank_valid,
     input  logic [LANES*2-1:0]           req_bank,
     input  logic [LANES*52-1:0]          req_addr,
     input  logic [LANES*8-1:0]           req_id,
@@ -29,38 +30,36 @@ module rce_lane_select #(
 );
 
     logic [LANES-1:0][BANKS-1:0] select_next;
-    logic [BANKS-1:0]            request_next;
+    logic [BANKS-1:0][LANES-1:0] bank_lanes;
     logic [BANKS-1:0][BANKS-1:0] bank_order_next;
     logic [LANES-1:0][BANKS-1:0] lane_order_next;
     logic [BANKS:0]              count_next;
 
-    // decode
+    // lane decode
     always_comb begin
-        request_next = '0;
         for (int l = 0; l < LANES; l++) begin
             for (int b = 0; b < BANKS; b++) begin
                 select_next[l][b] = req_valid[l] && (req_bank[2*l +: 2] == 2'(b));
-                request_next[b] = request_next[b] | select_next[l][b];
+                bank_lanes[b][l] = select_next[l][b];
             end
         end
     end
 
     // take order
+    // A lane takes the order of its own bank, picked by its bank pins, so the
+    // lane decode does not sit in front of the count.
     always_comb begin
         int lower;
         lower = 0;
         for (int b = 0; b < BANKS; b++) begin
             bank_order_next[b] = '0;
             bank_order_next[b][lower] = 1'b1;
-            lower = lower + int'(request_next[b]);
+            lower = lower + int'(req_bank_valid[b]);
         end
         count_next = '0;
         count_next[lower] = 1'b1;
         for (int l = 0; l < LANES; l++) begin
-            lane_order_next[l] = '0;
-            for (int b = 0; b < BANKS; b++) begin
-                lane_order_next[l] = lane_order_next[l] | ({BANKS{select_next[l][b]}} & bank_order_next[b]);
-            end
+            lane_order_next[l] = {BANKS{req_valid[l]}} & bank_order_next[req_bank[2*l +: 2]];
         end
     end
 
@@ -70,7 +69,7 @@ module rce_lane_select #(
             lane_take <= '0;
             take_count <= (BANKS+1)'(1);
         end else begin
-            bank_request <= request_next;
+            bank_request <= req_bank_valid;
             lane_take <= req_valid;
             take_count <= count_next;
         end
@@ -115,7 +114,7 @@ module rce_lane_select #(
 
         rce_clock_gate u_gate (
             .clk         (core_clk),
-            .enable      (request_next[b] || reset),
+            .enable      (req_bank_valid[b] || reset),
             .test_enable (scan_en),
             .gated_clk   (bank_clk)
         );
@@ -125,6 +124,15 @@ module rce_lane_select #(
         end
 
         assign bank_addr[b] = addr_q;
+    end
+
+    // checks
+    always_ff @(posedge core_clk) begin
+        if (!reset) begin
+            for (int b = 0; b < BANKS; b++) begin
+                assert (req_bank_valid[b] == (bank_lanes[b] != '0));
+            end
+        end
     end
 
 endmodule

@@ -116,32 +116,39 @@ module rce_read_select #(
     end
 
     // offer register
-    logic load;
+    // The offer registers are clocked on the grant pin, or on any pending read
+    // while no offer stands, and hold their value in the data path when there
+    // is nothing to pick. That keeps the select logic out of the gate enable.
+    logic offer_open;
+    logic offer_load;
     logic offer_clk;
 
-    assign load = !(rd_valid && !rd_grant) && (bank_has != '0);
+    assign offer_open = rd_grant || (!rd_valid && (read_pending != '0));
+    assign offer_load = bank_has != '0;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             rd_valid <= 1'b0;
         end else if (!rd_valid || rd_grant) begin
-            rd_valid <= (bank_has != '0);
+            rd_valid <= offer_load;
         end
     end
 
     rce_clock_gate u_offer_gate (
         .clk         (core_clk),
-        .enable      (load || reset),
+        .enable      (offer_open || reset),
         .test_enable (scan_en),
         .gated_clk   (offer_clk)
     );
 
     always_ff @(posedge offer_clk) begin
-        rd_addr <= pick_addr;
+        if (reset || offer_load) begin
+            rd_addr <= pick_addr;
+        end
         if (reset) begin
             rd_tag <= '0;
             bank_after <= '0;
-        end else begin
+        end else if (offer_load) begin
             rd_tag <= {pick_generation, tile_id, pick_bank, pick_entry};
             bank_after <= bank_reach << 1;
         end
@@ -149,16 +156,7 @@ module rce_read_select #(
 
     // A grant with nothing to follow clears the offered one-hot. It is then zero
     // whenever no offer stands, and the candidates need no rd_valid.
-    logic follow_clk;
-
-    rce_clock_gate u_follow_gate (
-        .clk         (core_clk),
-        .enable      (!rd_valid || rd_grant || reset),
-        .test_enable (scan_en),
-        .gated_clk   (follow_clk)
-    );
-
-    always_ff @(posedge follow_clk) begin
+    always_ff @(posedge offer_clk) begin
         for (int b = 0; b < BANKS; b++) begin
             if (reset) begin
                 offered[b] <= '0;
@@ -170,20 +168,12 @@ module rce_read_select #(
 
     // round-robin position in each bank
     for (genvar b = 0; b < BANKS; b++) begin : g_bank_position
-        logic               position_clk;
         logic [ENTRIES-1:0] after_q;
 
-        rce_clock_gate u_gate (
-            .clk         (core_clk),
-            .enable      ((load && bank_pick[b]) || reset),
-            .test_enable (scan_en),
-            .gated_clk   (position_clk)
-        );
-
-        always_ff @(posedge position_clk) begin
+        always_ff @(posedge offer_clk) begin
             if (reset) begin
                 after_q <= '0;
-            end else begin
+            end else if (bank_pick[b]) begin
                 after_q <= entry_reach[b] << 1;
             end
         end

@@ -15,6 +15,7 @@ module rce_tile #(
     output logic [3:0]     scan_out,
 
     input  logic [3:0]     req_valid,
+    input  logic [3:0]     req_bank_valid,
     input  logic [7:0]     req_bank,
     input  logic [207:0]   req_addr,
     input  logic [31:0]    req_id,
@@ -82,6 +83,7 @@ module rce_tile #(
         .reset            (reset),
         .scan_en          (scan_en),
         .req_valid        (req_valid),
+        .req_bank_valid   (req_bank_valid),
         .req_bank         (req_bank),
         .req_addr         (req_addr),
         .req_id           (req_id),

@@ -244,28 +244,30 @@ module rce_engine (
     logic [31:0]  room_entry;
     logic [7:0]   room_slot;
     logic [31:0]  req_valid;
+    logic [31:0]  req_bank_valid;
     logic [7:0]   req_bank;
     logic [207:0] req_addr;
     logic [31:0]  req_id;
     logic [47:0]  req_tag;
 
     rce_req_xbar u_req_xbar (
-        .clk        (core_clk),
-        .rst_n      (west_rst_n_q),
-        .scan_en    (scan_en),
-        .cfg_seed   (cfg_seed),
-        .head_valid (head_valid),
-        .head_addr  (head_addr),
-        .head_id    (head_id),
-        .head_tag   (head_tag),
-        .head_pop   (head_pop),
-        .room_entry (room_entry),
-        .room_slot  (room_slot),
-        .req_valid  (req_valid),
-        .req_bank   (req_bank),
-        .req_addr   (req_addr),
-        .req_id     (req_id),
-        .req_tag    (req_tag)
+        .clk            (core_clk),
+        .rst_n          (west_rst_n_q),
+        .scan_en        (scan_en),
+        .cfg_seed       (cfg_seed),
+        .head_valid     (head_valid),
+        .head_addr      (head_addr),
+        .head_id        (head_id),
+        .head_tag       (head_tag),
+        .head_pop       (head_pop),
+        .room_entry     (room_entry),
+        .room_slot      (room_slot),
+        .req_valid      (req_valid),
+        .req_bank_valid (req_bank_valid),
+        .req_bank       (req_bank),
+        .req_addr       (req_addr),
+        .req_id         (req_id),
+        .req_tag        (req_tag)
     );
 
     // Response crossbar
@@ -349,37 +351,38 @@ module rce_engine (
 
     for (genvar t = 0; t < 8; t++) begin : g_tile
         rce_tile u_tile (
-            .core_clk   (core_clk),
-            .rst_n      (core_rst_sync_n),
-            .tile_id    (3'(t)),
-            .scan_en    (scan_en),
-            .scan_in    (4'b0000),
-            .scan_out   (),
-            .req_valid  (req_valid[4*t +: 4]),
-            .req_bank   (req_bank),
-            .req_addr   (req_addr),
-            .req_id     (req_id),
-            .req_tag    (req_tag),
-            .room_entry (room_entry[4*t +: 4]),
-            .room_slot  (room_slot[t]),
-            .ev_alloc   (ev_alloc[4*t +: 4]),
-            .ev_merge   (ev_merge[4*t +: 4]),
-            .rd_valid   (rd_valid[t]),
-            .rd_addr    (rd_addr[52*t +: 52]),
-            .rd_tag     (rd_tag[12*t +: 12]),
-            .rd_grant   (rd_grant[t]),
-            .dsp_valid  (dsp_valid[t]),
-            .dsp_tag    (dsp_tag),
-            .dsp_echo   (dsp_echo),
-            .dsp_data   (dsp_data),
-            .dsp_credit (dsp_credit[t]),
-            .ev_drop    (ev_tile_drop[t]),
-            .wq_push    (wq_push[4*t +: 4]),
-            .wq_grant   (wq_grant[4*t +: 4]),
-            .wtr_valid  (wtr_valid[4*t +: 4]),
-            .wtr_id     (wtr_id[32*t +: 32]),
-            .wtr_tag    (wtr_tag[48*t +: 48]),
-            .wtr_data   (wtr_data[256*t +: 256])
+            .core_clk       (core_clk),
+            .rst_n          (core_rst_sync_n),
+            .tile_id        (3'(t)),
+            .scan_en        (scan_en),
+            .scan_in        (4'b0000),
+            .scan_out       (),
+            .req_valid      (req_valid[4*t +: 4]),
+            .req_bank_valid (req_bank_valid[4*t +: 4]),
+            .req_bank       (req_bank),
+            .req_addr       (req_addr),
+            .req_id         (req_id),
+            .req_tag        (req_tag),
+            .room_entry     (room_entry[4*t +: 4]),
+            .room_slot      (room_slot[t]),
+            .ev_alloc       (ev_alloc[4*t +: 4]),
+            .ev_merge       (ev_merge[4*t +: 4]),
+            .rd_valid       (rd_valid[t]),
+            .rd_addr        (rd_addr[52*t +: 52]),
+            .rd_tag         (rd_tag[12*t +: 12]),
+            .rd_grant       (rd_grant[t]),
+            .dsp_valid      (dsp_valid[t]),
+            .dsp_tag        (dsp_tag),
+            .dsp_echo       (dsp_echo),
+            .dsp_data       (dsp_data),
+            .dsp_credit     (dsp_credit[t]),
+            .ev_drop        (ev_tile_drop[t]),
+            .wq_push        (wq_push[4*t +: 4]),
+            .wq_grant       (wq_grant[4*t +: 4]),
+            .wtr_valid      (wtr_valid[4*t +: 4]),
+            .wtr_id         (wtr_id[32*t +: 32]),
+            .wtr_tag        (wtr_tag[48*t +: 48]),
+            .wtr_data       (wtr_data[256*t +: 256])
         );
     end
 

@@ -3,7 +3,7 @@
 // head of higher priority wants the same bank, so at most one lane reaches a
 // bank in a cycle. Priority is least recently granted, kept as one bit per
 // pair of ports, and the winners are registered on the broadcast lanes, with
-// a valid for each lane in each tile.
+// a valid for each lane in each tile and a request bit for each bank.
 module rce_req_xbar (
     input  logic         clk,
     input  logic         rst_n,
@@ -21,6 +21,7 @@ module rce_req_xbar (
     input  logic [7:0]   room_slot,
 
     output logic [31:0]  req_valid,
+    output logic [31:0]  req_bank_valid,
     output logic [7:0]   req_bank,
     output logic [207:0] req_addr,
     output logic [31:0]  req_id,
@@ -89,24 +90,40 @@ module rce_req_xbar (
 
     assign head_pop = grant;
 
-    // Lane valids for each tile
-    // The tile decode is registered here, so a tile takes its lanes without a
-    // compare at its input pins.
+    // Lane valids and bank requests for each tile
+    // The tile and bank decodes are registered here, so a tile takes its lanes
+    // and opens its bank gates without a compare at its input pins.
+    logic [7:0][3:0] lane_valid_next;
+    logic [7:0][3:0] bank_valid_next;
     logic [7:0][3:0] req_valid_q;
+    logic [7:0][3:0] req_bank_valid_q;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            req_valid_q <= '0;
-        end else begin
-            for (int t = 0; t < 8; t++) begin
+    always_comb begin
+        for (int t = 0; t < 8; t++) begin
+            for (int p = 0; p < 4; p++) begin
+                lane_valid_next[t][p] = grant[p] & (head_tile[p] == 3'(t));
+            end
+            for (int b = 0; b < 4; b++) begin
+                bank_valid_next[t][b] = 1'b0;
                 for (int p = 0; p < 4; p++) begin
-                    req_valid_q[t][p] <= grant[p] & (head_tile[p] == 3'(t));
+                    bank_valid_next[t][b] = bank_valid_next[t][b] | (grant[p] & (head_target[p] == 5'(4*t + b)));
                 end
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid_q <= '0;
+            req_bank_valid_q <= '0;
+        end else begin
+            req_valid_q <= lane_valid_next;
+            req_bank_valid_q <= bank_valid_next;
+        end
+    end
+
     assign req_valid = req_valid_q;
+    assign req_bank_valid = req_bank_valid_q;
 
     // The lane payload follows its head whenever the head is valid, so it
     // changes only when a new request reaches the head.
