@@ -20,5 +20,5 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # Scan chains
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

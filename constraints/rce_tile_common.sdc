@@ -45,7 +45,12 @@ set_input_delay {*}$outside -min 0 $grants
 set_input_delay {*}$outside -max 100 [get_ports tile_id*]
 set_input_delay {*}$outside -min 0 [get_ports tile_id*]
 
-# Headroom, events, read offer, credits and waiter buses
-set results [get_ports {room_entry* room_slot ev_alloc* ev_merge* ev_drop rd_valid rd_addr* rd_tag* dsp_credit wq_push* wtr_*}]
-set_output_delay {*}$outside -max 700 $results
+# Read offer, to the read arbiter in the east strip
+set offer [get_ports {rd_valid rd_addr* rd_tag*}]
+set_output_delay {*}$outside -max 700 $offer
+set_output_delay {*}$outside -min 0 $offer
+
+# Headroom, events, credits and waiter buses
+set results [get_ports {room_entry* room_slot ev_alloc* ev_merge* ev_drop dsp_credit wq_push* wtr_*}]
+set_output_delay {*}$outside -max 650 $results
 set_output_delay {*}$outside -min 0 $results

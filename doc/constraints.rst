@@ -312,31 +312,38 @@ they are what the RTL on each side must stay within.
    * - ``room_entry``, ``room_slot``
      - request arbitration, west
      - 605 ps (180 ps of arbitration)
-     - 700 ps
-     - 161 ps
-     - 120 ps
-     - 95, 41 ps
+     - 650 ps
+     - 211 ps
+     - 200 ps
+     - 45, 11 ps
    * - ``wq_push``, ``dsp_credit``, ``ev_*``
      - response crossbar counts, ingress credits, counters
      - 525 ps (100 ps of count logic)
-     - 700 ps
-     - 161 ps
-     - 120 ps
-     - 175, 41 ps
+     - 650 ps
+     - 211 ps
+     - 200 ps
+     - 125, 11 ps
    * - ``wtr_*``
      - AND-OR chain to the output stages, west
      - 515 ps (90 ps of chain and stage write)
-     - 700 ps
-     - 161 ps
-     - 120 ps
-     - 185, 41 ps
+     - 650 ps
+     - 211 ps
+     - 200 ps
+     - 135, 11 ps
    * - ``scan_out``
      - next chain element
      - 425 ps
-     - 700 ps
-     - 161 ps
-     - 120 ps
-     - 275, 41 ps
+     - 650 ps
+     - 211 ps
+     - 200 ps
+     - 225, 11 ps
+
+The tile's output paths were first planned at 120 ps. The tile's detailed
+placement (run r07) measured 196 ps from a status register in the middle of the
+tile to its pin: 67 ps of clock to QN, the inverter behind the QN-only scan
+flop, and about 100 um of wire with two buffers. Every output group whose top
+side has room therefore gives the tile 50 ps more (``-max`` 650 ps). The read
+offer keeps 700 ps, because its top side has only 35 ps to spare.
 
 The top needs its launch, the spine and 30 ps of skew on an input, and the
 spine (360 ps), its logic, 35 ps of setup and 30 ps of skew on an output. The

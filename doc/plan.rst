@@ -266,8 +266,10 @@ therefore largest at the boundary between columns 2 and 3.
 
 These counts were made when the tiles still compared a shared tile number.
 With the valids decoded per tile at the top, the shared broadcast lost 16
-wires and the dispatch one, and each tile gained four request valids and one
-dispatch valid, which moves every boundary by fewer than ten wires.
+wires and the dispatch one, and each tile gained four request valids, four
+bank requests and one dispatch valid. That adds at most 56 wires at a
+boundary (the west one), which keeps the peak under 1,280, or 73% of the free
+tracks.
 
 The tile's pin order follows this. Pins of the buses that run west (broadcast,
 room flags, events, push and grant, port buses) sit in the west part of the

@@ -46,8 +46,13 @@ input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["room_entry", "room_slot", "ev_*", "rd_valid", "rd_addr", "rd_tag", "dsp_credit", "wq_push", "wtr_*", "scan_out"]
+name = ["rd_valid", "rd_addr", "rd_tag"]
 output_ns = [0.0, 0.7]
+load_ff = 10
+
+[[timing.port]]
+name = ["room_entry", "room_slot", "ev_*", "dsp_credit", "wq_push", "wtr_*", "scan_out"]
+output_ns = [0.0, 0.65]
 load_ff = 10
 
 [[timing.port]]
