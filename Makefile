@@ -35,6 +35,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/flow.mk
+-include $(sort $(wildcard checks/*.mk))
 
 # The checks of every landing (CI): sign-off's function checks, the tile through global placement, the
 # floorplan and scan targets, and the early constraint checks of both levels

@@ -8,8 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(RCE_ROOT)/build/flow
 FLOW_SCRIPTS := $(RCE_ROOT)/flow/scripts
 
-# Four threads for every tool run, whatever the machine has
-FLOW_CORES := 4
+# Eight threads for every tool run, whatever the machine has
+FLOW_CORES := 8
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -34,8 +34,10 @@ FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/grid.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FL
 PLACE_SCRIPTS     := $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/placed_checks.tcl \
                      $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/check_supply.tcl
 
-.PHONY: tile-synth tile-constraints tile-floorplan tile-gplace tile-place tile-cts tile-abstract
-.PHONY: engine-synth engine-constraints engine-floorplan engine-gplace engine-place
+.PHONY: tile-synth tile-constraints tile-floorplan tile-gplace tile-place tile-cts tile-grt tile-route tile-final
+.PHONY: tile-abstract
+.PHONY: engine-synth engine-constraints engine-floorplan engine-gplace engine-place engine-cts engine-grt
+.PHONY: engine-route engine-final
 
 # Tile
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -44,6 +46,9 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-gplace: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 tile-abstract: $(TILE_RESULTS)/rce_tile.lef
 
 # ORFS reads a copy of SDC_FILE from its results folder. The flow therefore reads a one-line file that
@@ -79,7 +84,19 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $
     $(FLOW_SCRIPTS)/post_cts.tcl
 	$(call orfs,tile) do-4_1_cts do-4_cts
 
-$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk
+	$(call orfs,tile) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(call orfs,tile) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(call orfs,tile) do-gds
+
+$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC)
 	$(call orfs,tile) rce-abstract
 
 # Engine
@@ -88,6 +105,10 @@ engine-constraints: $(ENGINE_RESULTS)/1_4_constraints.ok
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-gplace: $(ENGINE_RESULTS)/3_3_place_gp.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-final: $(ENGINE_RESULTS)/6_final.gds
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) $(ENGINE_SDC) $(FLOW_DIR)/engine/config.mk $(SYNTH_SCRIPTS) \
     $(FLOW_BUILD)/engine/flow.sdc $(TILE_RESULTS)/rce_tile.lef
@@ -107,6 +128,22 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SC
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
 	$(call orfs,engine) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR)/engine/cts.mk) \
+    $(wildcard $(FLOW_SCRIPTS)/engine_cts*.tcl)
+	$(call orfs,engine) do-4_1_cts do-4_cts
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk
+	$(call orfs,engine) do-5_1_grt
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call orfs,engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/engine_final_rc.tcl
+	$(call orfs,engine) do-finish
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+	$(call orfs,engine) do-gds
 
 # Functional path summaries of the placed levels
 .PHONY: tile-paths engine-paths

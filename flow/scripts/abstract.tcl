@@ -1,22 +1,25 @@
 # Tile abstract: timing view of one corner and the LEF
-source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] grid.tcl]
 
-set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
-load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+# The view reads the functional SDC itself rather than the stage's written copy, which carries the clock
+# port's driving cell into every arc.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(RCE_VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  source $::env(RCE_SCRIPTS)/pre_cts.tcl
+  estimate_parasitics -placement
+}
+set ::writing_views 1
+set ::clock_tree_built 1
+read_sdc $::env(RCE_FUNC_SDC)
 
 # The model must not carry the port's source latency.
 set_clock_latency -source 0 [all_clocks]
-
-# Before the clock tree, the clock is ideal: the unbuffered clock net would otherwise put some 400 ps of
-# wire delay into the model as clock insertion.
-if {[string compare $stage 4_cts] < 0} {
-  unset_propagated_clock [all_clocks]
-  set_clock_latency 0 [all_clocks]
-} else {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 set corner $::env(RCE_ABSTRACT_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

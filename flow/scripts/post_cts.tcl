@@ -1,12 +1,13 @@
-# After the tree: port budgets against the built tree's mean arrival, then setup repair of the worst paths
-# Hold is repaired after global routing: before it, a full hold repair spent 3,400 buffers on scan paths
-# between gated branches and stalled.
+# After the tree: port budgets against the built tree's mean arrival, then setup repair of the worst tenth
+# Hold is repaired after global routing. The clock-gate enables miss by up to 120 ps here, because each
+# gate's clock pin sits about 75 ps ahead of its registers, and a full repair only stalls on them.
 set ::clock_tree_built 1
 read_sdc $::env(RCE_FUNC_SDC)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -setup_margin 0
+repair_timing -setup -repair_tns 10 -setup_margin 0 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 report_clock_skew -digits 1

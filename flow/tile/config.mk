@@ -62,4 +62,5 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 include $(FLOW_DIR)/tile/cts.mk
+include $(FLOW_DIR)/tile/route.mk
 include $(FLOW_DIR)/orfs_steps.mk

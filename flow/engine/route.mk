@@ -1,0 +1,8 @@
+# Routing and finish of rce_engine
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
+
+# The tiles' GDS is merged into the engine's
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
