@@ -81,7 +81,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/de
 	$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $(FLOW_SCRIPTS)/pre_cts.tcl \
-    $(FLOW_SCRIPTS)/post_cts.tcl
+    $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/gate_skew.tcl
 	$(call orfs,tile) do-4_1_cts do-4_cts
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk

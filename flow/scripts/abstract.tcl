@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] grid.tcl]
 
 # The view reads the functional SDC itself rather than the stage's written copy, which carries the clock
 # port's driving cell into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(RCE_VIEW_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb

@@ -1,8 +1,11 @@
 # After the tree: port budgets against the built tree's mean arrival, then setup repair of the worst tenth
-# Hold is repaired after global routing. The clock-gate enables miss by up to 120 ps here, because each
-# gate's clock pin sits about 75 ps ahead of its registers, and a full repair only stalls on them.
+# Hold is repaired after global routing. Clock-gate enables that still miss after the gates' useful skew
+# stall a full repair, so it stops at the worst tenth.
 set ::clock_tree_built 1
 read_sdc $::env(RCE_FUNC_SDC)
+estimate_parasitics -placement
+source $::env(RCE_SCRIPTS)/gate_skew.tcl
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -setup_margin 0 -skip_last_gasp
 detailed_placement
