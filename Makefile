@@ -24,11 +24,21 @@ $(BUILD)/sim/Vrce_engine_tb: $(RTL_FILES) $(TB_FILES) sim/asap7_icg.v
 	  -Wno-ZERODLY --timescale 1ns/1ps --top-module rce_engine_tb --Mdir $(BUILD)/sim -o Vrce_engine_tb \
 	  sim/asap7_icg.v $(RTL_FILES) $(TB_FILES)
 
+# Every run ends on BENCH PASS or BENCH FAIL; the random run goes once for each seed of RANDOM_SEEDS.
+RANDOM_SEEDS ?= 1 2
+
 sim: $(BUILD)/sim/Vrce_engine_tb
-	@for test in $(TESTS); do \
-	  $(BUILD)/sim/Vrce_engine_tb +test=$$test +seed=$(SEED) +period_ns=0.888 > $(BUILD)/sim/$$test.log 2>&1; \
-	  printf '%-14s %s\n' $$test "$$(tail -n 1 $(BUILD)/sim/$$test.log)"; \
-	done
+	@status=0; \
+	for test in $(TESTS); do \
+	  for seed in $$( [ $$test = random ] && echo $(RANDOM_SEEDS) || echo $(SEED) ); do \
+	    log=$(BUILD)/sim/$$test-$$seed.log; \
+	    $(BUILD)/sim/Vrce_engine_tb +test=$$test +seed=$$seed +period_ns=0.888 > $$log 2>&1; \
+	    result=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	    printf '%-14s %-4s %s\n' $$test $$seed "$${result:-BENCH FAIL (no verdict)}"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # protocol models (rumur), outside CI
 model:

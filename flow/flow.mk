@@ -96,8 +96,12 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(call orfs,tile) do-gds
 
-$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC)
-	$(call orfs,tile) rce-abstract
+# The views come from the routed tile. CI, which stops the tile at placement, sets TILE_VIEW_STAGE = 3_place
+# for the engine's early checks.
+TILE_VIEW_STAGE ?= 6_final
+
+$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC)
+	$(call orfs,tile) rce-abstract RCE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 
 # Engine
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb

@@ -478,10 +478,15 @@ module rce_engine_tb;
 
     // Read fairness inside a tile: a read-pending entry may be overtaken by
     // about a tile's worth of entries allocated after it, one round of the
-    // read select, with some slack for the order of allocation
+    // read select, with some slack for the order of allocation. The read
+    // select takes turns among the entries of a bank, so while an entry waits
+    // no other entry of its bank is read twice. Each port streams into its own
+    // bank then, so the order of takes is the order of allocation.
     typedef struct {
         logic [51:0] addr;
+        logic [4:0]  bank;
         int          overtaken;
+        logic [15:0] passed;
     } fair_t;
 
     bit          fairness_on = 1'b0;
@@ -667,7 +672,9 @@ module rce_engine_tb;
             int t = bank_of(r.addr, seeds_now()) >> 2;
             fair_t f;
             f.addr      = r.addr;
+            f.bank      = bank_of(r.addr, seeds_now());
             f.overtaken = 0;
+            f.passed    = '0;
             fair_wait[t].push_back(f);
             fill_addrs[t].push_back(r.addr);
         end
@@ -788,6 +795,11 @@ module rce_engine_tb;
                         fair_worst = fair_wait[tile][i].overtaken;
                     if (fair_wait[tile][i].overtaken == 4 * (entries_seen > 8 ? entries_seen : 8) + 8)
                         fail($sformatf("tile %0d: the read of %013h was overtaken by %0d entries allocated after it", tile, fair_wait[tile][i].addr, fair_wait[tile][i].overtaken));
+                    if (fair_wait[tile][i].bank == tag_bank(t)) begin
+                        if (fair_wait[tile][i].passed[t[3:0]])
+                            fail($sformatf("tile %0d bank %0d: entry %0d read twice while the read of %013h waited", tile, t[5:4], t[3:0], fair_wait[tile][i].addr));
+                        fair_wait[tile][i].passed[t[3:0]] = 1'b1;
+                    end
                 end
                 fair_wait[tile].delete(found);
             end
@@ -2574,15 +2586,16 @@ module rce_engine_tb;
         wait_settled();
         wait_cycles(100);
 
-        // Across a seed commit, with the traffic checking the seeds in use
-        for (int d = 0; d <= 12; d++) begin
-            ahb_write(REG_SEED_STAGE + 8 * (d % 5), $urandom);
+        // Across a seed commit, from its data phase on, with the traffic
+        // checking the seeds in use
+        for (int d = -2; d <= 12; d++) begin
+            ahb_write(REG_SEED_STAGE + 8 * ((d + 5) % 5), $urandom);
             fork
                 ahb_write(REG_CONTROL, 32'h1);
-                fab_reset_after(1'b1, d);
+                fab_reset_after(d >= 0, d >= 0 ? d : d + 2);
             join
             wait_fab_edges_after_release(3);
-            ahb_read(REG_SEED + 8 * (d % 5), v);
+            ahb_read(REG_SEED + 8 * ((d + 5) % 5), v);
             wait_settled();
         end
 
@@ -2934,7 +2947,7 @@ module rce_engine_tb;
                 gen_mode[p]      = GEN_STREAM;
             end
             stream_hit_pct = 0;
-            wait_cycles(90);
+            wait_cycles(120);
             stream_hit_pct = 75;
             wait_cycles(90);
         end

@@ -15,12 +15,20 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 set ::writing_views 1
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {[string compare $stage 4_cts] >= 0}]
 read_sdc $::env(RCE_FUNC_SDC)
 
 # The model must not carry the port's source latency.
 set_clock_latency -source 0 [all_clocks]
-set_propagated_clock [all_clocks]
+
+# Before the clock tree (the early views of CI), the clock is ideal: the unbuffered clock net would
+# otherwise put some 400 ps of wire delay into the model as clock insertion.
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  unset_propagated_clock [all_clocks]
+  set_clock_latency 0 [all_clocks]
+}
 set corner $::env(RCE_ABSTRACT_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
