@@ -156,7 +156,10 @@ Bump array
 
 Supply enters from a VDD and VSS bump array at 50 um pitch over the whole
 engine, with the two nets alternating along every row and column. The
-engine's power grid and its IR report assume bump sites at x = 25 + 50i um
-and y = 25 + 50j um from its south-west corner, 40 sites in all, landing on its
-M9 straps. Each copy of the engine must therefore sit on the chip's bump grid
+engine's power grid and its IR report assume bump sites centred on the die,
+as many 50 um columns and rows as fit (44 sites on the present die, the first
+at x = 16.6 um and y = 28.4 um from its south-west corner), landing on its M9
+straps. The flow writes them to the sign-off configuration's bump table
+(signoff/rce_engine.bumps.toml), and stops if the committed table no longer
+matches the floorplan. Each copy of the engine must therefore sit on the chip's bump grid
 at that offset, or its IR runs must be repeated with the chip's real sites.

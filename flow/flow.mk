@@ -126,6 +126,8 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_4_constraints.ok $(FLOORP
     $(FLOW_SCRIPTS)/engine_outline.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
     $(FLOW_SCRIPTS)/engine_bumps.tcl
 	$(call orfs,engine) do-floorplan
+	@cmp -s $(ENGINE_RESULTS)/bumps.toml $(RCE_ROOT)/signoff/rce_engine.bumps.toml || { \
+	  echo "The engine's bumps moved: copy $(ENGINE_RESULTS)/bumps.toml to signoff/rce_engine.bumps.toml"; exit 1; }
 
 $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl
 	$(call orfs,engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -1,4 +1,4 @@
-include = "signoff/rce_engine.limits.toml"
+include = ["signoff/rce_engine.limits.toml", "signoff/rce_engine.bumps.toml"]
 design = "designs/rce_engine.json"
 patience = 4
 
