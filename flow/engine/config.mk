@@ -73,4 +73,6 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rce_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rce_tile_fast.lib
 
+include $(FLOW_DIR)/engine/cts.mk
 include $(FLOW_DIR)/orfs_steps.mk
+include $(FLOW_DIR)/engine/route.mk

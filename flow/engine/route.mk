@@ -6,3 +6,7 @@ export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
 
 # The tiles' GDS is merged into the engine's
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+
+# Setup repair after global routing stops at the worst tenth of the violating endpoints.
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP  = 1

@@ -1,0 +1,33 @@
+# After the tree: latency balance, port budgets against the built tree, setup and hold repair
+set scripts [file dirname [info script]]
+
+# Long clock wires
+# The tree builder leaves some leaf wires of 100 um and more, whose slew at the clock pins is over the 60 ps
+# that sign-off allows on ASAP7. They are split before the balance, which then sees the final tree.
+set_propagated_clock [all_clocks]
+repair_clock_nets -max_wire_length $::env(RCE_CLOCK_WIRE_UM)
+estimate_parasitics -placement
+
+# Latency balance
+source $scripts/engine_cts_balance.tcl
+detailed_placement
+
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(RCE_FUNC_SDC)
+estimate_parasitics -placement
+
+# Setup repair, then hold repair with a margin
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(RCE_HOLD_MARGIN_PS) -setup_margin 0
+detailed_placement
+estimate_parasitics -placement
+
+# Reports
+foreach corner [session_corners] {
+  puts [format "Corner %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+source $scripts/engine_cts_report.tcl
+report_engine_clock_tree $::env(RCE_TREE_CLOCK) $::env(REPORTS_DIR)/4_clock_tree.rpt
