@@ -52,9 +52,6 @@ model:
 ci:
 	checks/run_ci.sh
 
-# Full sign-off of both levels. The flow ends at placement for now, so the layout, deck and timing checks
-# that need a routed database and a GDS fail until the routing stages are in place.
+# Full sign-off: both levels rebuilt to GDS, the sign-off command on both, and the project's own checks
 signoff:
-	$(MAKE) tile-abstract engine-place
-	signoff run signoff/rce_tile.toml
-	signoff run signoff/rce_engine.toml
+	checks/run_signoff.sh
