@@ -16,3 +16,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # to the routed database's ECO.
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
+
+# Detailed routing stops after its second pass. The first full run took 30 minutes a pass and still had
+# 5,989 markers after three, most of them end-of-line keep-outs on M2; its congestion is the next fix.
+export DETAILED_ROUTE_END_ITERATION = 1
