@@ -1,7 +1,4 @@
-# Clock trunk of rce_engine and its branches to the tile copies
-# The stock tree builder then builds the register trees below the trunk's register root and the other clocks'
-# trees (CTS_ARGS -clk_nets). The tiles are balanced against the top's registers after the tree, by
-# engine_cts_balance.tcl.
+# Clock trunk of rce_engine and its branches to the tile copies, ahead of the stock tree builder
 source [file join [file dirname [info script]] engine_cts_common.tcl]
 
 # Clock wires are estimated on M5, which the trunk and the spine's branches use.
@@ -98,7 +95,7 @@ set channel_x [expr {($channel_west + $channel_east) / 2}]
 
 # The root buffer sits just north of the reserved M6 band over the channel, so that no buffer or via of
 # the trunk lands in the band.
-set band_top [expr {[$die yMin]}]
+set band_top [$die yMin]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M6" && [$box yMax] < $spine_low

@@ -69,11 +69,12 @@ proc group_arrival {sinks} {
 
 # Latest sink group below a net, for that net and every net below it
 proc latest_below {net} {
-  global latest
+  global latest direct
   lassign [clock_tree_of $net] nodes sinks
   set found {}
   if {[llength $sinks]} {
     set found [group_arrival $sinks]
+    dict set direct [$net getName] $found
   }
   foreach node $nodes {
     set below [latest_below [lindex $node 2]]
@@ -86,23 +87,33 @@ proc latest_below {net} {
 }
 
 proc update_latest {net} {
-  global latest
+  global latest direct
   set latest [dict create]
+  set direct [dict create]
   sta::worst_slack_cmd max
   return [latest_below $net]
 }
 
-# A chain of delay buffers in front of a tree cell's clock input
-proc insert_delay_chain {node count} {
+# A chain of buffers from a net to some of its pins, placed at the pins' centre. The last stage may be a
+# stronger cell where it drives a group of sinks.
+proc insert_chain {net pins count {last_cell ""}} {
   global delay_cell delay_chains
-  lassign $node inst iterm
   set block [ord::get_db_block]
-  set input_net [$iterm getNet]
-  lassign [$inst getLocation] x y
-  $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $iterm disconnect
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set input_net $net
+  for {set index 1} {$index <= $count} {incr index} {
     incr delay_chains
-    set buffer [odb::dbInst_create $block $delay_cell clk_delay_$delay_chains]
+    set cell [expr {$index == $count && $last_cell ne "" ? $last_cell : $delay_cell}]
+    set buffer [odb::dbInst_create $block $cell clk_delay_$delay_chains]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block clk_delay_${delay_chains}_out]
@@ -116,14 +127,64 @@ proc insert_delay_chain {node count} {
     }
     set input_net $output_net
   }
-  $iterm connect $input_net
+  foreach iterm $pins {
+    $iterm connect $input_net
+  }
 }
+
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach node [lindex [clock_tree_of $net] 0] {
+    lappend nets {*}[tree_nets [lindex $node 2]]
+  }
+  return $nets
+}
+
+set ::delay_chains 0
+set source_net [[[ord::get_db_block] findBTerm $::balance_clock] getNet]
+set branch_cell [[ord::get_db] findMaster $::env(RCE_BRANCH_BUFFER)]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Long leaf wires
+# The tree builder leaves a few leaf nets with a sink 100 um or more from its driver, where the clock slew
+# goes past the 60 ps that sign-off allows at the typical corner. On a leaf with a sink over
+# RCE_CLOCK_SLEW_PS, the sinks beyond RCE_CLOCK_WIRE_UM from the driver get a buffer of their own.
+set limit [ord::microns_to_dbu $::env(RCE_CLOCK_WIRE_UM)]
+set split 0
+foreach net [tree_nets $source_net] {
+  lassign [clock_tree_of $net] nodes sinks
+  if {[llength $nodes] || ![llength $sinks]} {
+    continue
+  }
+  set worst 0
+  foreach iterm $sinks {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+  }
+  if {$worst <= $::env(RCE_CLOCK_SLEW_PS)} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    insert_chain $net $far 1 $branch_cell
+    incr split
+  }
+}
+if {$split} {
+  global_connect
+  estimate_parasitics -placement
+}
+puts "Clock leaves split for slew: $split"
 
 # Level by level from the clock port, every subtree whose latest group lies more than half a delay step
 # before the target gets a chain, then timing is updated and its children are judged again.
-set ::delay_chains 0
-set source_net [[[ord::get_db_block] findBTerm $::balance_clock] getNet]
-estimate_parasitics -placement
 set target [update_latest $source_net]
 set step $::env(RCE_DELAY_STEP_PS)
 set level [lindex [clock_tree_of $source_net] 0]
@@ -139,7 +200,7 @@ while {[llength $level]} {
     if {$before ne ""} {
       set count [expr {int(($target - $before) / $step + 0.5)}]
       if {$count > 0} {
-        insert_delay_chain $node $count
+        insert_chain [[lindex $node 1] getNet] [list [lindex $node 1]] $count
         incr inserted $count
         lappend chains [list $net $count $before]
       }
@@ -164,6 +225,29 @@ while {[llength $level]} {
   }
   set level $next
 }
+
+# Sinks beside subtrees
+# Where a net drives sinks and tree cells together, the sinks alone can be early. They get a chain of their
+# own, whose last stage drives them.
+set mixed 0
+foreach net [tree_nets $source_net] {
+  lassign [clock_tree_of $net] nodes sinks
+  if {![llength $nodes] || ![llength $sinks] || ![dict exists $::direct [$net getName]]} {
+    continue
+  }
+  set count [expr {int(($target - [dict get $::direct [$net getName]]) / $step + 0.5)}]
+  if {$count > 0} {
+    insert_chain $net $sinks $count $branch_cell
+    incr inserted $count
+    incr mixed
+  }
+}
+if {$mixed} {
+  global_connect
+  estimate_parasitics -placement
+  update_latest $source_net
+}
+puts "Clock balance: $mixed sink groups beside subtrees delayed"
 
 # Fine trim of the tile branches
 # One delay buffer is a coarse step for the tiles, which hold most of the engine's registers. Each driver

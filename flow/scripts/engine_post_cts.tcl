@@ -1,14 +1,8 @@
 # After the tree: latency balance, port budgets against the built tree, setup and hold repair
 set scripts [file dirname [info script]]
 
-# Long clock wires
-# The tree builder leaves some leaf wires of 100 um and more, whose slew at the clock pins is over the 60 ps
-# that sign-off allows on ASAP7. They are split before the balance, which then sees the final tree.
-set_propagated_clock [all_clocks]
-repair_clock_nets -max_wire_length $::env(RCE_CLOCK_WIRE_UM)
-estimate_parasitics -placement
-
 # Latency balance
+set_propagated_clock [all_clocks]
 source $scripts/engine_cts_balance.tcl
 detailed_placement
 
@@ -18,7 +12,12 @@ read_sdc $::env(RCE_FUNC_SDC)
 estimate_parasitics -placement
 
 # Setup repair, then hold repair with a margin
+# The first hold pass stops with a few scan paths still short (RSZ-0064), and a second pass after
+# legalization clears them.
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(RCE_HOLD_MARGIN_PS) -setup_margin 0
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(RCE_HOLD_MARGIN_PS) -setup_margin 0
 detailed_placement
 estimate_parasitics -placement
