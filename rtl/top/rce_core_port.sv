@@ -49,6 +49,19 @@ module rce_core_port #(
     output logic        ev_stall
 );
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     localparam int REQ_WIDTH = 72;
     localparam int RSP_WIDTH = 84;
     localparam int FIFO_DEPTH = OUT_DEPTH - 1;
@@ -314,7 +327,7 @@ module rce_core_port #(
 
     // Checks
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(req_take & (skid_count_q == 2'd2)));
             assert (!(head_pop & (skid_count_q == 2'd0)));
             assert (!(out_write & (fill_q == FULL_FILL) & !pop));

@@ -21,6 +21,19 @@ module rce_read_arb (
     output logic         ev_read
 );
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Read credits
     // Both neighbours of the count are formed early, so the late grant only
     // selects among them.
@@ -126,7 +139,7 @@ module rce_read_arb (
 
     // Checks
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(credit_in_q & !grant_any & (credit_q == 6'h3f)));
         end
     end

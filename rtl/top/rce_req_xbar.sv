@@ -28,6 +28,19 @@ module rce_req_xbar (
     output logic [47:0]  req_tag
 );
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Hash of each head
     logic [2:0] head_tile [4];
     logic [1:0] head_bank [4];
@@ -163,7 +176,7 @@ module rce_req_xbar (
 
     // Checks
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             for (int p = 0; p < 4; p++) begin
                 for (int q = p + 1; q < 4; q++) begin
                     assert (!(grant[p] & grant[q] & (head_target[p] == head_target[q])));

@@ -33,6 +33,19 @@ module rce_rsp_ingress #(
     output logic        ev_drop
 );
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     localparam int WORD_WIDTH = 104;
     localparam int SINCE_WIDTH = $clog2(QUIET_CYCLES);
     localparam int OWED_WIDTH = $clog2(RSP_BUFFER + 1);
@@ -110,7 +123,7 @@ module rce_rsp_ingress #(
         end
 
         always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (rst_n && checks_armed) begin
                 assert (!(dsp_credit[t] & !spend[t] & (count_q == STORE_RESET)));
                 assert (!(spend[t] & !credit_ok[t]));
             end
@@ -321,7 +334,7 @@ module rce_rsp_ingress #(
 
     // Checks
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             logic       edge_now;
             logic [7:0] spend_now;
             edge_now = edge_live & ((edge_tile & credit_ok) != '0) & (select_q == '0);

@@ -26,6 +26,19 @@ module rce_rsp_xbar #(
     output logic [255:0]  out_data
 );
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
     localparam int CREDIT_WIDTH = $clog2(OUT_DEPTH + 1);
     localparam logic [COUNT_WIDTH-1:0] QUEUE_FULL = COUNT_WIDTH'(QUEUE_DEPTH);
@@ -133,7 +146,7 @@ module rce_rsp_xbar #(
 
         // Checks
         always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (rst_n && checks_armed) begin
                 assert (chain_valid == arrive_q);
                 assert (!(out_free[n] & !grant_any & (credit_q == CREDIT_RESET)));
                 for (int t = 0; t < 8; t++) begin
