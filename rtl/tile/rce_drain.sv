@@ -507,9 +507,22 @@ module rce_drain #(
         end
     end
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always_ff @(posedge core_clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             assert (!take || (store_free != '0));
             assert (!order_push || (order_count != (STORE_BITS+1)'(STORE_DEPTH)));
             for (int p = 0; p < PORTS; p++) begin

@@ -126,9 +126,22 @@ module rce_lane_select #(
         assign bank_addr[b] = addr_q;
     end
 
+    // Checks begin at the first reset, because a simulation may start in any state.
+    logic checks_armed;
+
+    initial begin
+        checks_armed = 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always_ff @(posedge core_clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             for (int b = 0; b < BANKS; b++) begin
                 assert (req_bank_valid[b] == (bank_lanes[b] != '0));
             end
