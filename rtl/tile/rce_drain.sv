@@ -507,18 +507,22 @@ module rce_drain #(
         end
     end
 
-    // Checks begin at the first reset, because a simulation may start in any state.
-    logic checks_armed;
+    // Checks begin once the reset has been seen for three cycles, because a simulation may start in any
+    // state, the reset's own registers included.
+    logic [1:0] reset_cycles;
+    logic       checks_armed;
 
     initial begin
-        checks_armed = 1'b0;
+        reset_cycles = 2'd0;
     end
 
     always @(posedge core_clk) begin
-        if (reset) begin
-            checks_armed <= 1'b1;
+        if (reset && !checks_armed) begin
+            reset_cycles <= reset_cycles + 2'd1;
         end
     end
+
+    assign checks_armed = (reset_cycles == 2'd3);
 
     // checks
     always_ff @(posedge core_clk) begin
