@@ -8,3 +8,6 @@ e02-engine,565bb90,engine,detailed placement,40075,11.6,-238.0,-130599.8,1718,no
 r05-tile-cts,c36b8dd,tile,clock tree,not recorded,not recorded,-81.9,not kept,-45.1 (worst),not run,not run,not recorded,setup skew 169 ps; ICG enable of the response store; hold left for after routing
 e03-engine,c36b8dd,engine,detailed placement,38062,11.0,4.4,0.0,not recorded,not run,not run,4491.0,tile view from r05; engine total 271942 instances as placed
 r06-tile-grt,4266f3c,tile,global route (before its repair),29619,not recorded,not recorded,not recorded,not recorded,0,not run,not recorded,first global route: no overflow; M2 60.6% M3 48.6% M4 46.9% M5 15.9% M6 28.9%
+r07-tile-route,7af21f9,tile,detailed route (two passes) and GDS,36145,60.3,-44.5,-2415.0,+5.3 (FF),0,7190 router markers,5180.9,per-tile valids and bank requests; clock-gate skew; 2738 hold buffers; sign-off run with --record
+e04-engine-cts,e86512f,engine,clock tree (global route not converged),39056 (placement),11.0,-219.4,-2792.2,+14.1 (slow),not converged,not run,not recorded,tile views from r07's tree; east port registers -65.9 ps from the mean
+e05-engine-cts,15a1ccc,engine,clock tree,not recorded,11.0,-146.7,-2338.0,+10.3 (slow),not run,not run,not recorded,committed balance on e04's placement; port registers within 21 ps

@@ -58,3 +58,13 @@ load_ff = 10
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx8_ASAP7_75t_L"
+
+[[allow]]
+what = "unread_input"
+names = ["dsp_tag[6]", "dsp_tag[7]", "dsp_tag[8]"]
+reason = "the tile field of the dispatch tag is decoded at the top into each tile's own dsp_valid, and the tag bus is shared by all tiles"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_tag[3]"]
+reason = "the read tag keeps a 4-bit entry field; with 8 entries a bank its top bit is always 0"

@@ -8,53 +8,67 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The engine at detailed placement, run e03](runs/engine_place.png)
+![The engine after its clock tree, run e04](runs/engine_cts.png)
 
-*The engine at detailed placement (run e03): two rows of four tile copies, the
-spine between them, the west and east strips. Picture made by
-`flow/scripts/layout_png.tcl`.*
+*The engine after its clock tree (run e04, commit e86512f): two rows of four
+tile copies (the red bands are the reserved M6 bands over them), the spine
+between them, the west and east strips, and the core clock pin at the south
+edge. Picture made by `flow/scripts/layout_png.tcl`.*
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place at full size. Clock trees, routing, GDS and the
-sign-off run of both levels are the next work. The figures below are the
-latest of each kind, with the run and commit that gave them.
+**Status: not signed off.** The first pass through the whole flow has run
+on the tile: clock tree, global and detailed routing (capped at two passes),
+GDS, routed views and the sign-off command (run r07). The engine has been
+placed and given its clock tree (e04, e05); its global route did not converge
+in this pass, so its detailed routing, GDS and sign-off run are still to come.
+Every miss below is listed in `signoff/pending`. The RTL is frozen at commit
+dedafa1 (see `runs/rtl-freeze.rst`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| requests per 1,000 cycles, power-virus run | at least 4,000 | 4,000 | sign-off bench on RTL, c36b8dd |
-| reads per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, c36b8dd |
-| responses per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench on RTL, c36b8dd |
-| router response to first waiter, no contention | at most 8 cycles | 7 (RTL; final netlist not yet simulated) | sign-off bench on RTL, c36b8dd |
-| back-to-back hits to one address | one a cycle | 1 | sign-off bench on RTL, c36b8dd |
-| RTL line and branch coverage | at least 90% | 99.5% lines, 99.4% branches | sign-off coverage, c36b8dd |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, c36b8dd |
-| tile size | about 25,000 instances | 29,236 at placement (8 entries a bank) | r04, 565bb90 |
-| engine size | about 214,000 instances | 271,942 as placed (27% over; 8 entries a bank is the smallest allowed) | e03, c36b8dd |
-| tile placed setup slack, SS, 888 ps | no worse than -44 ps at placement | -27.5 ps | r04, 565bb90 |
-| engine placed setup slack, SS, 888 ps | no worse than -44 ps at placement | +4.4 ps (tile view after its tree, ideal clock in the top) | e03, c36b8dd |
-| SLVT share of cells | at most 32% | tile 18.0%, top 15.9% at placement | r04, e03 |
-| tile global route overflow | none | 0, 41.9% of resource used | r06, e9eeb29 |
-| setup and hold, both modes, both corners, routed | met | not run yet | |
-| static IR drop at 1.25 times the virus power | 3% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| requests per 1,000 cycles, power-virus run | at least 4,000 | 4,000 | sign-off bench, r07, 7af21f9 |
+| reads per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench, r07, 7af21f9 |
+| responses per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench, r07, 7af21f9 |
+| router response to first waiter, no contention | at most 8 cycles | 7 on RTL; 7 on netlists of the previous RTL (engine placement, tile tree) | sign-off bench, r07, 7af21f9; `make gatesim`, cb4b128 |
+| back-to-back hits to one address | one a cycle | 1 | sign-off bench, r07, 7af21f9 |
+| RTL line and branch coverage | at least 90% | 99.6% lines, 99.4% branches | sign-off coverage, 751b260 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, 751b260 |
+| tile size | about 25,000 instances | 31,026 at placement, 36,145 routed (2,738 hold buffers) | r07, 7af21f9 |
+| engine size | about 214,000 instances | top 39,056 at placement and 5,718 hold buffers after its tree; about 330,000 with eight routed tiles | e04, e86512f |
+| tile setup slack, SS, 888 ps, routed | at least 0 | -44.5 ps (235 of 11,285 endpoints) | r07, 7af21f9 |
+| tile hold slack, routed, all corners | at least 0 | +5.3 ps (FF) | r07, 7af21f9 |
+| tile port-register skew | 5% of the period (44.4 ps) | 89.9 ps (the clock-gate skew moved store registers) | r07, 7af21f9 |
+| engine setup slack after its tree, SS | at least 0 | -146.7 ps (per-tile bank requests) | e05, 15a1ccc |
+| engine port-register skew after its tree | 30 ps | -20.8 to +16.4 ps | e05, 15a1ccc |
+| SLVT share of cells | at most 32% | tile 17.7%, top 15.9%, engine 17.5% (placed databases) | `make slvt-share`, f2f4dff |
+| tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
+| engine global route overflow | none | not converged after 30 extra iterations (spine centre) | e04, e86512f |
+| tile DRC, routed | clean | 7,190 router markers after two passes; deck markers in 7 rules | r07, 7af21f9 |
+| tile LVS (traced) | clean | 334 shorts | r07, 7af21f9 |
+| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.73% at 1.0 times (sign-off's own run, limit 0.8%) | r07, 7af21f9 |
+| static IR drop, top and every placement | 3% per rail | top 12.9% VDD, 13.7% VSS on the placed engine | `make ir-report`, db86c17 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the project's test command: runs `make ci` (sign-off's lock, design, bench and mutants checks at both levels, the tile through global placement, the floorplan and scan target check, and sign-off's early constraint checks of both levels) and ends with `N passed, N failed` |
+| `.ci/run` | the project's test command: runs `make ci` (sign-off's lock, design, bench, coverage and mutants checks at both levels, the four-state reset check, the tile through global placement, the floorplan and scan target check, and sign-off's early constraint checks of both levels) and ends with `N passed, N failed` |
+| `make signoff` | rebuilds both levels to GDS, runs the sign-off command on both and every own check below, and ends with `N passed, N failed` |
 | `make sim` | the bench's twelve runs in Verilator, logs in `build/sim/` |
+| `make xcheck` | a short four-state Icarus run: no control output unknown after reset |
+| `make scan-shift`, `gatesim` | shift through every scan chain of both levels' netlists; the latency run on the netlists |
+| `make flat-timing`, `clock-report` | timing across the hierarchy (engine and tile netlists, each copy's SPEF, both modes, SS and FF); clock latency, skew, port-register skew and clock slew |
+| `make slvt-share`, `utilization`, `ir-report` | SLVT share of cells, utilization, and the static drop of every tile placement and the top over both power-virus runs |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi models of the protocol and of the bank pipeline (needs the Debian package `rumur`; outside CI) |
-| `make tile-place`, `tile-cts`, `tile-abstract` | the tile's flow, each stage saved under `build/flow/tile/` |
-| `make engine-place` | the top's flow through placement with the tile's abstract |
+| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-abstract` | the tile's flow, each stage saved under `build/flow/tile/`; views from the routed tile |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` | the top's flow with the tile's views |
 | `make tile-paths`, `engine-paths` | the functional paths of a placed level, by start point |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
-Four threads are used for every tool run. `.ci/run` took 38 minutes on a clean
-clone of commit 3d6475d (eight steps, `8 passed, 0 failed`),
-most of it in the tile's placement and clock tree and the top's synthesis;
-the aim is 20 minutes.
+Flow runs use eight threads and the own checks four. `.ci/run` took 26 minutes
+on a clean clone of commit 3ff1d48 with an empty home folder (nine steps,
+`9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
+placement.
 
 ## Tools the project needs
 
@@ -76,6 +90,6 @@ the aim is 20 minutes.
 | `model/` | the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow's configuration and Tcl hooks for both levels |
-| `checks/` | the project's own checks: floorplan and scan targets, and the CI driver |
+| `checks/` | the project's own checks (floorplan and scan targets, scan shift, gate and four-state simulation, flat timing, clock and port skew, SLVT share, utilization, IR drop) and the CI and sign-off drivers |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
