@@ -237,3 +237,15 @@ Second review
        engine's west and east edges, free of wires, straps and pins at both
        levels, and the abstracts show them open.
      - floorplan check of both levels and of the engine's abstract (planned)
+
+Changes since the review
+------------------------
+
+Two later changes move work from the tiles into the top's spine registers:
+the top decodes each tile's request valids, bank requests and dispatch
+valid, so the tile compares nothing against ``tile_id`` on its inputs
+(microarchitecture, tile ports). They add 36 wires per tile to the spine and
+40 registers to the top, and leave every cycle count unchanged. They have not
+been through a review of their own yet. The first engine run after them
+(e05) shows their cost: the per-tile bank requests are the top's worst setup
+path at -147 ps.
