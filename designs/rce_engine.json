@@ -1,6 +1,7 @@
 {
   "top": "rce_engine",
   "files": [
+    "rtl/common/rce_check_arm.sv",
     "rtl/common/rce_clock_gate.sv",
     "rtl/common/rce_sync.sv",
     "rtl/common/rce_reset_sync.sv",

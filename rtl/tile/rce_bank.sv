@@ -179,9 +179,18 @@ module rce_bank #(
     assign entry_generation = generation;
     assign entry_valid = valid;
 
+    // Checks
+    logic checks_armed;
+
+    rce_check_arm u_check_arm (
+        .clk   (core_clk),
+        .reset (reset),
+        .armed (checks_armed)
+    );
+
     // checks
     always_ff @(posedge core_clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             assert ((match & (match - 1'b1)) == '0);
             assert (!allocate || (valid != '1));
             assert (!close_match || ((close_select & pending) == '0));

@@ -126,22 +126,14 @@ module rce_lane_select #(
         assign bank_addr[b] = addr_q;
     end
 
-    // Checks begin once the reset has been seen for three cycles, because a simulation may start in any
-    // state, the reset's own registers included.
-    logic [1:0] reset_cycles;
-    logic       checks_armed;
+    // Checks
+    logic checks_armed;
 
-    initial begin
-        reset_cycles = 2'd0;
-    end
-
-    always @(posedge core_clk) begin
-        if (reset && !checks_armed) begin
-            reset_cycles <= reset_cycles + 2'd1;
-        end
-    end
-
-    assign checks_armed = (reset_cycles == 2'd3);
+    rce_check_arm u_check_arm (
+        .clk   (core_clk),
+        .reset (reset),
+        .armed (checks_armed)
+    );
 
     // checks
     always_ff @(posedge core_clk) begin

@@ -181,9 +181,18 @@ module rce_read_select #(
         assign entry_after[b] = after_q;
     end
 
+    // Checks
+    logic checks_armed;
+
+    rce_check_arm u_check_arm (
+        .clk   (core_clk),
+        .reset (reset),
+        .armed (checks_armed)
+    );
+
     // checks
     always_ff @(posedge core_clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             assert (!rd_grant || rd_valid);
         end
     end

@@ -253,9 +253,18 @@ module rce_waiter_store #(
         end
     end
 
+    // Checks
+    logic checks_armed;
+
+    rce_check_arm u_check_arm (
+        .clk   (core_clk),
+        .reset (reset),
+        .armed (checks_armed)
+    );
+
     // checks
     always_ff @(posedge core_clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             assert ((SLOT_BITS+1)'(takes) <= free_count);
             for (int a = 0; a < LANES; a++) begin
                 for (int b = a + 1; b < LANES; b++) begin

@@ -33,22 +33,14 @@ module rce_rsp_ingress #(
     output logic        ev_drop
 );
 
-    // Checks begin once the reset has been seen for three cycles, because a simulation may start in any
-    // state, the reset's own registers included.
-    logic [1:0] reset_cycles;
-    logic       checks_armed;
+    // Checks
+    logic checks_armed;
 
-    initial begin
-        reset_cycles = 2'd0;
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n && !checks_armed) begin
-            reset_cycles <= reset_cycles + 2'd1;
-        end
-    end
-
-    assign checks_armed = (reset_cycles == 2'd3);
+    rce_check_arm u_check_arm (
+        .clk   (clk),
+        .reset (!rst_n),
+        .armed (checks_armed)
+    );
 
     localparam int WORD_WIDTH = 104;
     localparam int SINCE_WIDTH = $clog2(QUIET_CYCLES);
