@@ -92,7 +92,9 @@ Hold is met at every corner in both modes, the drop (0.73% against 0.8% at
 1.0 times the virus power) and power pass, and so do the constraint,
 exception, crossing, equivalence and electrical checks. Gate simulation
 failed on the RTL's own assertions, which fired before reset had acted from
-random starts; they wait for three reset cycles since dedafa1.
+random starts; they wait for three reset cycles since 8bae836 (rce_check_arm),
+and ``signoff run signoff/rce_tile.toml --only gatesim`` then passed 24 of 24
+(synthesized and final netlists, three random starts and all ones).
 
 Next fixes, from these reports: keep the clock-gate skew off gates whose
 registers capture port inputs (port skew), fewer M2 wires for the detailed

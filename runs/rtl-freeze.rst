@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit dedafa1. From that commit on, a change to
+The RTL is frozen at commit 8bae836. From that commit on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
@@ -22,8 +22,9 @@ The last changes before the freeze came from the first pass through the flow:
    * - e86512f
      - per-tile bank requests from the top; one read-select gate
      - bank address gate enables after the tree, -118 ps (r07)
-   * - 41490a8, 7f9fa7c, dedafa1
+   * - 41490a8, 7f9fa7c, dedafa1, 8bae836
      - the assertions of the top and the tile armed after three cycles of reset
+       (rce_check_arm)
      - sign-off's gate simulation of both levels' synthesized netlists failed
        before reset had acted, from random starts
 

@@ -21,7 +21,7 @@ GDS, routed views and the sign-off command (run r07). The engine has been
 placed and given its clock tree (e04, e05); its global route did not converge
 in this pass, so its detailed routing, GDS and sign-off run are still to come.
 Every miss below is listed in `signoff/pending`. The RTL is frozen at commit
-dedafa1 (see `runs/rtl-freeze.rst`).
+8bae836 (see `runs/rtl-freeze.rst`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
