@@ -339,7 +339,7 @@ they are what the RTL on each side must stay within.
      - 225, 11 ps
 
 The tile's output paths were first planned at 120 ps. The tile's detailed
-placement (run r07) measured 196 ps from a status register in the middle of the
+placement (run r07, at the RTL of 34b3397) measured 196 ps from a status register in the middle of the
 tile to its pin: 67 ps of clock to QN, the inverter behind the QN-only scan
 flop, and about 100 um of wire with two buffers. Every output group whose top
 side has room therefore gives the tile 50 ps more (``-max`` 650 ps). The read

@@ -10,3 +10,6 @@ export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 # Setup repair after global routing stops at the worst tenth of the violating endpoints.
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
+
+# Detailed routing stops after its second pass, as in the tile, for the first pass through the flow.
+export DETAILED_ROUTE_END_ITERATION = 1
