@@ -5,52 +5,26 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+source checks/steps.sh
 
-step() {
-    local name=$1
-    shift
-    local started=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s), last lines of $out/$name.log:"
-        tail -n 15 "$out/$name.log" | sed 's/^/    /'
-    fi
-}
-
-# sign-off reads the SDC verdict from its last line, so a run counts only when it ends in PASS, OPEN or PARTIAL
-verdict() {
-    local log=$1
-    shift
-    signoff run "$@" > "$log.full" 2>&1
-    local status=$?
-    cat "$log.full"
-    tail -n 1 "$log.full" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" && [ $status -eq 0 ]
+# A run counts only when it ends in PASS, OPEN or PARTIAL.
+function_verdict() {
+    verdict "PASS|OPEN|PARTIAL" "$@"
 }
 
 tile=build/flow/tile/results/asap7/rce_tile/base
 engine=build/flow/engine/results/asap7/rce_engine/base
 
-step function_engine verdict "$out/function_engine" signoff/rce_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_engine
-step function_tile verdict "$out/function_tile" signoff/rce_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile
+step function_engine function_verdict "$out/function_engine" signoff/rce_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_engine
+step function_tile function_verdict "$out/function_tile" signoff/rce_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile
 step xcheck make xcheck
 step tile_gplace make tile-gplace
 step tile_floorplan_targets env RCE_LEVEL=tile RCE_STAGE=floorplan RCE_ODB=$tile/2_floorplan.odb RCE_CONFIG=flow/tile/config.mk \
     openroad -no_init -exit -threads 4 checks/floorplan_targets.tcl
 step tile_placed_targets env RCE_LEVEL=tile RCE_STAGE=placed RCE_ODB=$tile/3_3_place_gp.odb RCE_CONFIG=flow/tile/config.mk \
     openroad -no_init -exit -threads 4 checks/floorplan_targets.tcl
-step early_tile verdict "$out/early_tile" signoff/rce_tile.toml --early $tile/3_3_place_gp.odb --out build/ci/early_tile
+step early_tile function_verdict "$out/early_tile" signoff/rce_tile.toml --early $tile/3_3_place_gp.odb --out build/ci/early_tile
 step engine_synth make TILE_VIEW_STAGE=3_place tile-abstract engine-synth
-step early_engine verdict "$out/early_engine" signoff/rce_engine.toml --early $engine/1_2_yosys.v --out build/ci/early_engine
+step early_engine function_verdict "$out/early_engine" signoff/rce_engine.toml --early $engine/1_2_yosys.v --out build/ci/early_engine
 
-if [ $failed -gt 0 ]; then
-    echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary
