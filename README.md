@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 ![The engine after its clock tree, run e04](runs/engine_cts.png)
 
 *The engine after its clock tree (run e04, commit e86512f): two rows of four
-tile copies (the red bands are the reserved M6 bands over them), the spine
+tile copies (in red, the top's M6 blockages over the reserved bands), the spine
 between them, the west and east strips, and the core clock pin at the south
 edge. Picture made by `flow/scripts/layout_png.tcl`.*
 
@@ -20,8 +20,9 @@ on the tile: clock tree, global and detailed routing (capped at two passes),
 GDS, routed views and the sign-off command (run r07). The engine has been
 placed and given its clock tree (e04, e05); its global route did not converge
 in this pass, so its detailed routing, GDS and sign-off run are still to come.
-Every miss below is listed in `signoff/pending`. The RTL is frozen at commit
-8bae836 (see `runs/rtl-freeze.rst`).
+Every miss below is listed in `signoff/pending`. `make signoff`, the rebuild of
+both levels from a clean checkout with every check, has not been run whole
+yet. The RTL is frozen at commit 8bae836 (see `runs/rtl-freeze.rst`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
