@@ -29,3 +29,28 @@ slot has that bit set at a hit.
 
 Not run: gate simulation of the synthesized and final netlists, which needs
 netlists that the flow does not yet write at both levels.
+
+At the freeze (8bae836)
+-----------------------
+
+``signoff run signoff/rce_engine.toml --only lock,design,bench,coverage,gatesim,mutants``
+on the frozen RTL:
+
+.. code-block:: none
+
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  coverage     3 of 3 items passed, 107 s
+   OPEN  gatesim      12 of 13 items passed, 108 s   (no final netlist of the engine yet)
+   PASS  mutants      2 of 2 items passed, 414 s
+   note: survivor 28 (all): rtl/top/rce_ahb_regs.sv:183: u_ahb_regs.fab_rst_n stuck at 1
+   note: survivor 29 (all): rtl/tile/rce_bank.sv:74: bit 3 of '{SLOT_BITS{match[e]}} & tail[e]' stuck at 0
+
+Survivor 28 cannot be seen at the pins: it leaves the commit write to the
+first seed enabled on the first fabric edge of a reset, and the
+synchronizer's second reset edge writes the reset value back before anything
+reads it. Survivor 29 is the bank's old-tail select bit 3, which needs a list
+whose tail slot has that bit set at a hit; the bench does not yet build one.
+The read-select survivor of the first draw is caught by the read-order check
+of the ``limits`` run. The gate simulation of the synthesized netlists passes
+every run at both levels; that of the tile's final netlist passes too
+(``--only gatesim``, 24 of 24).
