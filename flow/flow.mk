@@ -129,10 +129,12 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_4_constraints.ok $(FLOORP
 	@cmp -s $(ENGINE_RESULTS)/bumps.toml $(RCE_ROOT)/signoff/rce_engine.bumps.toml || { \
 	  echo "The engine's bumps moved: copy $(ENGINE_RESULTS)/bumps.toml to signoff/rce_engine.bumps.toml"; exit 1; }
 
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl \
+    $(FLOW_SCRIPTS)/engine_regions.tcl
 	$(call orfs,engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl \
+    $(FLOW_SCRIPTS)/engine_release_regions.tcl $(FLOW_SCRIPTS)/engine_place_repair.tcl
 	$(call orfs,engine) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR)/engine/cts.mk) \

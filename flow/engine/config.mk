@@ -49,14 +49,22 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(RCE_SCRIPTS)/engine_pdn.tcl
 export POST_PDN_TCL        = $(RCE_SCRIPTS)/engine_bumps.tcl
 export RCE_BUMP_PITCH_UM   = 50
+export RCE_BUMP_PAD_UM     = 10
 
 # Placement
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/engine_pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/engine_regions.tcl
+export RCE_WEST_REGION_HEIGHT_UM     = 90
+export RCE_WEST_REGION_SPINE_UM      = 90
+export GPL_KEEP_OVERFLOW             = 0
+export DONT_BUFFER_PORTS             = 1
+export PRE_RESIZE_TCL                = $(RCE_SCRIPTS)/engine_release_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCE_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(RCE_SCRIPTS)/placed_checks.tcl
-export POST_RESIZE_TCL               = $(RCE_SCRIPTS)/place_repair.tcl
+export POST_RESIZE_TCL               = $(RCE_SCRIPTS)/engine_place_repair.tcl
+export RCE_MAX_WIRE_UM               = 100
 export POST_DETAIL_PLACE_TCL         = $(RCE_SCRIPTS)/detail_checks.tcl
 export RCE_SCAN_CHAINS               = core_clk:16 fab_clk:1
 export RCE_TILE_SCAN_CHAINS          = 4

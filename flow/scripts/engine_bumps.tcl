@@ -1,6 +1,5 @@
 # Bump feed points for the IR analysis
-# Each bump feeds its net at the bump's height on the nearest M9 strap of that net. The list is written
-# as a [power] table that the sign-off configuration of the engine can include.
+# The list is written as a [power] table that the sign-off configuration of the engine can include.
 source [file join [file dirname [info script]] grid.tcl]
 
 set block [ord::get_db_block]
@@ -15,19 +14,22 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# A bump's pad, RCE_BUMP_PAD_UM on a side, lands on every M9 strap of its net that it covers, and each
+# of those straps becomes a feed point at the bump's height.
+set half [expr {$::env(RCE_BUMP_PAD_UM) / 2.0}]
 set sources [dict create VDD {} VSS {}]
 foreach site [bump_sites $::env(RCE_BUMP_PITCH_UM)] {
   lassign $site net_name x y
-  set nearest ""
-  foreach strap_x [dict get $straps $net_name] {
-    if {$nearest == "" || abs($strap_x - $x) < abs($nearest - $x)} {
-      set nearest $strap_x
+  set covered 0
+  foreach strap_x [lsort -real -unique [dict get $straps $net_name]] {
+    if {abs($strap_x - $x) <= $half} {
+      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $y]
+      incr covered
     }
   }
-  if {$nearest == "" || abs($nearest - $x) > 4.0} {
+  if {$covered == 0} {
     utl::error FLW 985 "No M9 strap of $net_name under the bump at ($x, $y)."
   }
-  dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $nearest $y]
 }
 
 set file_name $::env(RESULTS_DIR)/bumps.toml
@@ -38,6 +40,6 @@ foreach net_name {VDD VSS} {
   puts $stream "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
 }
 close $stream
-puts "Bumps: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS, written to $file_name"
+puts "Bump feed points: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS, written to $file_name"
 
 source [file join [file dirname [info script]] check_supply.tcl]

@@ -16,44 +16,57 @@ set first_bump [lindex [bump_sites $pitch] 0]
 
 define_pdn_grid -name engine -voltage_domains CORE -pins M9
 
-# Rails, tied up to M6 through M3 straps, so that M4 stays free for the spine
+# Rails, tied up to M6 through M3 and M5 straps, so that M4 stays free for the spine
+# The top's cells drive the spine's long wires and draw more current an area than the tiles, so the
+# straps stand twice as dense as the tile's.
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid engine -layer M3 -width 0.09 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M3 -width 0.09 -spacing 0.072 -pitch 2.7 -offset 1.65
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-# M6 strap pairs every 8.64 um in the spine and the strips
+# M6 strap pairs every 4.32 um in the spine and the strips
 # The M6 blockages over the reserved bands keep these straps out of them.
-add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.0
 
 # M7 straps over the whole engine, down to the tiles' M6 pins
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 
-# M8 and M9 strap pairs under every bump row and column
-# A pair is centred on its bumps, so that every bump pad covers a strap of its own net.
+# M8 and M9 strap pairs at a tenth of the bump pitch, a pair centred on every bump row and column
+# M8 and M9 have the sheet resistance of M7, so the straps cover most of the area. Straps under the bumps
+# alone (1.6 um every 50 um) left the tiles' pins 4.8% below the supply.
 set wide 1.6
-set gap 2.0
+set pair_pitch [expr {$pitch / 10.0}]
+set gap [expr {$pair_pitch / 2.0 - $wide}]
 set pair_offset [expr {($wide + $gap) / 2}]
-add_pdn_stripe -grid engine -layer M8 -width $wide -spacing $gap -pitch $pitch \
-  -offset [expr {[lindex $first_bump 2] - $core_y - $pair_offset}]
-add_pdn_stripe -grid engine -layer M9 -width $wide -spacing $gap -pitch $pitch \
-  -offset [expr {[lindex $first_bump 1] - $core_x - $pair_offset}]
+proc strap_offset {bump_um core_um pair_offset pair_pitch} {
+  set offset [expr {$bump_um - $core_um - $pair_offset}]
+  return [expr {$offset - floor($offset / $pair_pitch) * $pair_pitch}]
+}
+add_pdn_stripe -grid engine -layer M8 -width $wide -spacing $gap -pitch $pair_pitch \
+  -offset [strap_offset [lindex $first_bump 2] $core_y $pair_offset $pair_pitch]
+add_pdn_stripe -grid engine -layer M9 -width $wide -spacing $gap -pitch $pair_pitch \
+  -offset [strap_offset [lindex $first_bump 1] $core_x $pair_offset $pair_pitch]
 
 # Vias
 # The cut pitches keep V6 and V8 arrays at the spacing of the kit's rules, which pdngen's default arrays
 # break.
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M3}
+add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M3 M6}
+add_pdn_connect -grid engine -layers {M5 M6}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # Tile copies, joined at their M6 pins by the M7 straps above them
+# The halo keeps the M3 and M5 straps clear of the tiles' side edges, which the detailed placer's check of
+# blocked layers counts against the tile.
 set tile_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $tile_masters} {
     lappend tile_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name tiles -macro -cells $tile_masters -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name tiles -macro -cells $tile_masters -voltage_domains CORE -halo {0.5 0 0.5 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
