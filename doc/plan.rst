@@ -278,18 +278,17 @@ credit) in the east part, so a column's own wires do not add to the peak.
 
 M4 (pitch 48 nm) and M6 (pitch 64 nm) are horizontal in ASAP7. In 50 um they
 give 1,041 and 781 tracks. The spine's power grid leaves M4 free (its rows are
-tied up through M3 and M5 straps) and has M6 strap pairs every 4.32 um, which
-is eleven pairs in 50 um, each blocking about 12.5 tracks with its spacing.
+tied up through M3 and M5 straps) and has M6 strap pairs every 8.64 um, which
+is six pairs in 50 um, each blocking about 12.5 tracks with its spacing.
 
 .. code-block:: none
 
    M4   50 um / 0.048 um                 = 1,041 tracks
-   M6   50 um / 0.064 um - 11 x 12.5     =   643 tracks
-   free tracks                             1,684
-   peak demand  1,225 / 1,684            =   73%
+   M6   50 um / 0.064 um - 6 x 12.5      =   706 tracks
+   free tracks                             1,747
+   peak demand  1,225 / 1,747            =   70%
 
-That is above the 65% of the first estimate, partly for the denser M6 straps
-that the top's drop needs and partly because the read offers
+That is a little above the 65% of the first estimate, because the read offers
 run point to point (8 x 65 = 520 wires at the east end) where the estimate had
 a shared read bus of about 80. M2 and M3 are left to the spine's cells. The
 spine stays at 50 um unless the global route of the top reports overflow on
@@ -598,7 +597,7 @@ every bump column and row, and M7 straps down to the tiles' M6 pins and to the
 M6 straps of the spine and strips. In the spine and strips the top has an M1
 to M6 grid of its own. Its rows are tied up through M3 and M5 straps, so M4
 has no straps and only the via landings under the M6 straps, and its M6 strap
-pairs, every 4.32 um, stay out of the bands. The top's drop, from the bumps to
+pairs, every 8.64 um, stay out of the bands. The top's drop, from the bumps to
 the tile pins, must stay within 1.6% at the virus power. The floorplan document
 gives the strap widths and pitches that the flow builds.
 
