@@ -141,7 +141,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR
     $(wildcard $(FLOW_SCRIPTS)/engine_cts*.tcl)
 	$(call orfs,engine) do-4_1_cts do-4_cts
 
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl
 	$(call orfs,engine) do-5_1_grt
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb

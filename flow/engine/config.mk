@@ -50,14 +50,15 @@ export PDN_TCL             = $(RCE_SCRIPTS)/engine_pdn.tcl
 export POST_PDN_TCL        = $(RCE_SCRIPTS)/engine_bumps.tcl
 export RCE_BUMP_PITCH_UM   = 50
 export RCE_BUMP_PAD_UM     = 10
+export RCE_TOP_M6_PITCH_UM = 8.64
 
 # Placement
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/engine_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/engine_regions.tcl
-export RCE_WEST_REGION_HEIGHT_UM     = 90
-export RCE_WEST_REGION_SPINE_UM      = 90
+export RCE_WEST_REGION_HEIGHT_UM     = 120
+export RCE_WEST_REGION_SPINE_UM      = 110
 export GPL_KEEP_OVERFLOW             = 0
 export DONT_BUFFER_PORTS             = 1
 export PRE_RESIZE_TCL                = $(RCE_SCRIPTS)/engine_release_regions.tcl

@@ -3,6 +3,11 @@ export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/engine_grt.tcl
+
+# Global routing keeps its result when overflow is left after its extra iterations, so that the repair and
+# the detailed router can run; the overflow is reported, and the detailed router's markers judge it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The tiles' GDS is merged into the engine's
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds

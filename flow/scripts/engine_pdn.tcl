@@ -24,9 +24,10 @@ add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M3 -width 0.09 -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-# M6 strap pairs every 4.32 um in the spine and the strips
-# The M6 blockages over the reserved bands keep these straps out of them.
-add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.0
+# M6 strap pairs in the spine and the strips
+# The M6 blockages over the reserved bands keep these straps out of them. Pairs every 4.32 um took 12% of
+# the spine's M6 and left the global route of e06 far from converging, so they stand every 8.64 um.
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(RCE_TOP_M6_PITCH_UM) -offset 2.0
 
 # M7 straps over the whole engine, down to the tiles' M6 pins
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
