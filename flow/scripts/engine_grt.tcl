@@ -8,3 +8,27 @@ set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# Clock nets without the tree builder's double spacing
+# With it, the trunk in the middle channel and the west strip's clock nets stay congested, and the router
+# drops the rule net by net and starts its extra iterations again each time.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 995 "Clock nets without a non-default rule: $cleared"
+
+# The flow's incremental rounds after repair route without -allow_congestion and stop on the overflow that
+# the first route kept, so they get the flag too.
+if {[info commands ::rce_global_route] eq ""} {
+  rename ::global_route ::rce_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::rce_global_route {*}$args]
+  }
+}
