@@ -84,10 +84,11 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $
     $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/gate_skew.tcl
 	$(call orfs,tile) do-4_1_cts do-4_cts
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk $(FLOW_SCRIPTS)/tile_grt.tcl \
+    $(FLOW_SCRIPTS)/tile_hold.tcl
 	$(call orfs,tile) do-5_1_grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/tile_route.tcl
 	$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb

@@ -1,7 +1,12 @@
 # Routing, finish and views of rce_tile
 
-# Hold is repaired once, after global routing, with a margin for the flat timing at the top, which read
-# hold inside a block 4 to 6 ps worse than the block alone.
+# Layer capacities for global routing only, and routing keep-outs at the die edge while routing
+export PRE_GLOBAL_ROUTE_TCL  = $(RCE_SCRIPTS)/tile_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_route.tcl
+
+# Hold is repaired after global routing, in the flow's repair and once more in tile_hold.tcl, with a
+# margin for the flat timing at the top, which read hold inside a block 4 to 6 ps worse than the block alone.
+export POST_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_hold.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
@@ -12,11 +17,4 @@ export RCE_VIEW_STAGE = 6_final
 export RCE_VIEW_CORNERS  = slow fast typical
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
-# Setup repair after global routing stops at the worst tenth of the violating endpoints; the rest is left
-# to the routed database's ECO.
-export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
-
-# Detailed routing stops after its second pass. The first full run took 30 minutes a pass and still had
-# 5,989 markers after three, most of them end-of-line keep-outs on M2; its congestion is the next fix.
-export DETAILED_ROUTE_END_ITERATION = 1
