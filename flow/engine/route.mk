@@ -16,6 +16,10 @@ export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 # rounds after repair took longer than the first route (over 40 minutes in e07). Hold stands as repaired
 # after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ASAP7 has no antenna rules, and the flow's antenna round after an overflowed global route leaves the
+# router with no routes to extract parasitics from (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
 
