@@ -21,13 +21,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 995 "Clock nets without a non-default rule: $cleared"
 
-# The flow's incremental rounds after repair route without -allow_congestion and stop on the overflow that
-# the first route kept, so they get the flag too.
+# The flow's incremental rounds route without -allow_congestion and stop on the overflow that the first
+# route kept; after an incremental round with overflow the router also reports no routes to extract. With
+# no repair after global routing they have nothing to reroute, so they are skipped.
 if {[info commands ::rce_global_route] eq ""} {
   rename ::global_route ::rce_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {("-start_incremental" in $args || "-end_incremental" in $args) && $::env(SKIP_INCREMENTAL_REPAIR)} {
+      return
     }
     uplevel 1 [list ::rce_global_route {*}$args]
   }
