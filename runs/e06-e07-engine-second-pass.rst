@@ -158,10 +158,10 @@ round stopped on the kept overflow (GRT-0116), and after the antenna round,
 which ASAP7 does not need, the router had no routes left to extract
 parasitics from (EST-0005). The incremental rounds are now skipped while
 there is no repair after global routing, and the antenna round is off
-(8e76394 and the commit of this record). A global route of e07 with those
-settings was running when this record was written; detailed routing, the
-GDS and the engine's sign-off run did not happen in this pass, and every
-engine check that needs them stays in signoff/pending.
+(b5bdb62). With those settings the global route of e07 wrote its database
+in 19.6 minutes, with 1,571 overflows. Detailed routing, the GDS and the
+engine's sign-off run did not happen in this pass, and every engine check
+that needs them stays in signoff/pending.
 
 Next
 ----
