@@ -14,3 +14,4 @@ e05-engine-cts,15a1ccc,engine,clock tree,not recorded,11.0,-146.7,-2338.0,+10.3 
 r08a-tile-route,e26055b without its die-edge keep-outs and second hold round,tile,detailed route (converged) and GDS,35342,59.6,-15.5,-370.6,-8.9 (FF),0,0 router markers; deck clean,5124.8,no clock-gate skew on port-path gates; setup repair of every endpoint after the tree; own global-route capacities; sign-off run without --record
 e06-engine-grt,10b876e,engine,global route (stopped; not converging),40414 (placement),13.5,-186.7,-37024,+10.4 (slow),3.38 MB report after 10 iterations,not run,not recorded,denser top grid (M6 4.32 um); west region 90 x 90 um; 5863 hold buffers
 e07-engine-grt,8e76394,engine,global route (result kept with overflow),40625 (placement),13.6,-246.2,-49723,+12.7 (slow),1571,not run,not recorded,M6 8.64 um; west region 120 x 110 um; clock nets without their rule; detailed routing not run
+r08b-tile-route,e26055b,tile,detailed route (converged) and GDS,35399,59.7,-13.5,-530.8,+6.4 (FF),0,0 router markers; deck clean,5129.5,committed tile flow; sign-off run with --record: 25 passed; slack open

@@ -15,17 +15,16 @@ tile copies (in red, the top's M6 blockages over the reserved bands), the spine
 between them, the west and east strips, and the core clock pin at the south
 edge. Picture made by `flow/scripts/layout_png.tcl`.*
 
-**Status: not signed off.** The tile now routes clean (run r08a): its
-sign-off run passes routing, DRC, LVS, clocks and port skew with the other
-21 checks, and misses only setup (-15.5 ps, 90 endpoints) and hold (-8.9 ps,
-4 endpoints). The engine has a new top grid, a placement region for the west
-strip and its clock tree (e06, e07); its global route now finishes but keeps
-1,571 overflows (e07), and its detailed routing, GDS and sign-off run have
-not happened yet. Every miss below is listed in `signoff/pending`. The
-committed tile flow (e26055b) goes a step past r08a and has not finished a
-run of its own. `make signoff`, the rebuild of both levels from a clean
-checkout with every check, has not been run whole yet. The RTL is frozen at
-commit 8bae836 (see `runs/rtl-freeze.rst`).
+**Status: not signed off.** The tile now routes clean (run r08b, the
+committed tile flow): its sign-off run passes 25 checks, routing, DRC, LVS,
+clocks, port skew and hold among them, and misses only setup (-13.5 ps, 109
+of 11,285 endpoints). The engine has a new top grid, a placement region for
+the west strip and its clock tree (e06, e07); its global route now finishes
+but keeps 1,571 overflows (e07), and its detailed routing, GDS and sign-off
+run have not happened yet. Every miss below is listed in `signoff/pending`.
+`make signoff`, the rebuild of both levels from a clean checkout with every
+check, has not been run whole yet. The RTL is frozen at commit 8bae836 (see
+`runs/rtl-freeze.rst`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,19 +35,19 @@ commit 8bae836 (see `runs/rtl-freeze.rst`).
 | back-to-back hits to one address | one a cycle | 1 | sign-off bench, r07, 7af21f9 |
 | RTL line and branch coverage | at least 90% | 99.6% lines, 99.4% branches | sign-off coverage, 751b260 |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, 751b260 |
-| tile size | about 25,000 instances | 31,026 at placement, 35,342 routed | r08a (e26055b less two steps; runs/r08a-tile-routed.rst) |
+| tile size | about 25,000 instances | 31,026 at placement, 35,399 routed | r08b, e26055b (runs/r08-tile-routed.rst) |
 | engine size | about 214,000 instances | top 40,625 at placement and 5,700 hold buffers after its tree; about 330,000 with eight routed tiles | e07, b639de7 |
-| tile setup slack, SS, 888 ps, routed | at least 0 | -15.5 ps (90 of 11,285 endpoints) | r08a (e26055b less two steps) |
-| tile hold slack, routed, all corners | at least 0 | -8.9 ps (FF, 4 endpoints) | r08a (e26055b less two steps) |
-| tile port-register skew | 5% of the period (44.4 ps) | 15.3 ps (SS) | r08a (e26055b less two steps) |
+| tile setup slack, SS, 888 ps, routed | at least 0 | -13.5 ps (109 of 11,285 endpoints) | r08b, e26055b |
+| tile hold slack, routed, all corners | at least 0 | +6.4 ps (FF) | r08b, e26055b |
+| tile port-register skew | 5% of the period (44.4 ps) | 16.4 ps | r08b, e26055b |
 | engine setup slack after its tree, SS | at least 0 | -246.2 ps, TNS -49.7 ns (core port skid read slot through the hash and arbitration; dispatch into tile 0) | e07, b639de7 |
 | engine port-register skew after its tree | 30 ps | -18.6 to +18.1 ps | e07, b639de7 |
 | SLVT share of cells | at most 32% | tile 17.7%, top 15.9%, engine 17.5% (placed databases) | `make slvt-share`, f2f4dff |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 1,571 after ten extra iterations (M4 636; west region and middle channel) | e07, 8e76394 |
-| tile DRC, routed | clean | 0 router markers after nine passes; deck clean (36 of 96 windows, as sign-off samples them) | r08a (e26055b less two steps) |
-| tile LVS (traced) | clean | no short or open | r08a (e26055b less two steps) |
-| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r08a (e26055b less two steps) |
+| tile DRC, routed | clean | 0 router markers after eight passes; deck clean (36 of 96 windows, as sign-off samples them) | r08b, e26055b |
+| tile LVS (traced) | clean | no short or open | r08b, e26055b |
+| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r08b, e26055b |
 | static IR drop, top and every placement | 3% per rail | top's cells 3.9% VDD, 4.7% VSS; placements' sums 0.9% to 2.2% (placed e07, tile 4_cts) | `make ir-report`, b639de7 |
 
 ## Using the repository
