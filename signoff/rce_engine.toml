@@ -22,10 +22,10 @@ name = "shift"
 sdc = ["constraints/rce_engine_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "rce_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the seventeen chains stitched by location after synthesis"
+reason = "scan flops are swapped in and the seventeen chains stitched by location after synthesis; the tiles' scan inputs, tied low in the RTL, then join the chains, and the tiles read them only with scan_en high"
 
 [power]
 workload = "test=workload"
@@ -76,7 +76,7 @@ driver = "BUFx2_ASAP7_75t_L"
 # Clock-domain crossings of the specification: core_clk and fab_clk are asynchronous
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fab_rst_n"]
+from = ["core_rst_n", "fab_rst_n", "u_core_reset_sync.sync_stage2", "u_fab_reset_sync.sync_stage2"]
 modes = ["func"]
 reason = "asynchronous resets, released through rce_reset_sync and copied into the other domain by a two-stage synchronizer"
 
@@ -88,13 +88,19 @@ reason = "test_mode holds the synchronized resets inactive while the chains shif
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_config_handshake.request", "u_ahb_regs.u_config_handshake.acknowledge", "u_ahb_regs.u_read_handshake.request", "u_ahb_regs.u_read_handshake.acknowledge"]
-reason = "request and acknowledge levels of the four-phase handshakes between the fabric and core domains"
+from = ["u_ahb_regs.u_config_handshake.src_busy", "u_ahb_regs.u_config_handshake.acknowledge", "u_ahb_regs.u_read_handshake.src_busy", "u_ahb_regs.u_read_handshake.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshakes between the fabric and core domains; the request register carries the name of the src_busy output that it drives in the netlist"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_config_handshake.hold", "u_ahb_regs.u_read_handshake.hold", "u_ahb_regs.u_read_handshake.return_hold"]
 reason = "held words, captured with an enable that follows from the handshake's synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tile[*].u_tile.rd_tag"]
+to = ["u_read_arb.rtr_req_tag"]
+reason = "bit 3 of the tag's entry index is tied low inside the tile (eight entries a bank), so the tile's timing view gives that output no clock"
 
 [[allow]]
 what = "unread_input"

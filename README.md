@@ -8,20 +8,23 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The engine after its clock tree, run e04](runs/engine_cts.png)
+![The routed engine, run e07](runs/engine_e07_routed.png)
 
-*The engine after its clock tree (run e04, commit e86512f): two rows of four
-tile copies (in red, the top's M6 blockages over the reserved bands), the spine
-between them, the west and east strips, and the core clock pin at the south
-edge. Picture made by `flow/scripts/layout_png.tcl`.*
+*The routed engine (run e07, commit 8e76394 with the route settings of
+b5bdb62): two rows of four tile copies (in red, the top's M6 blockages over the
+reserved bands), the spine's wires between them, the west and east strips, and
+the core clock pin at the south edge. Picture made by
+`flow/scripts/layout_png.tcl`.*
 
 **Status: not signed off.** The tile now routes clean (run r08b, the
 committed tile flow): its sign-off run passes 25 checks, routing, DRC, LVS,
 clocks, port skew and hold among them, and misses only setup (-13.5 ps, 109
 of 11,285 endpoints). The engine has a new top grid, a placement region for
-the west strip and its clock tree (e06, e07); its global route now finishes
-but keeps 1,571 overflows (e07), and its detailed routing, GDS and sign-off
-run have not happened yet. Every miss below is listed in `signoff/pending`.
+the west strip and its clock tree (e06, e07). Its first routed GDS (e07, two
+detailed-route passes over a global route with 1,571 overflows) went through
+the sign-off command once: 21 checks pass, and rtl, routing, DRC, LVS, slack,
+clocks, electrical and levels are open (`runs/e07-engine-routed.rst`). Every
+miss below is listed in `signoff/pending`.
 `make signoff`, the rebuild of both levels from a clean checkout with every
 check, has not been run whole yet. The RTL is frozen at commit 8bae836 (see
 `runs/rtl-freeze.rst`).
@@ -41,6 +44,9 @@ check, has not been run whole yet. The RTL is frozen at commit 8bae836 (see
 | tile hold slack, routed, all corners | at least 0 | +6.4 ps (FF) | r08b, e26055b |
 | tile port-register skew | 5% of the period (44.4 ps) | 16.4 ps | r08b, e26055b |
 | engine setup slack after its tree, SS | at least 0 | -246.2 ps, TNS -49.7 ns (core port skid read slot through the hash and arbitration; dispatch into tile 0) | e07, b639de7 |
+| engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
+| engine DRC and LVS, routed | clean | 33,894 router markers after two passes; 6,122 deck markers; 893 shorts | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
+| static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine port-register skew after its tree | 30 ps | -18.6 to +18.1 ps | e07, b639de7 |
 | SLVT share of cells | at most 32% | tile 17.7%, top 15.9%, engine 17.5% (placed databases) | `make slvt-share`, f2f4dff |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
