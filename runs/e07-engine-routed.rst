@@ -88,7 +88,8 @@ clocks, electrical, levels``. The figures are in ``runs/signoff.csv``.
      - 893 shorts, VDD to VSS among them
    * - rtl
      - 1,335 registers unmatched between the final netlist and the RTL, and
-       1,029 registers and 64 tile inputs behind them not proved
+       1,029 registers and 64 tile inputs behind them not proved; passes
+       with the three register arrays below listed (--only rtl)
    * - levels
      - open while the tile's own sign-off is open
 
@@ -107,6 +108,17 @@ cross into the other domain as resets, bit 3 of each tile's ``rd_tag`` is a
 tie (eight entries a bank) and has no clock in the tile's view, and the
 tiles' scan inputs, tied low in the RTL, join the chains in the layout and
 are held at zero for the equivalence check.
+
+The rtl check paired registers by name, and Yosys maps three register arrays
+as memories whose flops are named after words of several elements:
+``u_counters.count[k][j]`` of the netlist is bit ``j % 32`` of
+``count[4k + j/32]``, and likewise the increments (two a word) and the
+response crossbar's queue counts (four a word). The wrong pairs then failed,
+and the registers around them lost their partners. The three arrays are now
+listed under ``[[retimed]]``, so that the check matches them by behaviour, and
+an rtl-only run on e07 passes: 20,522 of 20,616 points proved, the other 94
+(the hash's cone into the request crossbar and the ports' skid counts) on
+20,000 random cycles without a difference.
 
 The own IR report at 1.25 times the virus power reads more than sign-off's
 drop does, because the virus draws more: 4.4% (VDD) and 4.8% (VSS) for the

@@ -102,6 +102,19 @@ from = ["g_tile[*].u_tile.rd_tag"]
 to = ["u_read_arb.rtr_req_tag"]
 reason = "bit 3 of the tag's entry index is tied low inside the tile (eight entries a bank), so the tile's timing view gives that output no clock"
 
+# Register arrays that synthesis maps as memories
+[[retimed]]
+registers = ["u_counters.count"]
+reason = "Yosys maps the nine counters as a memory of four-counter words and names each flop after its word, so count[1][5] of the netlist is bit 5 of count[4]. Pairing by name would compare it with the wrong bit, so the check matches these flops by behaviour instead"
+
+[[retimed]]
+registers = ["u_counters.increment"]
+reason = "Yosys maps the nine increments as a memory of two-increment words and drops their constant bits, so increment[1][0] of the netlist is bit 0 of increment[2]. Pairing by name would compare it with the wrong bit, so the check matches these flops by behaviour instead"
+
+[[retimed]]
+registers = ["u_rsp_xbar.g_port*.count_q"]
+reason = "Yosys maps the eight queue counts of each port as a memory of four-count words, so count_q[1][0] of the netlist is bit 0 of count_q[4]. Pairing by name would compare it with the wrong bit, so the check matches these flops by behaviour instead"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
