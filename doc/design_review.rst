@@ -51,7 +51,9 @@ First review
      - The response port buses are AND-OR chains along the spine (340
        wires), and the spine is 50 um. Counted again from the tile ports, the
        busiest point of the spine carries 1,225 wires, 70% of its free M4 and
-       M6 tracks.
+       M6 tracks. Synthesis balanced the chains back into trees in the
+       middle of the spine (e07, 882 of 1,483 overflows there), so each
+       column's stage is now a kept wire.
      - global route of the top, congestion of the spine on M4 and M6
    * - 4
      - The response ingress was first in, first out, so one busy tile held up

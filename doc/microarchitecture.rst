@@ -57,11 +57,11 @@ Request path
      - west, ``rce_core_port``
      - request taken into the 2-entry skid buffer
    * - 1
-     - west, ``rce_hash``, ``rce_req_xbar``
-     - hash of the head request, arbitration of the four heads over the 32
-       banks against the tiles' room flags, broadcast register with a valid
-       for each lane in each tile and a request bit for each bank in each
-       tile
+     - west, ``rce_core_port``, ``rce_hash``, ``rce_req_xbar``
+     - hash of both skid words and the head's tile and bank selected,
+       arbitration of the four heads over the 32 banks against the tiles'
+       room flags, broadcast register with a valid for each lane in each tile
+       and a request bit for each bank in each tile
    * - 2
      - spine to tile
      - broadcast registered at the tile's input
@@ -81,6 +81,13 @@ Request path
    * - 6
      - east pins
      - ``rtr_req_valid`` high
+
+Each core port hashes both of its skid words where they sit and selects the
+head's tile and bank with its read slot, beside the head word, so the request
+crossbar gets the head's target without hashing it. This keeps the 52-bit XOR
+trees out of the loop from the read slot through the arbitration back to the
+skid count, which was the worst path of the engine after its clock tree in run
+e07. The cost is four more hashes, about 2,100 gates in a generic synthesis.
 
 Response path
 -------------
@@ -328,8 +335,9 @@ Top units
    * - ``rce_core_port`` (x4)
      - request skid buffer (2), response output stage (4), port fence and
        ``OUTSTANDING`` count
-   * - ``rce_hash`` (x4)
-     - H3 hash of a word address to tile and bank
+   * - ``rce_hash`` (x8)
+     - H3 hash of a word address to tile and bank, one on each skid word of
+       the core ports
    * - ``rce_req_xbar``
      - arbitration of the four heads over the 32 banks, broadcast register,
        lane valids and bank request bits for each tile

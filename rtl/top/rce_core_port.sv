@@ -8,45 +8,48 @@
 module rce_core_port #(
     parameter int OUT_DEPTH = 4
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
 
-    input  logic        cfg_enable,
-    input  logic        quiet,
+    input  logic         cfg_enable,
+    input  logic [259:0] cfg_seed,
+    input  logic         quiet,
 
-    input  logic        req_valid,
-    output logic        req_ready,
-    input  logic [51:0] req_addr,
-    input  logic [7:0]  req_id,
-    input  logic [11:0] req_tag,
+    input  logic         req_valid,
+    output logic         req_ready,
+    input  logic [51:0]  req_addr,
+    input  logic [7:0]   req_id,
+    input  logic [11:0]  req_tag,
 
-    output logic        head_valid,
-    output logic [51:0] head_addr,
-    output logic [7:0]  head_id,
-    output logic [11:0] head_tag,
-    input  logic        head_pop,
+    output logic         head_valid,
+    output logic [51:0]  head_addr,
+    output logic [7:0]   head_id,
+    output logic [11:0]  head_tag,
+    output logic [2:0]   head_tile,
+    output logic [1:0]   head_bank,
+    input  logic         head_pop,
 
-    output logic        rsp_valid,
-    input  logic        rsp_ready,
-    output logic [7:0]  rsp_id,
-    output logic [11:0] rsp_tag,
-    output logic [63:0] rsp_data,
+    output logic         rsp_valid,
+    input  logic         rsp_ready,
+    output logic [7:0]   rsp_id,
+    output logic [11:0]  rsp_tag,
+    output logic [63:0]  rsp_data,
 
-    input  logic        out_write,
-    input  logic [7:0]  out_id,
-    input  logic [11:0] out_tag,
-    input  logic [63:0] out_data,
-    output logic        out_free,
+    input  logic         out_write,
+    input  logic [7:0]   out_id,
+    input  logic [11:0]  out_tag,
+    input  logic [63:0]  out_data,
+    output logic         out_free,
 
-    output logic        enable_eff,
-    output logic        fencing,
-    output logic [9:0]  outstanding,
+    output logic         enable_eff,
+    output logic         fencing,
+    output logic [9:0]   outstanding,
 
-    output logic        ev_request,
-    output logic        ev_delivered,
-    output logic        ev_discard,
-    output logic        ev_stall
+    output logic         ev_request,
+    output logic         ev_delivered,
+    output logic         ev_discard,
+    output logic         ev_stall
 );
 
     // Checks
@@ -98,6 +101,8 @@ module rce_core_port #(
     logic                 write_slot_q;
     logic                 read_slot_q;
     logic [REQ_WIDTH-1:0] skid_word [2];
+    logic [2:0]           skid_tile [2];
+    logic [1:0]           skid_bank [2];
     logic [REQ_WIDTH-1:0] req_word;
     logic [REQ_WIDTH-1:0] head_word;
     logic                 req_take;
@@ -148,9 +153,21 @@ module rce_core_port #(
         end
 
         assign skid_word[i] = word_q;
+
+        // Each word is hashed where it sits, so that the read slot selects a
+        // finished tile and bank and the hash stays out of the path from the
+        // read slot through the crossbar's arbitration.
+        rce_hash u_hash (
+            .addr (word_q[71:20]),
+            .seed (cfg_seed),
+            .tile (skid_tile[i]),
+            .bank (skid_bank[i])
+        );
     end
 
     assign head_word = read_slot_q ? skid_word[1] : skid_word[0];
+    assign head_tile = read_slot_q ? skid_tile[1] : skid_tile[0];
+    assign head_bank = read_slot_q ? skid_bank[1] : skid_bank[0];
     assign req_ready = ready_q;
     assign head_valid = (skid_count_q != 2'd0);
     assign head_addr = head_word[71:20];

@@ -189,6 +189,8 @@ module rce_engine (
     logic [207:0] head_addr;
     logic [31:0]  head_id;
     logic [47:0]  head_tag;
+    logic [11:0]  head_tile;
+    logic [7:0]   head_bank;
     logic [3:0]   head_pop;
     logic [3:0]   out_write;
     logic [31:0]  out_id;
@@ -209,6 +211,7 @@ module rce_engine (
             .rst_n        (west_rst_n_q),
             .scan_en      (scan_en),
             .cfg_enable   (cfg_port_enable[n]),
+            .cfg_seed     (cfg_seed),
             .quiet        (quiet),
             .req_valid    (pin_req_valid[n]),
             .req_ready    (pin_req_ready[n]),
@@ -219,6 +222,8 @@ module rce_engine (
             .head_addr    (head_addr[52*n +: 52]),
             .head_id      (head_id[8*n +: 8]),
             .head_tag     (head_tag[12*n +: 12]),
+            .head_tile    (head_tile[3*n +: 3]),
+            .head_bank    (head_bank[2*n +: 2]),
             .head_pop     (head_pop[n]),
             .rsp_valid    (pin_rsp_valid[n]),
             .rsp_ready    (pin_rsp_ready[n]),
@@ -254,11 +259,12 @@ module rce_engine (
         .clk            (core_clk),
         .rst_n          (west_rst_n_q),
         .scan_en        (scan_en),
-        .cfg_seed       (cfg_seed),
         .head_valid     (head_valid),
         .head_addr      (head_addr),
         .head_id        (head_id),
         .head_tag       (head_tag),
+        .head_tile      (head_tile),
+        .head_bank      (head_bank),
         .head_pop       (head_pop),
         .room_entry     (room_entry),
         .room_slot      (room_slot),

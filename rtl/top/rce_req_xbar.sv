@@ -1,20 +1,21 @@
-// Request crossbar: hashes the four skid heads and grants them over the 32
-// (tile, bank) pairs. A head is granted when its bank and tile show room and no
-// head of higher priority wants the same bank, so at most one lane reaches a
-// bank in a cycle. Priority is least recently granted, kept as one bit per
-// pair of ports, and the winners are registered on the broadcast lanes, with
-// a valid for each lane in each tile and a request bit for each bank.
+// Request crossbar: grants the four skid heads over the 32 (tile, bank) pairs
+// that the ports have hashed them to. A head is granted when its bank and tile
+// show room and no head of higher priority wants the same bank, so at most one
+// lane reaches a bank in a cycle. Priority is least recently granted, kept as
+// one bit per pair of ports, and the winners are registered on the broadcast
+// lanes, with a valid for each lane in each tile and a request bit for each
+// bank.
 module rce_req_xbar (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
 
-    input  logic [259:0] cfg_seed,
-
     input  logic [3:0]   head_valid,
     input  logic [207:0] head_addr,
     input  logic [31:0]  head_id,
     input  logic [47:0]  head_tag,
+    input  logic [11:0]  head_tile,
+    input  logic [7:0]   head_bank,
     output logic [3:0]   head_pop,
 
     input  logic [31:0]  room_entry,
@@ -37,24 +38,15 @@ module rce_req_xbar (
         .armed (checks_armed)
     );
 
-    // Hash of each head
-    logic [2:0] head_tile [4];
-    logic [1:0] head_bank [4];
+    // Target of each head
     logic [4:0] head_target [4];
     logic [3:0] room_ok;
     logic [3:0] blocked;
     logic [3:0] grant;
 
-    for (genvar p = 0; p < 4; p++) begin : g_hash
-        rce_hash u_hash (
-            .addr (head_addr[52*p +: 52]),
-            .seed (cfg_seed),
-            .tile (head_tile[p]),
-            .bank (head_bank[p])
-        );
-
-        assign head_target[p] = {head_tile[p], head_bank[p]};
-        assign room_ok[p] = room_entry[head_target[p]] & room_slot[head_tile[p]];
+    for (genvar p = 0; p < 4; p++) begin : g_target
+        assign head_target[p] = {head_tile[3*p +: 3], head_bank[2*p +: 2]};
+        assign room_ok[p] = room_entry[head_target[p]] & room_slot[head_tile[3*p +: 3]];
     end
 
     // Pairwise priority
@@ -110,7 +102,7 @@ module rce_req_xbar (
     always_comb begin
         for (int t = 0; t < 8; t++) begin
             for (int p = 0; p < 4; p++) begin
-                lane_valid_next[t][p] = grant[p] & (head_tile[p] == 3'(t));
+                lane_valid_next[t][p] = grant[p] & (head_tile[3*p +: 3] == 3'(t));
             end
             for (int b = 0; b < 4; b++) begin
                 bank_valid_next[t][b] = 1'b0;
@@ -157,7 +149,7 @@ module rce_req_xbar (
                 id_q <= '0;
                 tag_q <= '0;
             end else begin
-                bank_q <= head_bank[p];
+                bank_q <= head_bank[2*p +: 2];
                 addr_q <= head_addr[52*p +: 52];
                 id_q <= head_id[8*p +: 8];
                 tag_q <= head_tag[12*p +: 12];

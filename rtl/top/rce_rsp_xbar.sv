@@ -117,23 +117,36 @@ module rce_rsp_xbar #(
         // Port bus chain
         // The waiter granted in cycle g is on its tile's bus in cycle g+2,
         // which is when arrive_q is high.
+        // The buses are ORed a column at a time from the east end, tile t
+        // sitting in column t % 4. The stage wires are kept, because
+        // synthesis otherwise balances the OR into one tree that gathers all
+        // eight tiles' buses in the middle of the spine, where they took
+        // most of the global route's overflow (run e07).
         logic        chain_valid;
         logic [7:0]  chain_id;
         logic [11:0] chain_tag;
         logic [63:0] chain_data;
+        (* keep *) logic [3:0][84:0] stage_bus;
 
-        always_comb begin
-            chain_valid = 1'b0;
-            chain_id = '0;
-            chain_tag = '0;
-            chain_data = '0;
-            for (int t = 7; t >= 0; t--) begin
-                chain_valid = chain_valid | wtr_valid[4*t+n];
-                chain_id = chain_id | wtr_id[32*t+8*n +: 8];
-                chain_tag = chain_tag | wtr_tag[48*t+12*n +: 12];
-                chain_data = chain_data | wtr_data[256*t+64*n +: 64];
+        for (genvar c = 3; c >= 0; c--) begin : g_column
+            logic [84:0] column_bus;
+
+            always_comb begin
+                column_bus = '0;
+                for (int t = c; t < 8; t += 4) begin
+                    column_bus = column_bus | {wtr_valid[4*t+n], wtr_id[32*t+8*n +: 8],
+                                               wtr_tag[48*t+12*n +: 12], wtr_data[256*t+64*n +: 64]};
+                end
+            end
+
+            if (c == 3) begin : g_east
+                assign stage_bus[c] = column_bus;
+            end else begin : g_west
+                assign stage_bus[c] = stage_bus[c+1] | column_bus;
             end
         end
+
+        assign {chain_valid, chain_id, chain_tag, chain_data} = stage_bus[0];
 
         assign out_write[n] = arrive_q;
         assign out_id[8*n +: 8] = chain_id;
