@@ -127,6 +127,43 @@ brings that to 2.9% and 3.5% on the same placement. The rest of the drop is
 in the bumps' M9 straps (1.3%) and in the rails under a few buffers of
 150 to 250 uW each. The pair goes into the next run.
 
+Own checks on the routed netlists
+---------------------------------
+
+The project's own scripts ran on e07's final netlist and SPEF with the tile of
+r08b, from a clean checkout (``make scan-shift slvt-share utilization
+clock-report flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan-shift
+     - SCAN PASS: 17 chains flushed, 6,310 shift cycles
+   * - slvt-share
+     - PASS: tile 16.0%, top 16.8%, engine 16.1% (at most 32%)
+   * - utilization
+     - PASS: report written; the top's cells take 15.2% of its core less the
+       tile copies, and the engine counts 322,512 instances besides fill and
+       taps
+   * - clock-report
+     - FAIL: 475 core-clock port registers more than 30 ps from the mean at
+       SS (381 at FF); tree insertion 325 ps at SS
+   * - flat-timing
+     - FAIL: setup -539.1 ps at SS in the functional mode (3,630 endpoints),
+       worst from the broadcast lane registers into tile 3's and tile 7's
+       bank address registers; hold -108.3 ps at SS and -95.9 ps at FF; the
+       shift mode meets setup
+
+Flat timing reads the broadcast into the far tiles 21 ps worse than sign-off's
+top with the tile's views (-539.1 against -517.9 ps), and hold in the top
+34 ps worse at SS. In the functional mode the tiles' scan outputs reach the
+top's scan_out ports against the output budget of the functional SDC
+(-260 ps at FF); sign-off reads the same (-460 ps at SS). Those ports only
+matter in the shift mode, which meets setup, and their functional budget is
+to be looked at with the constraints.
+
 Not done in this run: repair after global routing, more detailed-route
 passes, and the engine's flat timing and own reports on the routed
 netlist.

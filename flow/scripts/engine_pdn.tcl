@@ -29,6 +29,22 @@ add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 # the spine's M6 and left the global route of e06 far from converging, so they stand every 8.64 um.
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(RCE_TOP_M6_PITCH_UM) -offset 2.0
 
+# One more M6 pair along the spine's north edge
+# The pitch leaves the spine's top 6 um, under the tiles' pin edge where its busiest cells sit, without M6,
+# and their current reached the straps through 6 um of M3 and M5 (4.7% drop). The south edge already
+# has a pair of the pitch next to the tiles.
+set spine_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set spine_north [expr {max($spine_north, [[$inst getBBox] yMin])}]
+  }
+}
+# The offset is the centre of the lower strap. The upper strap ends two M6 tracks below the tiles,
+# because at 0.096 um pdngen cut it back from every tile's M6 obstruction.
+set north_offset [expr {[ord::dbu_to_microns $spine_north] - $core_y - 0.128 - 0.672 + 0.144}]
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(RCE_TOP_M6_PITCH_UM) \
+  -number_of_straps 1 -offset $north_offset
+
 # M7 straps over the whole engine, down to the tiles' M6 pins
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 

@@ -23,11 +23,13 @@ of 11,285 endpoints). The engine has a new top grid, a placement region for
 the west strip and its clock tree (e06, e07). Its first routed GDS (e07, two
 detailed-route passes over a global route with 1,571 overflows) went through
 the sign-off command once: 21 checks pass, and rtl, routing, DRC, LVS, slack,
-clocks, electrical and levels are open (`runs/e07-engine-routed.rst`). Every
-miss below is listed in `signoff/pending`.
+clocks, electrical and levels are open (`runs/e07-engine-routed.rst`); the rtl
+check has passed since on the same netlist, with three register arrays listed.
+Every miss below is listed in `signoff/pending`.
 `make signoff`, the rebuild of both levels from a clean checkout with every
-check, has not been run whole yet. The RTL is frozen at commit 8bae836 (see
-`runs/rtl-freeze.rst`).
+check, has not been run whole yet. The RTL is frozen at commit 8bae836, with
+two combinational changes since, each proved equivalent and justified by e07's
+reports (see `runs/rtl-freeze.rst`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
