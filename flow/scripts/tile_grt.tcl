@@ -8,6 +8,11 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 
+# The flow's setup repair after global routing aims 15 ps past zero: on r08b the routed input paths into the
+# lane select's bank registers read 13 ps slower than their global-route estimate (+1.0 ps there, -12.6 ps
+# extracted). Placement keeps the margin of zero.
+set ::env(SETUP_SLACK_MARGIN) 15
+
 # Routing keep-outs between the power grid and the die edge on the west, south and east sides
 # The abstract bloats every occupied layer to the box of its shapes, so a route in these margins would
 # widen the tile's obstruction. The north margin holds the pins. tile_route.tcl removes the keep-outs

@@ -3,7 +3,8 @@
 # from a free register into a gate moved later by the useful skew. Another round finishes them.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Hold buffers may use the setup margin, down to zero.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
