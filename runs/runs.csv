@@ -16,3 +16,4 @@ e06-engine-grt,10b876e,engine,global route (stopped; not converging),40414 (plac
 e07-engine-grt,8e76394,engine,global route (result kept with overflow),40625 (placement),13.6,-246.2,-49723,+12.7 (slow),1571,not run,not recorded,M6 8.64 um; west region 120 x 110 um; clock nets without their rule; detailed routing not run
 r08b-tile-route,e26055b,tile,detailed route (converged) and GDS,35399,59.7,-13.5,-530.8,+6.4 (FF),0,0 router markers; deck clean,5129.5,committed tile flow; sign-off run with --record: 25 passed; slack open
 e07-engine-route,8e76394 with the route settings of b5bdb62,engine,detailed route (two passes) GDS and sign-off run,39328 (top; besides 8288 taps and the fill),69 (with the tiles),-517.9,-388900,-95.9 (FF),1571,33894 router markers; 6122 deck markers,6304,first routed engine; sign-off run with --record: 21 passed; open rtl routing drc lvs slack clocks electrical levels
+r09-tile-route,e570504,tile,detailed route (converged) and GDS,35578,59.9,-15.1,-87.8,+5.9 (FF),0,0 router markers; deck clean,5151.5,global-route setup repair to a 15 ps margin; sign-off run with --record: 25 passed; slack open

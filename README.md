@@ -16,10 +16,10 @@ reserved bands), the spine's wires between them, the west and east strips, and
 the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: not signed off.** The tile now routes clean (run r08b, the
-committed tile flow): its sign-off run passes 25 checks, routing, DRC, LVS,
-clocks, port skew and hold among them, and misses only setup (-13.5 ps, 109
-of 11,285 endpoints). The engine has a new top grid, a placement region for
+**Status: not signed off.** The tile routes clean (run r09, the committed
+tile flow): its sign-off run passes 25 checks, routing, DRC, LVS, clocks, port
+skew and hold among them, and misses only setup (-15.1 ps at 11 of 11,285
+endpoints, -88 ps in all; r08b missed at 109). The engine has a new top grid, a placement region for
 the west strip and its clock tree (e06, e07). Its first routed GDS (e07, two
 detailed-route passes over a global route with 1,571 overflows) went through
 the sign-off command once: 21 checks pass, and rtl, routing, DRC, LVS, slack,
@@ -40,11 +40,11 @@ reports (see `runs/rtl-freeze.rst`).
 | back-to-back hits to one address | one a cycle | 1 | sign-off bench, r07, 7af21f9 |
 | RTL line and branch coverage | at least 90% | 99.6% lines, 99.4% branches | sign-off coverage, 751b260 |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, 751b260 |
-| tile size | about 25,000 instances | 31,026 at placement, 35,399 routed | r08b, e26055b (runs/r08-tile-routed.rst) |
+| tile size | about 25,000 instances | 31,026 at placement, 35,578 routed | r09, e570504 (runs/r09-tile-setup.rst) |
 | engine size | about 214,000 instances | top 40,625 at placement and 5,700 hold buffers after its tree; about 330,000 with eight routed tiles | e07, b639de7 |
-| tile setup slack, SS, 888 ps, routed | at least 0 | -13.5 ps (109 of 11,285 endpoints) | r08b, e26055b |
-| tile hold slack, routed, all corners | at least 0 | +6.4 ps (FF) | r08b, e26055b |
-| tile port-register skew | 5% of the period (44.4 ps) | 16.4 ps | r08b, e26055b |
+| tile setup slack, SS, 888 ps, routed | at least 0 | -15.1 ps (11 of 11,285 endpoints, -88 ps in all) | r09, e570504 |
+| tile hold slack, routed, all corners | at least 0 | +5.9 ps (FF) | r09, e570504 |
+| tile port-register skew | 5% of the period (44.4 ps) | 22.5 ps | r09, e570504 |
 | engine setup slack after its tree, SS | at least 0 | -246.2 ps, TNS -49.7 ns (core port skid read slot through the hash and arbitration; dispatch into tile 0) | e07, b639de7 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine DRC and LVS, routed | clean | 33,894 router markers after two passes; 6,122 deck markers; 893 shorts | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
@@ -53,9 +53,9 @@ reports (see `runs/rtl-freeze.rst`).
 | SLVT share of cells | at most 32% | tile 17.7%, top 15.9%, engine 17.5% (placed databases) | `make slvt-share`, f2f4dff |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 1,571 after ten extra iterations (M4 636; west region and middle channel) | e07, 8e76394 |
-| tile DRC, routed | clean | 0 router markers after eight passes; deck clean (36 of 96 windows, as sign-off samples them) | r08b, e26055b |
-| tile LVS (traced) | clean | no short or open | r08b, e26055b |
-| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r08b, e26055b |
+| tile DRC, routed | clean | 0 router markers after eight passes; deck clean (36 of 96 windows, as sign-off samples them) | r09, e570504 |
+| tile LVS (traced) | clean | no short or open | r09, e570504 |
+| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r09, e570504 |
 | static IR drop, top and every placement | 3% per rail | top's cells 3.9% VDD, 4.7% VSS; placements' sums 0.9% to 2.2% (placed e07, tile 4_cts) | `make ir-report`, b639de7 |
 
 ## Using the repository
@@ -76,8 +76,8 @@ reports (see `runs/rtl-freeze.rst`).
 | `make tile-paths`, `engine-paths` | the functional paths of a placed level, by start point |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
-Flow runs use eight threads and the own checks four. `.ci/run` took 21 minutes
-on a clean clone of commit b5bdb62 with an empty home folder (nine steps,
+Flow runs use eight threads and the own checks four. `.ci/run` took 20 minutes
+on a clean clone of commit 6654656 with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
 placement.
 
