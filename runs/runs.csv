@@ -17,3 +17,5 @@ e07-engine-grt,8e76394,engine,global route (result kept with overflow),40625 (pl
 r08b-tile-route,e26055b,tile,detailed route (converged) and GDS,35399,59.7,-13.5,-530.8,+6.4 (FF),0,0 router markers; deck clean,5129.5,committed tile flow; sign-off run with --record: 25 passed; slack open
 e07-engine-route,8e76394 with the route settings of b5bdb62,engine,detailed route (two passes) GDS and sign-off run,39328 (top; besides 8288 taps and the fill),69 (with the tiles),-517.9,-388900,-95.9 (FF),1571,33894 router markers; 6122 deck markers,6304,first routed engine; sign-off run with --record: 21 passed; open rtl routing drc lvs slack clocks electrical levels
 r09-tile-route,e570504,tile,detailed route (converged) and GDS,35578,59.9,-15.1,-87.8,+5.9 (FF),0,0 router markers; deck clean,5151.5,global-route setup repair to a 15 ps margin; sign-off run with --record: 25 passed; slack open
+e08-engine-grt,f831cef,engine,global route (result kept with overflow),43967 (placement),14.1,-129.9,-26073,+13.0 (slow),17451,not run,not recorded,hash per skid slot and column-kept response OR; M6 pair at the north spine edge; west region 120 x 110 um; 2782 hold buffers
+e09-engine-grt,f831cef with RCE_WEST_REGION_HEIGHT_UM=160 RCE_WEST_REGION_SPINE_UM=170,engine,global route (result kept with overflow),not recorded,not recorded,-93.6,-27048,+10.2 (slow),6683,not run,not recorded,west region 160 x 170 um (28%); port registers -24 to +13 ps; 5332 hold buffers

@@ -57,8 +57,10 @@ export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/engine_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/engine_regions.tcl
-export RCE_WEST_REGION_HEIGHT_UM     = 120
-export RCE_WEST_REGION_SPINE_UM      = 110
+# With a hash in each skid slot the region held 41% cells at 120 x 110 um and overflowed (e08, 17,451);
+# at 160 x 170 um it holds 28% (e09, 6,683).
+export RCE_WEST_REGION_HEIGHT_UM     = 160
+export RCE_WEST_REGION_SPINE_UM      = 170
 export GPL_KEEP_OVERFLOW             = 0
 export DONT_BUFFER_PORTS             = 1
 export PRE_RESIZE_TCL                = $(RCE_SCRIPTS)/engine_release_regions.tcl
