@@ -45,14 +45,14 @@ reports (see `runs/rtl-freeze.rst`).
 | tile setup slack, SS, 888 ps, routed | at least 0 | -15.1 ps (11 of 11,285 endpoints, -88 ps in all) | r09, e570504 |
 | tile hold slack, routed, all corners | at least 0 | +5.9 ps (FF) | r09, e570504 |
 | tile port-register skew | 5% of the period (44.4 ps) | 22.5 ps | r09, e570504 |
-| engine setup slack after its tree, SS | at least 0 | -246.2 ps, TNS -49.7 ns (core port skid read slot through the hash and arbitration; dispatch into tile 0) | e07, b639de7 |
+| engine setup slack after its tree, SS | at least 0 | -93.6 ps, TNS -27.0 ns (dispatch into tile 0; the crossbar's bank requests); e07: -246.2 ps | e09, 8a102eb |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine DRC and LVS, routed | clean | 33,894 router markers after two passes; 6,122 deck markers; 893 shorts | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine port-register skew after its tree | 30 ps | -18.6 to +18.1 ps | e07, b639de7 |
+| engine port-register skew after its tree | 30 ps | -24.2 to +13.3 ps | e09, 8a102eb |
 | SLVT share of cells | at most 32% | tile 17.7%, top 15.9%, engine 17.5% (placed databases) | `make slvt-share`, f2f4dff |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
-| engine global route overflow | none | 1,571 after ten extra iterations (M4 636; west region and middle channel) | e07, 8e76394 |
+| engine global route overflow | none | 6,683 after ten extra iterations (west region, seed nets); e07, the routed run: 1,571 | e09, 8a102eb |
 | tile DRC, routed | clean | 0 router markers after eight passes; deck clean (36 of 96 windows, as sign-off samples them) | r09, e570504 |
 | tile LVS (traced) | clean | no short or open | r09, e570504 |
 | static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r09, e570504 |
