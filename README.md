@@ -25,7 +25,9 @@ detailed-route passes over a global route with 1,571 overflows) went through
 the sign-off command once: 21 checks pass, and rtl, routing, DRC, LVS, slack,
 clocks, electrical and levels are open (`runs/e07-engine-routed.rst`); the rtl
 check has passed since on the same netlist, with three register arrays listed.
-Every miss below is listed in `signoff/pending`.
+The next engine run carries two RTL changes and a larger west region, which
+took setup after the tree from -246 to -94 ps (e09, `runs/e08-e09-engine-third-pass.rst`);
+its global route still overflows. Every miss below is listed in `signoff/pending`.
 `make signoff`, the rebuild of both levels from a clean checkout with every
 check, has not been run whole yet. The RTL is frozen at commit 8bae836, with
 two combinational changes since, each proved equivalent and justified by e07's
