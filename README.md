@@ -78,8 +78,8 @@ reports (see `runs/rtl-freeze.rst`).
 | `make tile-paths`, `engine-paths` | the functional paths of a placed level, by start point |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
-Flow runs use eight threads and the own checks four. `.ci/run` took 20 minutes
-on a clean clone of commit 6654656 with an empty home folder (nine steps,
+Flow runs use eight threads and the own checks four. `.ci/run` took 17 minutes
+on a clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
 placement.
 
