@@ -77,3 +77,7 @@ max = 8                        # router response to its first waiter's port, no 
 [[goal]]
 figure = "bench_hit_interval_cycles"
 max = 1                        # back-to-back hits to one address, one per cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 118000                   # eight tile outlines, channels of at most 12 um, spine and strips (113,069 um2 at the freeze)

@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9000                     # outline at 52% starting utilization of the frozen RTL's cells, near 3:2 (8,840 um2 at the freeze)
