@@ -204,6 +204,8 @@ The reset value of ``seed[k]`` has exactly the bits ``k, k+5, k+10, ...`` (below
 52) set, so that ``h`` folds the address in 5-bit groups and consecutive
 addresses visit all 32 banks. The seeds in use are the committed seeds that
 software reads back (see `Registers`_), except in the few cycles of a commit.
+A request is hashed with the seeds in use in the cycle in which its port takes
+it, and keeps that bank while it waits in the port.
 
 Ordering and collisions
 -----------------------
@@ -244,7 +246,8 @@ stated here.
      - The request waits at the head of its port until room appears; the
        other ports go on.
    * - Seed commit under traffic
-     - Requests hashed before the new seeds take effect use the old seeds.
+     - Requests taken before the new seeds take effect use the old seeds,
+       also those that are still waiting in their port.
        For a while one address can then be pending in two banks at once, each
        with its own read. Every request is still answered once with its
        address's data; how many reads are sent is free.

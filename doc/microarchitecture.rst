@@ -54,14 +54,15 @@ Request path
      - where
      - what
    * - 0
-     - west, ``rce_core_port``
-     - request taken into the 2-entry skid buffer
+     - west, ``rce_core_port``, ``rce_hash``
+     - request hashed from the pins and taken into the 2-entry skid buffer,
+       with its tile and bank beside the word
    * - 1
-     - west, ``rce_core_port``, ``rce_hash``, ``rce_req_xbar``
-     - hash of both skid words and the head's tile and bank selected,
-       arbitration of the four heads over the 32 banks against the tiles'
-       room flags, broadcast register with a valid for each lane in each tile
-       and a request bit for each bank in each tile
+     - west, ``rce_core_port``, ``rce_req_xbar``
+     - the head's tile and bank selected with its word, arbitration of the
+       four heads over the 32 banks against the tiles' room flags, broadcast
+       register with a valid for each lane in each tile and a request bit for
+       each bank in each tile
    * - 2
      - spine to tile
      - broadcast registered at the tile's input
@@ -82,12 +83,23 @@ Request path
      - east pins
      - ``rtr_req_valid`` high
 
-Each core port hashes both of its skid words where they sit and selects the
-head's tile and bank with its read slot, beside the head word, so the request
-crossbar gets the head's target without hashing it. This keeps the 52-bit XOR
-trees out of the loop from the read slot through the arbitration back to the
-skid count, which was the worst path of the engine after its clock tree in run
-e07. The cost is four more hashes, about 2,100 gates in a generic synthesis.
+Each core port hashes a request once, on its way from the pins into the skid
+buffer, and writes the tile and bank into the skid word's slot with the
+request. The read slot then selects a finished target beside the head word, so
+the request crossbar never hashes, and the 52-bit XOR trees and their seeds stay
+out of the loop from the read slot through the arbitration back to the skid
+count. Run e07 had that loop as its worst path with the hash behind the head
+mux, and run e09, with a hash on each skid word, still had the skid word
+through the hash into the bank request bits. The engine thus has four hashes,
+one a port. The hash now sits in the port's input paths, in the same cycle as
+the pins' input delay: in the synthesized netlist at the slow corner, before
+placement, it adds seven cells and 174 ps between an address pin and the
+stored bank.
+
+A request is hashed with the seeds in use in the cycle in which it is taken,
+and keeps that target while it waits at the head. For example, a request that
+waits for room in its bank while a new commit arrives still goes to the bank
+of the old seeds, which the interface allows for a seed commit under traffic.
 
 Response path
 -------------
@@ -333,11 +345,11 @@ Top units
    * - unit
      - job
    * - ``rce_core_port`` (x4)
-     - request skid buffer (2), response output stage (4), port fence and
-       ``OUTSTANDING`` count
-   * - ``rce_hash`` (x8)
-     - H3 hash of a word address to tile and bank, one on each skid word of
-       the core ports
+     - request skid buffer (2) with each word's tile and bank, response output
+       stage (4), port fence and ``OUTSTANDING`` count
+   * - ``rce_hash`` (x4)
+     - H3 hash of a word address to tile and bank, one in each core port on
+       the request pins
    * - ``rce_req_xbar``
      - arbitration of the four heads over the 32 banks, broadcast register,
        lane valids and bank request bits for each tile
@@ -386,3 +398,12 @@ synchronous reset from ``rce_reset_sync``, whose own flops are the only ones
 with an asynchronous reset and are left out of the scan chains, as are the
 stages of every ``rce_sync``. ``test_mode`` holds the synchronized resets
 inactive during shift.
+
+The top registers the synchronized core reset twice, once for each strip.
+``west_rst_n_q`` resets the core ports, the request and response crossbars,
+the counters and the core side of the AHB block, and ``east_rst_n_q`` resets
+the read arbiter and the response ingress. The two
+registers always hold the same value, so both carry a keep attribute.
+Without it synthesis merges them into one, and one strip's reset then crosses
+the whole spine. The tiles register the synchronizer's output themselves and
+leave reset on the same edge.

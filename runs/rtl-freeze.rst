@@ -68,3 +68,76 @@ Changes after the freeze
 With both changes the bench's twelve runs pass (``make sim``). The proofs
 ran with one-off Yosys scripts against the frozen commit, which are not kept
 in the repository.
+
+Two more changes followed the tree and global route of e09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Each core port hashes a request once, from the pins on its way into
+       the skid buffer, and stores its tile and bank with the word. The
+       engine has four hashes instead of eight, and 40 more flops. A seed
+       commit now leaves a request that is already taken on the old seeds
+       however long it waits, which the interface allows for a seed commit
+       under traffic.
+     - The worst path of e09 after the tree ran from a skid word through its
+       hash into the request crossbar's bank request bits (-164 ps), and the
+       seeds' fan-out to eight hashes crowded the west region at global
+       route (6,683 overflows).
+   * - The two registered copies of the core reset, one for each strip, carry
+       a keep attribute.
+     - Synthesis merged them, and the e09 netlist kept only
+       ``east_rst_n_q``, so the west strip's AHB configuration handshake took
+       its reset from the east end of the spine (-121 ps).
+
+The first change is not combinationally equivalent to the frozen RTL, so we
+proved it sequentially with SymbiYosys (smtbmc with z3, k-induction of depth
+4). The frozen and the new core port ran side by side from one start state
+with every register zero, a reset in the first cycle and the seeds constant.
+Every output was equal in every cycle. The induction used as invariants that
+every register that both copies have is equal and that each skid word's
+stored tile and bank equal its hash. The kit's clock gates were modelled as
+clock enables and the ports' own assertions were left out. The same run
+failed on two broken copies: with the stored bank's bits swapped (at the first
+request), and with the target registers written on every take instead of
+only in the slot being filled (two requests in a row, the head then showing
+the second one's tile). From a random power-up the two copies can differ in
+``head_tile`` and ``head_bank`` while ``head_valid`` is low, which the request
+crossbar ignores. That case was not proved.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL
+     - with the two changes
+   * - ``response_latency_cycles`` (``+test=latency``)
+     - 7
+     - 7
+   * - requests, reads, responses per 1,000 cycles (``+test=workload``)
+     - 4,000, 1,000, 1,000
+     - 4,000, 1,000, 1,000
+   * - reset copies in the synthesized engine netlist
+     - 1 (``east_rst_n_q``)
+     - 2
+   * - hashes in the engine
+     - 8
+     - 4
+
+The flow's own synthesis of the engine keeps both ``west_rst_n_q`` and
+``east_rst_n_q``. The west copy drives the core ports, the request and
+response crossbars, the counters and the AHB block's core side, and the east
+copy drives the read arbiter and the response ingress. No
+other two registers that the RTL keeps apart are merged. The only registers
+that Yosys merges in the top are constant bits of the counters' group counts
+and increments. With both changes the bench's twelve runs pass (``make sim``).
+The proof files stayed in the build folder and are not in the repository.
+
+A register stage on the dispatch crossing was also written and simulated. It
+made the response latency 8 cycles, the limit, and lengthened each tile's
+store credit loop from 8 to 10 cycles, which would leave the engine at about
+0.8 responses a cycle when misses go to only two tiles. It was dropped in
+favour of placing the response ingress in the middle of the spine, which
+halves the crossing without a change to the RTL.

@@ -137,9 +137,25 @@ module rce_core_port #(
         end
     end
 
+    // Each request is hashed once on its way in, and its tile and bank are
+    // written with the word, so that the read slot selects a finished target
+    // and the arbitration behind it sees no hash. Words taken before a seed
+    // commit keep the old seeds' target.
+    logic [2:0] req_tile;
+    logic [1:0] req_bank;
+
+    rce_hash u_hash (
+        .addr (req_addr),
+        .seed (cfg_seed),
+        .tile (req_tile),
+        .bank (req_bank)
+    );
+
     for (genvar i = 0; i < 2; i++) begin : g_skid
         logic                 word_gated_clk;
         logic [REQ_WIDTH-1:0] word_q;
+        logic [2:0]           tile_q;
+        logic [1:0]           bank_q;
 
         rce_clock_gate u_word_gate (
             .clk         (clk),
@@ -150,19 +166,13 @@ module rce_core_port #(
 
         always_ff @(posedge word_gated_clk) begin
             word_q <= req_word;
+            tile_q <= req_tile;
+            bank_q <= req_bank;
         end
 
         assign skid_word[i] = word_q;
-
-        // Each word is hashed where it sits, so that the read slot selects a
-        // finished tile and bank and the hash stays out of the path from the
-        // read slot through the crossbar's arbitration.
-        rce_hash u_hash (
-            .addr (word_q[71:20]),
-            .seed (cfg_seed),
-            .tile (skid_tile[i]),
-            .bank (skid_bank[i])
-        );
+        assign skid_tile[i] = tile_q;
+        assign skid_bank[i] = bank_q;
     end
 
     assign head_word = read_slot_q ? skid_word[1] : skid_word[0];

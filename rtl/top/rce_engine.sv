@@ -102,11 +102,17 @@ module rce_engine (
     // The top's own flops sit at both ends of the spine, so each strip gets a
     // copy of the core reset from its own register. The tiles register the
     // synchronizer output themselves, which releases them on the same edge.
+    // Synthesis merges equal registers, so both copies are marked keep.
     logic west_rst_n_q;
     logic east_rst_n_q;
 
+    (* keep *)
     always_ff @(posedge core_clk) begin
         west_rst_n_q <= core_rst_sync_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
         east_rst_n_q <= core_rst_sync_n;
     end
 
