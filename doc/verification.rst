@@ -34,9 +34,9 @@ Testbench
        fixed by the address and XORed with a pattern unique to each response,
        with odd responses inverted so that every bit toggles. It sends
        mismatching responses on demand (wrong generation, wrong echo, a
-       duplicate of an answered read, a random tag) and late responses to
-       reads from before a core reset. Its own reset follows ``core_rst_n``
-       with a skew of up to 16 cycles either way.
+       duplicate of an answered read, a random tag, or a given tag and echo)
+       and late responses to reads from before a core reset. Its own reset
+       follows ``core_rst_n`` with a skew of up to 16 cycles either way.
    * - AHB-Lite master
      - Runs lists of transfers back to back with the proper pipelining,
        NONSEQ and SEQ, any size and alignment, and transfers to a second
@@ -70,12 +70,13 @@ The following hold in every run, in every cycle where they apply.
    * - responses
      - Each delivery names an outstanding request of its own port (ID and
        tag), carries the data of a router response for its address from the
-       same core-reset epoch that the engine must not drop, comes at least 7
-       cycles after that response, from a bank that the hash gives for the
-       address. Waiters of one response on one port arrive in request order;
-       on one port and address a later request is never served by an earlier
-       response. A response offered and not taken stays, unchanged. Every
-       good response reaches at least one waiter.
+       same core-reset epoch that the engine must not drop, comes no earlier
+       than the fixed response latency after that response, and comes from a
+       bank that the hash gives for the address. Waiters of one response on
+       one port arrive in request order; on one port and address a later
+       request is never served by an earlier response. A response offered and
+       not taken stays, unchanged. Every good response reaches at least one
+       waiter.
    * - reads
      - Sent only with a read credit, at least 6 cycles after a request for
        the address, with a tag whose tile and bank the seeds in use give for
@@ -189,9 +190,10 @@ those of the design review.
      - Fabric resets swept over a counter read; writes offered at the first
        five fabric edges after a fabric reset; a fabric reset in mid-traffic
        under committed seeds; fabric resets swept over a seed commit, from
-       the data phase of its ``CONTROL`` write on, with traffic checking that
-       the seeds in use return to their reset value; a fabric reset that
-       lifts a fence.
+       the data phase of its ``CONTROL`` write on, with all five seeds staged
+       away from their reset value, every committed seed read back and
+       traffic checking that the seeds in use return to their reset value; a
+       fabric reset that lifts a fence.
      - 6, 8
      -
    * - ``+test=both_reset``
@@ -220,7 +222,12 @@ those of the design review.
        addresses that last held each tile's entries asked for again. A burst
        of held hits into each tile past its slot reserve, so that appends
        reach its high slots, drained through response ports that are ready
-       half the time. A one-tile burst taken
+       half the time. Two held lists of 17 waiters grown side by side from
+       one port, in the same entry of two banks, for every entry of every
+       bank: held single waiters first fill the entries below it and are
+       answered as the lists grow. The lists take the free slots alternately,
+       so most links differ from the slot's last use, and each list appends
+       to 16 distinct tail slots. A one-tile burst taken
        at four a cycle for at least 9 cycles. A response port held not ready
        with traffic on the others sharing its lists, then fenced: the others
        drain, the discards are counted, ``OUTSTANDING`` falls to the four
@@ -232,7 +239,12 @@ those of the design review.
      - Light load of twelve responses one at a time; wrong generation, wrong
        echo and random tags for pending reads, then duplicates of answered
        ones, all dropped and counted; random traffic with 10% mismatching
-       responses; a 28-waiter list and five more responses in one tile while
+       responses. Every entry of four tiles at a time held, with addresses
+       that share one echo in banks 0 and 1 and another in banks 2 and 3 of a
+       tile; for each echo and generation, a response to the tile with them
+       and another entry's index, then one for the next tile that names each
+       such entry; all dropped, and every held read answered once released.
+       A 28-waiter list and five more responses in one tile while
        the responses for other tiles arrive and are delivered within 10
        cycles.
      - 4
@@ -307,17 +319,35 @@ Results
      - 28 of 30, 20 of 20
 
 These are for the RTL with ``ENTRIES_PER_BANK`` = 8, on Verilator at 0.888 ns.
-Of the two survivors, one leaves the ``COMMIT`` write to seed 1 enabled
-during a fabric reset. It can only act on the first fabric edge of a reset
-that starts in the data phase of that write, and the next edge, which the
-reset synchronizer keeps in reset, writes the reset value back. Nothing reads
-the committed seeds in that one cycle, so no test at the pins can show it.
-The ``fab_reset`` run sweeps a reset over that data phase all the same. The
-other survivor is a bit of one bank's old-tail select in tile 5, which needs
-a hit on an entry whose tail slot has that bit set. A round-robin position
-of the read select that moves at the wrong time, which an earlier draw left
-alive, is now caught in every bank of every tile by the rule that no entry of
-a bank is read twice while another waits.
+One survivor leaves the ``COMMIT`` write to seed 1 enabled during a fabric
+reset. It can only act on the first fabric edge of a reset that starts in the
+data phase of that write, and the second edge, which the reset synchronizer
+always keeps in reset, writes the reset value back. In that one fabric cycle
+the wrong seed reaches only the held word of the configuration handshake,
+which the third edge overwrites before a request is raised, and the core side
+has stopped capturing by then, because it sees the fabric reset within two
+core cycles. No test at the pins can show it at the specified clocks. The
+``fab_reset`` run sweeps a reset over that data phase with every seed staged,
+so the mutant does act in two points of the sweep, and the seeds read back
+and in use are right all the same.
+
+Three survivors of later draws are caught now. For the last two, a copy of
+the RTL with the mutant applied by hand fails its run, in any tile, bank and
+entry tried, while the RTL passes.
+
+* A round-robin position of the read select that moves at the wrong time, by
+  the rule that no entry of a bank is read twice while another waits
+  (``limits``).
+* A bit of the old-tail select of one entry (entry 7 of bank 3 in tile 5)
+  stuck at 0. It needs a hit on that entry while its tail slot has the bit
+  set, and it shows only if the dropped link differs from the one the slot
+  kept from its last list, so the ``limits`` run grows two lists side by side
+  in every entry.
+* The close select of one entry of the drain (entry 7 of bank 1 in tile 0)
+  loaded without a dispatch for its tile. It closes that entry silently when
+  another tile's response names it and the tile's last response carried the
+  entry's generation and echo, which the ``nomatch`` run arranges for every
+  entry of every tile.
 
 Four-state check
 ----------------
@@ -394,8 +424,8 @@ Where the specification leaves room, the bench takes these positions.
 * A request may be served by a response that reached the pins before the
   request was taken, because a buffered response closes its entry only when
   it is dispatched. The exact close cycle is checked on an idle engine
-  (``+test=collide``), where a response closes its entry two cycles after the
-  pins and a request reaches its bank three cycles after it is taken.
+  (``+test=collide``), where a response closes its entry two cycles after
+  the pins and a request reaches its bank three cycles after it is taken.
 * The order of responses on one port is checked for waiters of one entry,
   and in the weaker form that a later request is never served by an earlier
   response. Across entries it is free.

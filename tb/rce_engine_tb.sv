@@ -416,6 +416,15 @@ module rce_engine_tb;
     typedef enum int { BAD_GENERATION, BAD_ECHO, BAD_DUPLICATE, BAD_RANDOM } bad_kind_e;
     bad_kind_e bad_queue [$];
 
+    // Mismatching responses with a given tag and echo
+    typedef struct {
+        logic [51:0] addr;
+        logic [11:0] tag;
+        logic [27:0] echo;
+    } forged_t;
+
+    forged_t forged_queue [$];
+
     // Credits as the engine holds them
     int     eng_credits   = 0;
     longint last_rsp_cyc  = 0;
@@ -1073,6 +1082,12 @@ module rce_engine_tb;
 
         if (rtr_rsp_credits <= 0)
             return;
+
+        if (forged_queue.size() > 0) begin
+            forged_t f = forged_queue.pop_front();
+            send_response(f.addr, f.tag, f.echo, RSP_BAD, -1);
+            return;
+        end
 
         if (bad_queue.size() > 0 || (bad_pct > 0 && ($urandom % 100) < bad_pct)) begin
             logic [11:0] tag;
@@ -2201,8 +2216,9 @@ module rce_engine_tb;
 
     // One entry with one or three waiters whose response reaches the pins in
     // cycle t, and a hit taken in cycle t + d. The hit reaches its bank in
-    // t + d + 3 and the response closes the entry in t + 2, so the hit must
-    // merge for d <= -1 and allocate a new entry from d = 0 on.
+    // t + d + REQUEST_TO_BANK and the response closes the entry in
+    // t + RESPONSE_TO_CLOSE, so the hit must merge up to the cycle in which
+    // both meet and allocate a new entry after it.
     task automatic close_case(int variant, int d);
         logic [51:0] a       = addr_for(5'($urandom), seeds_now());
         int          hitter  = variant == 0 ? 1 : (variant == 1 ? 0 : 3);
@@ -2242,7 +2258,7 @@ module rce_engine_tb;
         if (reqs[hit].take != t + d)
             fail($sformatf("close case: hit planned for cycle %0d taken in %0d", t + d, reqs[hit].take));
         merged = reqs[hit].served == reqs[first].served;
-        if (merged != (d <= -1))
+        if (merged != (d + REQUEST_TO_BANK <= RESPONSE_TO_CLOSE))
             fail($sformatf("hit taken %0d cycles from its entry's response (%0d waiters, port %0d) %s", d, waiters, hitter,
                            merged ? "merged onto the closed entry" : "missed the closing entry"));
         if (counts.reads - reads_before != (merged ? 1 : 2))
@@ -2290,7 +2306,7 @@ module rce_engine_tb;
 
         // Hits around the cycle in which the entry closes
         for (int variant = 0; variant < 3; variant++)
-            for (int d = -3; d <= 1; d++)
+            for (int d = RESPONSE_TO_CLOSE - REQUEST_TO_BANK - 3; d <= RESPONSE_TO_CLOSE - REQUEST_TO_BANK + 1; d++)
                 close_case(variant, d);
 
         // Four ports on one address in every cycle
@@ -2586,16 +2602,24 @@ module rce_engine_tb;
         wait_settled();
         wait_cycles(100);
 
-        // Across a seed commit, from its data phase on, with the traffic
-        // checking the seeds in use
+        // Across a seed commit, from its data phase on, with every seed
+        // staged away from its reset value and the traffic checking the
+        // seeds in use. Every committed seed must read its reset value after.
         for (int d = -2; d <= 12; d++) begin
-            ahb_write(REG_SEED_STAGE + 8 * ((d + 5) % 5), $urandom);
+            ahb_op_t  ops [$];
+            ahb_res_t all [$];
+            for (int k = 0; k < 5; k++)
+                ops.push_back(op_write(REG_SEED_STAGE + 8 * k, $urandom));
+            ahb_run(ops, all);
             fork
                 ahb_write(REG_CONTROL, 32'h1);
                 fab_reset_after(d >= 0, d >= 0 ? d : d + 2);
             join
             wait_fab_edges_after_release(3);
-            ahb_read(REG_SEED + 8 * ((d + 5) % 5), v);
+            ops = {};
+            for (int k = 0; k < 5; k++)
+                ops.push_back(op_read(REG_SEED + 8 * k));
+            ahb_run(ops, all);
             wait_settled();
         end
 
@@ -2993,6 +3017,84 @@ module rce_engine_tb;
         check_counters();
     endtask
 
+    // Two lists built side by side in one tile by one port, in the same entry
+    // of two banks, with the reads held. The entry is reached by allocating
+    // that many held single waiters in each bank first, which are answered
+    // as the lists grow. The two lists take the free slots alternately, so
+    // that most slots get another successor than in their last list, and
+    // each list has 16 tails that a hit appends to.
+    logic [51:0] slot_lists [8][2];
+    logic [15:0] slot_entries [32];
+
+    task automatic slot_round(int p, int tile, int entry, int pair);
+        logic [51:0] single [$];
+        logic [51:0] list [2];
+        longint      limit;
+
+        // the tile's last lists have left
+        limit = cyc + 600;
+        while (cyc < limit && (addr_waiting.exists(longint'(slot_lists[tile][0])) || addr_waiting.exists(longint'(slot_lists[tile][1]))))
+            @(cyc_ev);
+
+        // single waiters, then the first waiter of each list
+        for (int k = 0; k < 2; k++) begin
+            logic [4:0] bank = {3'(tile), 2'(2 * pair + k)};
+            for (int i = 0; i < entry; i++) begin
+                logic [51:0] a = addr_for(bank, seeds_now());
+                hold_addr[longint'(a)] = 1'b1;
+                single.push_back(a);
+                plan_at(p, a, 0);
+            end
+            list[k] = addr_for(bank, seeds_now());
+            hold_addr[longint'(list[k])] = 1'b1;
+            plan_at(p, list[k], 0);
+        end
+        wait_until_idle(p, 300);
+        foreach (single[i])
+            release_held(single[i], cyc + 1);
+
+        // the lists grow side by side, once the single waiters leave room
+        for (int i = 0; i < 16; i++)
+            for (int k = 0; k < 2; k++)
+                plan_at(p, list[k], 0);
+        wait_until_idle(p, 300);
+        for (int k = 0; k < 2; k++) begin
+            int n = read_of(list[k]);
+            if (n >= 0)
+                slot_entries[reads[n].tag[8:4]][reads[n].tag[3:0]] = 1'b1;
+            release_held(list[k], cyc + 2 + k);
+            slot_lists[tile][k] = list[k];
+        end
+    endtask
+
+    // Port p works in tiles p and p + 4 in turn, so that one tile's lists
+    // leave while the other tile's grow
+    task automatic slot_lane(int p);
+        for (int round = 0; round < 4 * ENTRIES_PER_BANK; round++)
+            slot_round(p, p + 4 * (round % 2), (round / 2) % ENTRIES_PER_BANK, round / (2 * ENTRIES_PER_BANK));
+    endtask
+
+    task automatic slot_bits_case();
+        int covered = 0;
+        all_ready();
+        for (int b = 0; b < 32; b++)
+            slot_entries[b] = '0;
+        for (int t = 0; t < 8; t++)
+            slot_lists[t] = '{default: '0};
+        fork
+            slot_lane(0);
+            slot_lane(1);
+            slot_lane(2);
+            slot_lane(3);
+        join
+        wait_delivered();
+        drain();
+        check_counters();
+        for (int b = 0; b < 32; b++)
+            covered += $countones(slot_entries[b]);
+        note($sformatf("long lists side by side in %0d entries", covered));
+    endtask
+
     task automatic run_limits();
         int          tile;
         longint      held_taken;
@@ -3037,6 +3139,7 @@ module rce_engine_tb;
         check_counters();
         fill_every_tile();
         hits_every_tile();
+        slot_bits_case();
 
         // A burst of hits into one tile, with the responses held
         tile = $urandom % 8;
@@ -3131,6 +3234,112 @@ module rce_engine_tb;
             fail($sformatf("responses for other tiles waited %0d cycles behind the long walk", worst));
     endtask
 
+    // An address of a bank whose low 28 bits, the echo, are given
+    function automatic logic [51:0] addr_with_echo(logic [4:0] bank, logic [27:0] echo, seeds_t seeds);
+        logic [51:0] a;
+        for (int tries = 0; tries < 20000; tries++) begin
+            a = {24'($urandom), echo};
+            if (bank_of(a, seeds) == bank)
+                return a;
+        end
+        fail("no address found for a bank and echo");
+        return a;
+    endfunction
+
+    // Every entry of four tiles held at once, with one echo in banks 0 and 1
+    // and another in banks 2 and 3 of each tile, so the addresses differ
+    // only above bit 27. For each echo and generation held in a tile, one
+    // response to the tile carries them with the index of an entry of the
+    // other echo, and then one response for the next tile names each held
+    // entry of that echo and generation. Every one of them must be dropped,
+    // and the held reads are answered once released. The waits between the
+    // groups keep each group's responses in order on the dispatch.
+    task automatic foreign_entry_case();
+        int entries_held = 0;
+        for (int half = 0; half < 2; half++) begin
+            logic [51:0] held [4][$];
+            logic [27:0] echo [4][2];
+            longint      limit;
+            int          planned = 0;
+            int          pending_held;
+
+            // fill every entry, port b streaming into bank b of each tile
+            for (int i = 0; i < 4; i++) begin
+                int tile = 4 * half + i;
+                echo[i][0] = {27'($urandom), 1'b0};
+                echo[i][1] = echo[i][0] ^ 28'h2;
+                for (int b = 0; b < 4; b++)
+                    for (int e = 0; e < ENTRIES_PER_BANK; e++) begin
+                        logic [51:0] a;
+                        bit          fresh;
+                        do begin
+                            a = addr_with_echo({3'(tile), 2'(b)}, echo[i][b / 2], seeds_now());
+                            fresh = 1'b1;
+                            foreach (held[i][j])
+                                if (held[i][j] == a)
+                                    fresh = 1'b0;
+                        end while (!fresh);
+                        hold_addr[longint'(a)] = 1'b1;
+                        held[i].push_back(a);
+                        plan_at(b, a, 0);
+                        planned++;
+                    end
+            end
+            limit = cyc + 400;
+            while (cyc < limit && (plan_q[0].size() > 0 || plan_q[1].size() > 0 || plan_q[2].size() > 0 || plan_q[3].size() > 0
+                                   || cur_valid[0] || cur_valid[1] || cur_valid[2] || cur_valid[3] || current_reads_pending() < planned))
+                @(cyc_ev);
+            entries_held += current_reads_pending();
+            pending_held = pending_count;
+
+            // forge, tile by tile
+            for (int i = 0; i < 4; i++) begin
+                int tile = 4 * half + i;
+                for (int c = 0; c < 2; c++)
+                    for (int g = 0; g < 8; g++) begin
+                        read_rec_t group [$];
+                        read_rec_t other;
+                        bit        have_other = 1'b0;
+                        forged_t   f;
+                        foreach (held[i][j]) begin
+                            int n = read_of(held[i][j]);
+                            if (n >= 0 && reads[n].addr[27:0] == echo[i][1 - c]) begin
+                                other      = reads[n];
+                                have_other = 1'b1;
+                            end
+                            if (n >= 0 && reads[n].addr[27:0] == echo[i][c] && reads[n].tag[11:9] == 3'(g))
+                                group.push_back(reads[n]);
+                        end
+                        if (group.size() == 0 || !have_other)
+                            continue;
+                        f.addr = other.addr;
+                        f.tag  = {3'(g), 3'(tile), other.tag[5:0]};
+                        f.echo = echo[i][c];
+                        forged_queue.push_back(f);
+                        foreach (group[j]) begin
+                            f.addr = group[j].addr;
+                            f.tag  = {3'($urandom), 3'(tile + 1), group[j].tag[5:0]};
+                            f.echo = {27'($urandom), 1'b1};
+                            forged_queue.push_back(f);
+                        end
+                        limit = cyc + 200;
+                        while (cyc < limit && (forged_queue.size() > 0 || rtr_rsp_credits != RSP_CREDITS))
+                            @(cyc_ev);
+                        wait_cycles(2);
+                    end
+            end
+            if (pending_count != pending_held)
+                fail($sformatf("%0d held requests answered by responses for other entries or tiles", pending_held - pending_count));
+
+            // answer the held reads
+            for (int i = 0; i < 4; i++)
+                foreach (held[i][j])
+                    release_held(held[i][j], cyc + 2 + 32 * i + j);
+            wait_delivered(600);
+        end
+        note($sformatf("foreign entries: %0d entries held and named from another tile", entries_held));
+    endtask
+
     task automatic run_nomatch();
         logic [51:0] held [6];
         longint      limit;
@@ -3183,6 +3392,9 @@ module rce_engine_tb;
         wait_delivered();
         drain();
         check_counters();
+
+        // Responses that name a held read's entry in another tile
+        foreign_entry_case();
 
         // Random traffic with mismatching responses mixed in
         new_pool(16);
@@ -3359,7 +3571,7 @@ module rce_engine_tb;
             "fab_reset": run_limit = 15000;
             "both_reset": run_limit = 12000;
             "ahb": run_limit = 10000;
-            "limits": run_limit = 10000;
+            "limits": run_limit = 14000;
             "nomatch": run_limit = 10000;
             "random": run_limit = 12000;
             default: begin

@@ -9,10 +9,18 @@ package rce_model_pkg;
     localparam int LINK_SKEW        = 16;
     localparam int RSP_LIFETIME     = 1000;
 
+    // Pending-read entries in each bank, as the engine is built
+    localparam int ENTRIES_PER_BANK = 8;
+
     // Fixed latencies
     localparam int READ_LATENCY      = 6;
     localparam int RESPONSE_LATENCY  = 7;
     localparam int RESPONSE_LIMIT    = 8;
+
+    // Cycles to the bank cycle on an idle engine, from a request taken and
+    // from a response on the pins
+    localparam int REQUEST_TO_BANK   = 3;
+    localparam int RESPONSE_TO_CLOSE = 2;
 
     // Fabric-domain registers
     localparam logic [11:0] REG_ID          = 12'h000;
