@@ -149,9 +149,17 @@ those of the design review.
      - ``requests_per_kcycle``, ``reads_per_kcycle``,
        ``responses_per_kcycle``, ``workload_start_ns``, ``workload_end_ns``
    * - ``+test=workload_high``
-     - The same with the hot banks in tiles 4 to 7.
+     - The same with the hot banks in tiles 4 to 7. Then one-waiter misses,
+       one a cycle, into tile 0 and one other tile in turn, from the four
+       ports two at a time and into each tile's banks in turn, with router
+       latency 8 and every port ready. Each tile offers a read every second
+       cycle and takes a response every second cycle, so the engine must
+       take one request, send one read and take one response a cycle. Over
+       400 cycles, from 60 cycles after the first request, each count must
+       reach 380, which leaves 5% of that rate for start-up.
      - 11
-     - as above
+     - as above, and ``two_tile_requests_per_kcycle``,
+       ``two_tile_reads_per_kcycle``, ``two_tile_responses_per_kcycle``
    * - ``+test=latency``
      - One miss at a time on an idle engine (each port), back-to-back hits
        from one port to one address, a response with 8 waiters for one port.
@@ -279,7 +287,7 @@ mutants with ``--only coverage,mutants``.
 
 The RTL simulates at about 1,100 core cycles a second in a Verilator build at
 ``-Os``, and about twice that at ``-O1`` as the sign-off builds it. The twelve
-runs simulate 45,000 core cycles together, of which 13,000 are the quiet time
+runs simulate 49,000 core cycles together, of which 13,000 are the quiet time
 after each run's power-on reset, so the reset sweeps are held to a few points
 each and the runs share their waits for the quiet time with the work that
 needs no traffic.
@@ -311,12 +319,16 @@ Results
    * - ``read_latency_cycles``
      - 6
      - 6
+   * - ``two_tile_requests_per_kcycle``, ``two_tile_reads_per_kcycle``,
+       ``two_tile_responses_per_kcycle``
+     - at least 950
+     - 1,000, 1,000, 1,000
    * - line and branch coverage
      - 90%
      - 99.5% and 99.4%
    * - mutants caught, all and control logic
      - 26 of 30, 14 of 20
-     - 28 of 30, 20 of 20
+     - 29 of 30 and 20 of 20 (engine), 30 of 30 and 20 of 20 (tile)
 
 These are for the RTL with ``ENTRIES_PER_BANK`` = 8, on Verilator at 0.888 ns.
 One survivor leaves the ``COMMIT`` write to seed 1 enabled during a fabric
@@ -331,7 +343,7 @@ core cycles. No test at the pins can show it at the specified clocks. The
 so the mutant does act in two points of the sweep, and the seeds read back
 and in use are right all the same.
 
-Three survivors of later draws are caught now. For the last two, a copy of
+Four survivors of later draws are caught now. For the last three, a copy of
 the RTL with the mutant applied by hand fails its run, in any tile, bank and
 entry tried, while the RTL passes.
 
@@ -348,6 +360,15 @@ entry tried, while the RTL passes.
   another tile's response names it and the tile's last response carried the
   entry's generation and echo, which the ``nomatch`` run arranges for every
   entry of every tile.
+* One term of the drain's pop count stuck at 0 (pops of port 2 from
+  response-store entry 2, in tile 0). That entry is then never released, and
+  the tile runs on three store entries. An entry is held from its dispatch
+  until its waiter leaves on the port bus, and its credit is back at the
+  ingress about 8 cycles after the dispatch, so four entries carry one
+  response every second cycle and three only 0.375. The power-virus pattern
+  gives each tile one response every fourth cycle and cannot show it, but
+  the two-tile case of ``workload_high`` falls to 755 responses a kilocycle
+  (two tiles at 3/8 and the router's alternating order) with any other tile.
 
 Four-state check
 ----------------

@@ -2132,6 +2132,52 @@ module rce_engine_tb;
         check_counters(1'b1);
     endtask
 
+    // One-waiter misses, one a cycle, taking turns between tile 0 and one
+    // other tile. Each tile then offers a read every second cycle and holds
+    // its four response-store entries for one response every second cycle,
+    // so the engine runs at exactly one read and one response a cycle.
+    localparam int TWO_TILE_WARMUP = 60;
+    localparam int TWO_TILE_WINDOW = 400;
+    localparam int TWO_TILE_FLOOR  = 380;
+
+    task automatic two_tile_case();
+        int     other = 1 + $urandom % 7;
+        int     count = TWO_TILE_WARMUP + TWO_TILE_WINDOW + 20;
+        longint start;
+        rd_cap  = MAX_READ_CREDITS;
+        lat_min = 8;
+        lat_max = 8;
+        all_ready();
+        @(cyc_ev);
+        start = cyc + 4;
+
+        // Ports take turns two requests at a time and each tile's banks in turn
+        for (int i = 0; i < count; i++) begin
+            int tile = (i % 2) ? other : 0;
+            int k    = i / 2;
+            int bank = (k + k / 4) % 4;
+            plan_at(k % 4, addr_for(5'(tile * 4 + bank), seeds_now()), start + i);
+        end
+
+        m_taken      = 0;
+        m_reads      = 0;
+        m_responses  = 0;
+        measure_from = start + TWO_TILE_WARMUP;
+        measure_to   = measure_from + TWO_TILE_WINDOW;
+        while (cyc < measure_to)
+            @(cyc_ev);
+        $display("FIGURE two_tile_requests_per_kcycle %0d", m_taken * 1000 / TWO_TILE_WINDOW);
+        $display("FIGURE two_tile_reads_per_kcycle %0d", m_reads * 1000 / TWO_TILE_WINDOW);
+        $display("FIGURE two_tile_responses_per_kcycle %0d", m_responses * 1000 / TWO_TILE_WINDOW);
+        if (m_taken < TWO_TILE_FLOOR || m_reads < TWO_TILE_FLOOR || m_responses < TWO_TILE_FLOOR)
+            fail($sformatf("misses into tiles 0 and %0d: %0d requests, %0d reads and %0d responses in %0d cycles, below %0d",
+                           other, m_taken, m_reads, m_responses, TWO_TILE_WINDOW, TWO_TILE_FLOOR));
+        measure_from = -1;
+        wait_delivered();
+        drain();
+        check_counters(1'b1);
+    endtask
+
     task automatic run_latency();
         int response_latency = 0;
         int read_latency     = 0;
@@ -3479,6 +3525,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "workload_high") begin
             run_workload(4);
+            two_tile_case();
             run_done = 1'b1;
         end
     end
