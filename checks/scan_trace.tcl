@@ -45,7 +45,7 @@ proc chain_loads {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst $inverters]
         }
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name -> kind]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV|DLL)} $name -> kind]} {
         set output_net "NULL"
         foreach term [$inst getITerms] {
           if {[$term isOutputSignal]} {

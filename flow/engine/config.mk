@@ -57,10 +57,9 @@ export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/engine_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/engine_regions.tcl
-# With a hash in each skid slot the region held 41% cells at 120 x 110 um and overflowed (e08, 17,451);
-# at 160 x 170 um it holds 28% (e09, 6,683).
-export RCE_WEST_REGION_HEIGHT_UM     = 160
 export RCE_WEST_REGION_SPINE_UM      = 170
+# The response ingress, in a strip this wide halfway between tile 0's dispatch pins and the router pins
+export RCE_INGRESS_REGION_UM         = 60
 export GPL_KEEP_OVERFLOW             = 0
 export DONT_BUFFER_PORTS             = 1
 export PRE_RESIZE_TCL                = $(RCE_SCRIPTS)/engine_release_regions.tcl
@@ -71,6 +70,8 @@ export RCE_MAX_WIRE_UM               = 100
 export POST_DETAIL_PLACE_TCL         = $(RCE_SCRIPTS)/detail_checks.tcl
 export RCE_SCAN_CHAINS               = core_clk:16 fab_clk:1
 export RCE_TILE_SCAN_CHAINS          = 4
+# Each chain ends on the flop nearest this edge, where the scan_out pins are
+export RCE_SCAN_PORT_EDGE            = left
 export PLACE_DENSITY_LB_ADDON        = 0.20
 # Routability mode inflated the top's cells by 88% against the tiles' pin edges and diverged (GPL-0305).
 export GPL_ROUTABILITY_DRIVEN        = 0

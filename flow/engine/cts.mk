@@ -1,24 +1,31 @@
-# Clock tree of rce_engine: own trunk and tile branches, stock register trees, then a latency balance
+# Clock tree of rce_engine: own trunk, tile and register branches, stock register trees, then a latency balance
 
-# Trunk and tile branches
-export RCE_TREE_CLOCK    = core_clk
-export RCE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
-export RCE_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL       = $(RCE_SCRIPTS)/engine_cts.tcl
+# Trunk, tile branches and register slices along the spine
+export RCE_TREE_CLOCK       = core_clk
+export RCE_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export RCE_BRANCH_BUFFER    = BUFx12f_ASAP7_75t_L
+export RCE_REGISTER_ZONE_UM = 80
+export RCE_CLOCK_RULE       = clock_double_width
+export PRE_CTS_TCL          = $(RCE_SCRIPTS)/engine_cts.tcl
 
 # Register trees and fab_clk, by the stock builder on the nets that PRE_CTS_TCL names
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The builder adds no rule of its own (-apply_ndr none): the global route takes its rules off.
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export RCE_CLUSTER_SIZE        = 12
+export RCE_CLUSTER_DIAMETER_UM = 30
+export RCE_BUFFER_DISTANCE_UM  = 60
 
 # Latency balance at the setup corner
-# A leaf is split where a clock pin sees more than 75 ps at the slow corner, which keeps it under the
-# 60 ps that sign-off allows at the typical one.
+# A leaf is split where a clock pin sees more than 50 ps at the slow corner. A leaf's slew is mostly its
+# wire's, and on e07 the typical corner read 0.88 to 0.95 of the slow one on such pins, so the 60 ps that
+# sign-off allows at the typical corner needs this margin before routing.
 export RCE_BALANCE_CORNERS = slow
 export RCE_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
 export RCE_DELAY_STEP_PS   = 25
 export RCE_TRIM_BUFFERS    = BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export RCE_CLOCK_SLEW_PS   = 75
-export RCE_CLOCK_WIRE_UM   = 60
+export RCE_CLOCK_SLEW_PS   = 50
+export RCE_CLOCK_WIRE_UM   = 40
 
 # After the tree: the SDC again, then setup and hold repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -12,10 +12,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The tiles' GDS is merged into the engine's
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
-# No repair after global routing in this pass: with 1,560 overflows left, each of the flow's incremental
-# rounds after repair took longer than the first route (over 40 minutes in e07). Hold stands as repaired
-# after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing: slew, capacitance and setup on the routed estimate. e07 skipped it with
+# 1,560 overflows left, since each incremental round then took longer than the first route, and its
+# routed netlist kept 809 slew misses.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ASAP7 has no antenna rules, and the flow's antenna round after an overflowed global route leaves the
 # router with no routes to extract parasitics from (EST-0005).
@@ -23,5 +23,3 @@ export SKIP_ANTENNA_REPAIR = 1
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
 
-# Detailed routing stops after its second pass, as in the tile, for the first pass through the flow.
-export DETAILED_ROUTE_END_ITERATION = 1

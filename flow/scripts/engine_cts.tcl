@@ -1,7 +1,9 @@
-# Clock trunk of rce_engine and its branches to the tile copies, ahead of the stock tree builder
+# Clock trunk of rce_engine and its branches to the tile copies and register slices, ahead of the stock tree builder
 source [file join [file dirname [info script]] engine_cts_common.tcl]
 
-# Clock wires are estimated on M5, which the trunk and the spine's branches use.
+# Clock wires are estimated on M5. The platform routes clock nets on M4 to M7, whose resistance is close
+# to M5's or lower, but the detailed router still puts leaf wires on M2 and M3 near the register pins at
+# twice that resistance. The leaf split of the balance leaves room for it.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -9,6 +11,13 @@ set clock $::env(RCE_TREE_CLOCK)
 set source_net [[$block findBTerm $clock] getNet]
 set trunk_cell [[ord::get_db] findMaster $::env(RCE_TRUNK_BUFFER)]
 set branch_cell [[ord::get_db] findMaster $::env(RCE_BRANCH_BUFFER)]
+
+# Trunk and branch rule
+# The trunk and the branches that this script builds carry the tree's long runs, 100 to 250 um each, and
+# are routed at double width and spacing. The global route must keep this rule (RCE_CLOCK_RULE) while it
+# takes the others off.
+create_ndr -name $::env(RCE_CLOCK_RULE) -width *2 -spacing *2
+assign_ndr -ndr $::env(RCE_CLOCK_RULE) -net [$source_net getName]
 
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -26,6 +35,7 @@ proc add_clock_buffer {name master input_net x y} {
   $inst setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
+  assign_ndr -ndr $::env(RCE_CLOCK_RULE) -net ${name}_out
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input_net
@@ -118,6 +128,60 @@ foreach iterm $sinks {
   move_pin $iterm $register_net
 }
 
+# Register branches
+# The top's registers lie along the whole spine, 500 um from end to end. Given all of them from one root,
+# the stock builder drew nets of 150 to 270 um with BUFx8 drivers, whose slew reached 180 ps before
+# routing and 630 ps where the congested west strip made them detour. The registers are therefore cut
+# into slices of RCE_REGISTER_ZONE_UM along x, each slice gets a branch buffer at the centre of its
+# registers, and the stock builder only builds local trees below those. The slices of each half hang on
+# one buffer at their mean position.
+set zone_width [ord::microns_to_dbu $::env(RCE_REGISTER_ZONE_UM)]
+set zones [dict create]
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  dict lappend zones [expr {($x - [$die xMin]) / $zone_width}] $iterm
+}
+set zone_centres [dict create]
+dict for {zone pins} $zones {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  foreach box [concat $lower_row $upper_row] {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set y $spine_y
+    }
+  }
+  dict set zone_centres $zone [list $x $y]
+}
+set register_nets {}
+foreach side {west east} {
+  set side_zones [dict filter $zone_centres script {zone centre} {
+    expr {$side eq "west" ? [lindex $centre 0] < $channel_x : [lindex $centre 0] >= $channel_x}
+  }]
+  if {![dict size $side_zones]} {
+    continue
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap centre [dict values $side_zones] { lindex $centre 0 }]] / [dict size $side_zones]}]
+  set side_net [add_clock_buffer clk_register_$side $branch_cell $register_net $mean_x $spine_y]
+  dict for {zone centre} $side_zones {
+    lassign $centre x y
+    set zone_net [add_clock_buffer clk_register_${side}_$zone $branch_cell $side_net $x $y]
+    foreach iterm [dict get $zones $zone] {
+      move_pin $iterm $zone_net
+    }
+    lappend register_nets $zone_net
+  }
+}
+
 # Tile branches
 # One buffer a column in the spine drives the clock pins of both rows. The columns of each half hang on
 # one branch buffer at their mean position, so every tile pin is the same depth and nearly the same wire
@@ -165,7 +229,10 @@ proc gated_nets {net} {
   }
   return $found
 }
-set tree_nets [gated_nets $register_net]
+set tree_nets {}
+foreach net $register_nets {
+  lappend tree_nets {*}[gated_nets $net]
+}
 foreach other [all_clocks] {
   set name [get_name $other]
   if {$name eq $clock} {
@@ -176,6 +243,8 @@ foreach other [all_clocks] {
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(RCE_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(RCE_CLUSTER_DIAMETER_UM) \
+  -distance_between_buffers $::env(RCE_BUFFER_DISTANCE_UM) -apply_ndr none \
   -clk_nets [join [lmap net $tree_nets { $net getName }]]]
 puts [format "Clock trunk: pin at %.1f um, channel at %.1f um, band top %.1f um, spine centre %.1f um, %d tile pins in %d columns, %d nets for the tree builder" \
   [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $channel_x] [ord::dbu_to_microns $band_top] \

@@ -147,12 +147,19 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # Long leaf wires
-# The tree builder leaves a few leaf nets with a sink 100 um or more from its driver, where the clock slew
-# goes past the 60 ps that sign-off allows at the typical corner. On a leaf with a sink over
-# RCE_CLOCK_SLEW_PS, the sinks beyond RCE_CLOCK_WIRE_UM from the driver get a buffer of their own.
+# The tree builder leaves a few leaf nets with a sink 70 um or more from its driver. Their slew is set by
+# the wire, so it is nearly as large at the typical corner as at the slow one, and routing on M2 and M3
+# raises it further. On a leaf of any clock with a sink over RCE_CLOCK_SLEW_PS, the sinks beyond
+# RCE_CLOCK_WIRE_UM from the driver get a buffer of their own.
 set limit [ord::microns_to_dbu $::env(RCE_CLOCK_WIRE_UM)]
 set split 0
-foreach net [tree_nets $source_net] {
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets {*}[tree_nets [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]]
+  }
+}
+foreach net $clock_nets {
   lassign [clock_tree_of $net] nodes sinks
   if {[llength $nodes] || ![llength $sinks]} {
     continue

@@ -134,14 +134,18 @@ proc report_engine_clock_tree {clock report_file} {
   puts $out ""
   set worst 0
   set worst_pin ""
-  foreach pin [concat $registers [lmap pair $tiles { get_pins [[lindex $pair 0] getName]/[lindex $pair 1] }]] {
+  set clock_pins [lmap pair $tiles { get_pins [[lindex $pair 0] getName]/[lindex $pair 1] }]
+  foreach other [all_clocks] {
+    lappend clock_pins {*}[register_clock_pins [get_name $other]]
+  }
+  foreach pin $clock_pins {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
   }
-  puts $out [format "Worst clock slew at a register or tile clock pin, any corner: %.1f ps at %s" $worst $worst_pin]
+  puts $out [format "Worst clock slew at a register or tile clock pin, any clock and corner: %.1f ps at %s" $worst $worst_pin]
 
   set roots [list $clock]
   foreach other [all_clocks] {

@@ -11,10 +11,12 @@ set_global_routing_layer_adjustment M7 0.05
 
 # Clock nets without the tree builder's double spacing
 # With it, the trunk in the middle channel and the west strip's clock nets stay congested, and the router
-# drops the rule net by net and starts its extra iterations again each time.
+# drops the rule net by net and starts its extra iterations again each time. The trunk and branches that
+# engine_cts.tcl builds keep their own rule.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"
+      && [[$net getNonDefaultRule] getName] ne $::env(RCE_CLOCK_RULE)} {
     $net setNonDefaultRule NULL
     incr cleared
   }

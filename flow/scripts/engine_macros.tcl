@@ -39,15 +39,9 @@ dict for {index inst} $tiles {
 }
 
 # Channels
-# Soft blockages keep the placer's cells out and leave room for power, the clock trunk and the odd
-# repair buffer.
-for {set column 0} {$column < 3} {incr column} {
-  set x [expr {[$core xMin] + $west + $column * ($tile_width + $channel) + $tile_width}]
-  foreach y [list $bottom_y $top_y] {
-    create_blockage -soft -region [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-      [ord::dbu_to_microns [expr {$x + $channel}]] [ord::dbu_to_microns [expr {$y + $tile_height}]]]
-  }
-}
+# The channels carry no placement blockage. The global placer counts every blockage into the fixed area of
+# each placement region, wherever it lies, so the channels' 4,803 um2 of soft blockages left the response
+# ingress's region no room and its placement diverged (GPL-0305, e11).
 
 # Reserved M6 bands
 # Each row's band is the outer third of its tiles, and it runs the whole width of the engine.

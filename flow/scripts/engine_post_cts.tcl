@@ -11,10 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(RCE_FUNC_SDC)
 estimate_parasitics -placement
 
-# Setup repair, then hold repair with a margin
+# Setup repair, scan chains in clock order, then hold repair with a margin
 # The first hold pass stops with a few scan paths still short (RSZ-0064), and a second pass after
 # legalization clears them.
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
+source $scripts/scan_order.tcl
 repair_timing -hold -hold_margin $::env(RCE_HOLD_MARGIN_PS) -setup_margin 0
 detailed_placement
 estimate_parasitics -placement

@@ -64,16 +64,29 @@ proc place_region {name boxes patterns} {
     [expr {100.0 * $area / $room}]]
 }
 
-# The global placer counts the channels' soft blockages into the region's fixed area, so the region is
-# sized with room to spare.
-
 # West: core ports, AHB-Lite registers, counters and the request crossbar with its broadcast registers,
-# in the strip beside the core pins and the spine's west end
-set west_height [ord::microns_to_dbu $::env(RCE_WEST_REGION_HEIGHT_UM)]
+# across the west strip and along the spine's west end. The global placer spreads a region's cells over
+# the region's bounding box, tile copies included, and the detailed placer then packed those that landed
+# on tile 0 into the spine's south edge at over 90% (e10). The region is therefore one rectangle, the
+# spine's height from the west edge, with no tile inside it.
 set west_spine [ord::microns_to_dbu $::env(RCE_WEST_REGION_SPINE_UM)]
 place_region west_strip [list \
-  [list [$core xMin] [expr {$spine_centre - $west_height / 2}] [expr {$west_edge - $halo}] \
-    [expr {$spine_centre + $west_height / 2}]] \
-  [list [expr {$west_edge - $halo}] [expr {$spine_low + $halo}] [expr {$west_edge + $west_spine}] \
-    [expr {$spine_high - $halo}]]] \
+  [list [$core xMin] [expr {$spine_low + $halo}] [expr {$west_edge + $west_spine}] [expr {$spine_high - $halo}]]] \
   {g_port* u_ahb_regs/* u_counters/* u_req_xbar/*}
+
+# Response ingress in the middle of the spine, halfway between the west-most tile's dispatch pins and the
+# router pins on the east edge. From the east strip the dispatch into tile 0 crossed the whole spine in one
+# cycle and missed by 127 ps after the tree (e09); from here each of its crossings is about 210 um long.
+set dispatch_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [[$inst findITerm dsp_valid] getBBox]
+    set dispatch_west [expr {min($dispatch_west, [$pin xMin])}]
+  }
+}
+set ingress_centre [expr {($dispatch_west + [$core xMax]) / 2}]
+set ingress_half [expr {[ord::microns_to_dbu $::env(RCE_INGRESS_REGION_UM)] / 2}]
+place_region response_ingress [list \
+  [list [expr {$ingress_centre - $ingress_half}] [expr {$spine_low + $halo}] \
+    [expr {$ingress_centre + $ingress_half}] [expr {$spine_high - $halo}]]] \
+  {u_rsp_ingress/*}

@@ -1,7 +1,9 @@
 # Scan chains stitched by location
 # RCE_SCAN_CHAINS lists each clock domain with its chain count ("core_clk:16 fab_clk:1"); the chains take
 # the scan_in and scan_out bits in that order. At the top, RCE_TILE_SCAN_CHAINS hardened chains of each
-# tile copy join the first domain, two of them closing each of its chains.
+# tile copy join the first domain, two of them near the end of each of its chains. With RCE_SCAN_PORT_EDGE
+# set, every chain ends on the domain's flop nearest its scan_out pin, so that the port's path is short
+# in every mode.
 source [file join [file dirname [info script]] grid.tcl]
 
 set block [ord::get_db_block]
@@ -132,6 +134,37 @@ if {$tile_chains > 0} {
   }
 }
 
+# Flop nearest a scan_out pin
+# The flow places the pins after this step. Until then, RCE_SCAN_PORT_EDGE names the die edge that they
+# will take (left, right, bottom or top), and the distance to that edge stands in for the pin's.
+proc nearest_flop {block insts bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] > 0 && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set die [$block getDieArea]
+    switch $::env(RCE_SCAN_PORT_EDGE) {
+      left { set x [$die xMin]; set y "" }
+      right { set x [$die xMax]; set y "" }
+      bottom { set x ""; set y [$die yMin] }
+      top { set x ""; set y [$die yMax] }
+    }
+  }
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {($x eq "" ? 0 : abs($flop_x - $x)) + ($y eq "" ? 0 : abs($flop_y - $y))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Stitching
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %8s  %s" chain domain flops "first ... last"]
@@ -142,6 +175,17 @@ foreach domain $domains {
   set insts {}
   foreach name $members {
     lappend insts [$block findInst $name]
+  }
+  set tails {}
+  if {[info exists ::env(RCE_SCAN_PORT_EDGE)]} {
+    for {set i 0} {$i < $count} {incr i} {
+      set tail [nearest_flop $block $insts [$block findBTerm "scan_out\[[expr {$chain + $i}]\]"]]
+      if {$tail eq ""} {
+        utl::error FLW 944 "Domain $clock has fewer flops than its $count chains."
+      }
+      lappend tails $tail
+      set insts [lsearch -all -inline -not -exact $insts $tail]
+    }
   }
   set groups [split_by_x $insts $count]
   set segments_per_chain 0
@@ -169,6 +213,12 @@ foreach domain $domains {
       lassign $segment tile k
       connect_load $block [$tile findITerm "scan_in\[$k\]"] $net
       set net [driven_net $block [$tile findITerm "scan_out\[$k\]"] "[$tile getName]_scan_out$k"]
+    }
+    if {[llength $tails] > 0} {
+      set tail [lindex $tails $i]
+      connect_load $block [$tail findITerm SI] $net
+      set net [driven_net $block [$tail findITerm QN] "[$tail getName]_scan_out"]
+      lappend order $tail
     }
     connect_load $block $scan_out $net
     set length [llength $order]
