@@ -9,8 +9,9 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 
 # The flow's setup repair after global routing aims 15 ps past zero: on r08b the routed input paths into the
-# lane select's bank registers read 13 ps slower than their global-route estimate (+1.0 ps there, -12.6 ps
-# extracted). Placement keeps the margin of zero.
+# lane select's bank registers read 13 ps worse than their global-route estimate (+1.0 ps there, -12.6 ps
+# extracted). On r09 that gap came mostly from this stage's repair changing the clock tree, which
+# post_cts.tcl now prevents, and the margin stays for the rest. Placement keeps the margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 15
 
 # Routing keep-outs between the power grid and the die edge on the west, south and east sides
