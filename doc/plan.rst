@@ -166,7 +166,8 @@ Engine outline
        counters, 765 pins
    * - east strip
      - 24 um
-     - router ports, response ingress, read arbiter, 172 pins
+     - router ports, read arbiter, 172 pins (the response ingress sits in the
+       middle of the spine, see the floorplan document)
    * - margin at the north and south edges
      - 2 um
      - row ends
@@ -180,7 +181,7 @@ By our count of the top's units the top has about 5,000 flops rather than the
 3,000 of the first estimate: output stages 1,370, counters and their snapshot
 580, skid buffers 580, AHB-Lite registers and the core copy of the
 configuration 850, broadcast register 310, crossbar and arbiter state 250, and
-the response ingress with its 8-entry buffer about 1,000 in the east strip.
+the response ingress with its 8-entry buffer about 1,000 in the spine.
 About 3,900 of them sit in the west strip, which puts that strip at about 40%
 utilization and the east strip at about 10%. The first synthesis gives the
 real count.

@@ -19,3 +19,9 @@ e07-engine-route,8e76394 with the route settings of b5bdb62,engine,detailed rout
 r09-tile-route,e570504,tile,detailed route (converged) and GDS,35578,59.9,-15.1,-87.8,+5.9 (FF),0,0 router markers; deck clean,5151.5,global-route setup repair to a 15 ps margin; sign-off run with --record: 25 passed; slack open
 e08-engine-grt,f831cef,engine,global route (result kept with overflow),43967 (placement),14.1,-129.9,-26073,+13.0 (slow),17451,not run,not recorded,hash per skid slot and column-kept response OR; M6 pair at the north spine edge; west region 120 x 110 um; 2782 hold buffers
 e09-engine-grt,f831cef with RCE_WEST_REGION_HEIGHT_UM=160 RCE_WEST_REGION_SPINE_UM=170,engine,global route (result kept with overflow),not recorded,not recorded,-93.6,-27048,+10.2 (slow),6683,not run,not recorded,west region 160 x 170 um (28%); port registers -24 to +13 ps; 5332 hold buffers
+e10-engine-grt,05cb911 with the core port of db550a1,engine,global route,39304 (placement),12.7,-50.0,-5293,+10.5 (slow),57,not run,not recorded,one hash a port; placement -37.0 ps; 5243 hold buffers; overflow on the AHB registers packed to 95% at the spine's south edge (region bounding box over tile 0)
+e10b-engine-place,e10's netlist with the west region as one rectangle,engine,detailed placement,39554,12.8,-2.7,not recorded,not run,not run,not run,not recorded,no 10 um bin of the region above 55%
+e11h-engine-grt,db550a1 with the regions of 5ccc166 and the tree of 05cb911,engine,global route,39326 (placement),12.9,-8.5,-1340,-24.9 (slow),0,not run,not recorded,response ingress mid-spine; channels without blockages; placement +1.5 ps; 1229 hold buffers
+e12-engine-grt,5ccc166,engine,global route (repair after it),39354 (placement),12.9,-27.5,-2383,+10.0 (slow),0,not run,not recorded,sliced register tree and clock rule; chains restitched by clock leaf (0 lockup latches); 860 hold buffers after the tree
+r10a-tile-grt,r09's placement with the tree kept as built,tile,global route,35433,not recorded,-4.4,-8.7,+7.1 (FF),0,not run,5140.8,-8.1 ps timed as sign-off picks its reference
+r10b-tile-grt,764165c,tile,global route,35439,not recorded,-3.4,-5.9,+7.1 (FF),0,not run,5142.5,-7.1 ps timed as sign-off picks its reference; offer gate enable from rd_grant

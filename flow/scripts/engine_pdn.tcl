@@ -39,9 +39,10 @@ foreach inst [$block getInsts] {
     set spine_north [expr {max($spine_north, [[$inst getBBox] yMin])}]
   }
 }
-# The offset is the centre of the lower strap. The upper strap ends two M6 tracks below the tiles,
-# because at 0.096 um pdngen cut it back from every tile's M6 obstruction.
-set north_offset [expr {[ord::dbu_to_microns $spine_north] - $core_y - 0.128 - 0.672 + 0.144}]
+# The offset is the centre of the lower strap. The upper strap ends 16 M6 tracks (1.024 um) below the
+# tiles. Two tracks below them, its vias down to M3 and M5 took the room where the detailed router reaches
+# the tiles' pins, and 331 of the 416 markers that e12's router kept were VDD against pin wires there.
+set north_offset [expr {[ord::dbu_to_microns $spine_north] - $core_y - 1.024 - 0.672 + 0.144}]
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(RCE_TOP_M6_PITCH_UM) \
   -number_of_straps 1 -offset $north_offset
 

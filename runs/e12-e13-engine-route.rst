@@ -1,0 +1,56 @@
+Engine detailed route from a converged global route (e12, e13)
+===============================================================
+
+e12 is commit 5ccc166: the placement regions of the fourth pass, the sliced
+register tree with its clock rule, the chains restitched by clock leaf after
+the tree, and repair after global routing. It is the first engine run whose
+global route had no overflow after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (SS)
+     - hold (flow)
+     - other
+   * - detailed placement
+     - +1.8 ps
+     -
+     - 39,354 instances
+   * - after the tree and repair
+     - -27.7 ps / -357 ps
+     - +10.2 ps
+     - 860 hold buffers, 31 hop buffers, no lockup latch needed
+   * - global route and its repair
+     - -27.5 ps / -2.4 ns
+     - +10.0 ps
+     - 0 overflows (M4 36.6%, M2 34.4%)
+
+The worst paths after the global route are all of one kind: a core port's
+address input through the hash into a skid slot's tile or bank register.
+The hash's last XNOR drives both slots' registers (16 fF, 172 ps slew), and
+the repair did not resize it.
+
+Detailed routing
+----------------
+
+The router went from 23,375 markers after its first pass to 5,239 after the
+second and 318 after the seventeenth, and then stayed between 400 and 550. At
+the 35th pass 458 of its 507 markers lay within 1 um below the upper row of
+tiles, where their pins face the spine, and 368 of those were VDD against a
+pin's wire:
+
+.. code-block:: none
+
+   violation type: Metal Spacing
+           srcs: net:VDD net:wtr_data\[1491\]
+           bbox = (234.4670, 130.0070) - (234.5170, 130.0320) on Layer M4
+
+The M6 pair along the spine's north edge, added for the top's IR drop, ended
+two M6 tracks below the tiles, and its vias down to the M3 and M5 straps took
+the room in which the router reaches the tiles' pins. e12's route was stopped
+at its 44th pass (549 markers) so that e13 could route.
+
+e13 moves the pair down, so that its upper strap ends 16 M6 tracks (1.024 um)
+below the tiles. Up to global route it is e12 again: the same tree, -26.6 ps
+after the global route's repair, and no overflow.
