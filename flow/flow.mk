@@ -91,7 +91,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/tile_route.tcl
 	$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/release_tree.tcl
 	$(call orfs,tile) do-finish
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
@@ -148,7 +148,8 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/ro
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call orfs,engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/engine_final_rc.tcl
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/engine_final_rc.tcl \
+    $(FLOW_SCRIPTS)/release_tree.tcl
 	$(call orfs,engine) do-finish
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds

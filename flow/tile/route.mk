@@ -7,6 +7,7 @@ export POST_DETAIL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_route.tcl
 # Hold is repaired after global routing, in the flow's repair and once more in tile_hold.tcl, with a
 # margin for the flat timing at the top, which read hold inside a block 4 to 6 ps worse than the block alone.
 export POST_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_hold.tcl
+export PRE_FINAL_REPORT_TCL  = $(RCE_SCRIPTS)/release_tree.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
