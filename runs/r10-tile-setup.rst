@@ -152,11 +152,55 @@ to 25.7 ps, about one 23 ps skew buffer. Placing the read select's offer logic n
 offer gate's enable in the read select, or a finer skew step for port gates
 is the next fix, each to be judged at global routing.
 
+Route and sign-off (r10b)
+-------------------------
+
+r10b was routed with the committed flow of 764165c. The detailed router
+reached 0 markers in 2 h 24 min at five threads, on a machine shared with an
+engine route. Its first sign-off run failed the grid check: 2,660 supply pins
+were on no net. They belonged to the 1,330 tree buffers that ``post_cts.tcl``
+marks dont-touch, and the final report's ``global_connect`` skips dont-touch
+instances. Commit c2f8086 releases every dont-touch instance ahead of the
+final report (``release_tree.tcl``, at both levels). With that the final
+stage, GDS and views were made again from the same routed database, and
+sign-off on c2f8086 (``--record``) gave:
+
+.. code-block:: none
+
+   OPEN  slack        29 of 30 items passed
+           fail setup/func/SS: -0.008447 ns (at least 0), req_bank[4] to
+           u_lane_select/g_bank[0].addr_q[39]$_DFF_P_/D; 10 of 11285 endpoints miss,
+           by 0.04196 ns in all
+   SIGNOFF OPEN rce_tile (not signed off): 26 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed tile, sign-off at SS
+     - r09
+     - r10b
+   * - setup WNS
+     - -15.1 ps
+     - -8.4 ps
+   * - endpoints missing, TNS
+     - 11, -88 ps
+     - 10, -42 ps
+   * - worst path
+     - ``dsp_tag[2]`` into the drain's close select
+     - ``req_bank[4]`` into bank 0's address registers
+   * - hold WNS (FF)
+     - +5.9 ps
+     - +6.1 ps
+   * - cell area
+     - 5,151.5 um2
+     - 5,142.5 um2
+
+The tile's LEF is the same as r09's, so the engine's floorplan stands.
+
 Not checked
 -----------
 
-r10 was not routed, and sign-off did not run on it. The sign-off view at
-global routing read r09 about 5 ps worse than its routed sign-off, so it is an
-estimate. The hold repair's margin check is inferred from where its buffers
-landed. No abstract or timing view was written, so the tile's LEF is
-unchanged.
+r10a was not routed. The sign-off view at global routing read r09 about
+5 ps worse than its routed sign-off, and r10b came out 1.3 ps worse than its
+estimate (-7.1 ps), so the estimate held. The hold repair's margin check is inferred from where its buffers
+landed. 

@@ -28,17 +28,20 @@ rce_tile,bench_reads_per_kcycle,1000
 rce_tile,bench_requests_per_kcycle,4000
 rce_tile,bench_response_latency_cycles,7
 rce_tile,bench_responses_per_kcycle,1000
+rce_tile,bench_two_tile_reads_per_kcycle,1000
+rce_tile,bench_two_tile_requests_per_kcycle,1000
+rce_tile,bench_two_tile_responses_per_kcycle,1000
 rce_tile,bench_workload_end_ns,2935
 rce_tile,bench_workload_start_ns,1070
-rce_tile,cell_area_um2,5151.51
+rce_tile,cell_area_um2,5142.47
 rce_tile,core_area_um2,8650.72
 rce_tile,die_area_um2,8840.15
 rce_tile,excepted_endpoints,0
 rce_tile,exceptions,2
-rce_tile,hold_slack_ns,0.005902
+rce_tile,hold_slack_ns,0.006118
 rce_tile,period_ns,0.888
-rce_tile,power_mw,7.06517
-rce_tile,setup_slack_ns,-0.015133
+rce_tile,power_mw,7.03765
+rce_tile,setup_slack_ns,-0.008447
 rce_tile,synth_cells,30099
 rce_tile,timed_endpoints,23424
-rce_tile,wire_length_um,253760
+rce_tile,wire_length_um,253479

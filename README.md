@@ -16,22 +16,26 @@ reserved bands), the spine's wires between them, the west and east strips, and
 the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: not signed off.** The tile routes clean (run r09, the committed
-tile flow): its sign-off run passes 25 checks, routing, DRC, LVS, clocks, port
-skew and hold among them, and misses only setup (-15.1 ps at 11 of 11,285
-endpoints, -88 ps in all; r08b missed at 109). The engine has a new top grid, a placement region for
-the west strip and its clock tree (e06, e07). Its first routed GDS (e07, two
-detailed-route passes over a global route with 1,571 overflows) went through
-the sign-off command once: 21 checks pass, and rtl, routing, DRC, LVS, slack,
-clocks, electrical and levels are open (`runs/e07-engine-routed.rst`); the rtl
-check has passed since on the same netlist, with three register arrays listed.
-The next engine run carries two RTL changes and a larger west region, which
-took setup after the tree from -246 to -94 ps (e09, `runs/e08-e09-engine-third-pass.rst`);
-its global route still overflows. Every miss below is listed in `signoff/pending`.
-`make signoff`, the rebuild of both levels from a clean checkout with every
-check, has not been run whole yet. The RTL is frozen at commit 8bae836, with
-two combinational changes since, each proved equivalent and justified by e07's
-reports (see `runs/rtl-freeze.rst`).
+**Status: not signed off.** The tile routes clean (run r10b, tile flow of
+c2f8086): its sign-off run passes 26 checks, routing, DRC, LVS, clocks, port
+skew and hold among them, and misses only setup (-8.4 ps at 10 of 11,285
+endpoints; r09: -15.1 ps at 11). Keeping the clock tree as built after its
+skew step took the flow's optimism out of the port budgets
+(`runs/r10-tile-setup.rst`). The engine now routes from a global
+route with no overflow (e09: 6,683): each core port hashes a request once,
+the placement regions are single rectangles, the response ingress sits in
+the middle of the spine, the top's register tree is cut into 80 um slices,
+and the scan chains are restitched by clock leaf after the tree, so that 860
+hold buffers remain (e09: 5,332). Setup after global routing is -26.6 ps, on
+the core ports' address inputs through the hash. The detailed router of
+e13 came down from 24,491 markers to 37, all but one of them 'Rect Only' on
+the wide wires of the clock rule (`runs/e10-e11-engine-fourth-pass.rst`,
+`runs/e12-e13-engine-route.rst`). The engine's last sign-off run is still
+e07's (`runs/e07-engine-routed.rst`); every miss below is listed in
+`signoff/pending`. `make signoff`, the rebuild of both levels from a clean
+checkout with every check, has not been run whole yet. The RTL is frozen at
+commit 8bae836, with four changes since, each with its proof and reason in
+`runs/rtl-freeze.rst`.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,23 +45,23 @@ reports (see `runs/rtl-freeze.rst`).
 | router response to first waiter, no contention | at most 8 cycles | 7 on RTL; 7 on netlists of the previous RTL (engine placement, tile tree) | sign-off bench, r07, 7af21f9; `make gatesim`, cb4b128 |
 | back-to-back hits to one address | one a cycle | 1 | sign-off bench, r07, 7af21f9 |
 | RTL line and branch coverage | at least 90% | 99.6% lines, 99.4% branches | sign-off coverage, 751b260 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutants, 751b260 |
-| tile size | about 25,000 instances | 31,026 at placement, 35,578 routed | r09, e570504 (runs/r09-tile-setup.rst) |
-| engine size | about 214,000 instances | top 40,625 at placement and 5,700 hold buffers after its tree; about 330,000 with eight routed tiles | e07, b639de7 |
-| tile setup slack, SS, 888 ps, routed | at least 0 | -15.1 ps (11 of 11,285 endpoints, -88 ps in all) | r09, e570504 |
-| tile hold slack, routed, all corners | at least 0 | +5.9 ps (FF) | r09, e570504 |
-| tile port-register skew | 5% of the period (44.4 ps) | 22.5 ps | r09, e570504 |
-| engine setup slack after its tree, SS | at least 0 | -93.6 ps, TNS -27.0 ns (dispatch into tile 0; the crossbar's bank requests); e07: -246.2 ps | e09, 8a102eb |
+| mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30, engine 29 of 30 (one survivor that no pin can show); 20 of 20 control at both | sign-off mutants, ed2699b with the bench of 3810e56 |
+| tile size | about 25,000 instances | 31,026 at placement, 35,439 routed | r10b, 764165c (runs/r10-tile-setup.rst) |
+| engine size | about 214,000 instances | top 39,354 at placement and 860 hold buffers after its tree; about 325,000 with eight routed tiles | e12, 5ccc166 |
+| tile setup slack, SS, 888 ps, routed | at least 0 | -8.4 ps (10 of 11,285 endpoints, -42 ps in all; r09: -15.1 ps) | sign-off, r10b, c2f8086 |
+| tile hold slack, routed, all corners | at least 0 | +6.1 ps (FF) | sign-off, r10b, c2f8086 |
+| tile port-register skew | 5% of the period (44.4 ps) | 17.4 ps (FF), 16.1 ps (SS); clock slew 26.9 ps at TT | sign-off, r10b, c2f8086 |
+| engine setup slack after its tree, SS | at least 0 | -27.7 ps, TNS -0.36 ns (core port inputs through the hash); e09: -93.6 ps | e12, 5ccc166 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine DRC and LVS, routed | clean | 33,894 router markers after two passes; 6,122 deck markers; 893 shorts | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine port-register skew after its tree | 30 ps | -24.2 to +13.3 ps | e09, 8a102eb |
+| engine port-register skew after its tree | 30 ps | -12.3 to +16.9 ps | e12, 5ccc166 |
 | SLVT share of cells | at most 32% | tile 16.0%, top 16.8%, engine 16.1% (routed r08b and e07) | `make slvt-share`, 4a038e2 (runs/e07-engine-routed.rst) |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
-| engine global route overflow | none | 6,683 after ten extra iterations (west region, seed nets); e07, the routed run: 1,571 | e09, 8a102eb |
-| tile DRC, routed | clean | 0 router markers after eight passes; deck clean (36 of 96 windows, as sign-off samples them) | r09, e570504 |
-| tile LVS (traced) | clean | no short or open | r09, e570504 |
-| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%) | r09, e570504 |
+| engine global route overflow | none | 0 (e09: 6,683; e07, the last routed run before it: 1,571) | e12, 5ccc166 |
+| tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of windows) | sign-off, r10b, c2f8086 |
+| tile LVS (traced) | clean | no short or open | sign-off, r10b, c2f8086 |
+| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.71% at 1.0 times (sign-off's own run, limit 0.8%) | sign-off, r10b, c2f8086 |
 | static IR drop, top and every placement | 3% per rail | top's cells 3.9% VDD, 4.7% VSS; placements' sums 0.9% to 2.2% (placed e07, tile 4_cts) | `make ir-report`, b639de7 |
 
 ## Using the repository
@@ -81,7 +85,8 @@ reports (see `runs/rtl-freeze.rst`).
 Flow runs use eight threads and the own checks four. `.ci/run` took 17 minutes
 on a clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
-placement.
+placement. On a clean clone of 58dc888 it passed again (`9 passed, 0 failed`)
+in 44 minutes, at the lowest priority beside two detailed routes.
 
 ## Tools the project needs
 
