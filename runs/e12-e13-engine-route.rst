@@ -54,3 +54,21 @@ at its 44th pass (549 markers) so that e13 could route.
 e13 moves the pair down, so that its upper strap ends 16 M6 tracks (1.024 um)
 below the tiles. Up to global route it is e12 again: the same tree, -26.6 ps
 after the global route's repair, and no overflow.
+
+e13's router went from 24,491 markers after its first pass to 4,116 after
+the second, 259 after the fifth and 37 after the eleventh, and then held
+between 31 and 40. At the 35th pass 32 of its 33 markers were on the clock
+nets that carry the double-width rule of the sliced tree (30 'Rect Only' on
+M2, M4 and M5, two spacings), and one was a short:
+
+.. code-block:: none
+
+   violation type: Rect Only
+           srcs: net:clk_register_west_1_out
+           bbox = (107.8440, 104.8480) - ... on Layer M5
+
+A wide wire that turns or meets a via leaves a shape that is not a
+rectangle, which the kit's rules forbid on these layers, so the router
+cannot clear them by further passes. A rule with the double spacing alone
+(``create_ndr -spacing *2`` in ``engine_cts.tcl``) is the next change to
+try; it has not been run.
