@@ -69,6 +69,8 @@ M2, M4 and M5, two spacings), and one was a short:
 
 A wide wire that turns or meets a via leaves a shape that is not a
 rectangle, which the kit's rules forbid on these layers, so the router
-cannot clear them by further passes. A rule with the double spacing alone
+cannot clear them by further passes. The route ended after its 64th pass
+(2 h 53 min at ten threads, 30 GB) with 19 markers: 18 'Rect Only' on those
+clock nets and one spacing between a clock net and VSS. A rule with the double spacing alone
 (``create_ndr -spacing *2`` in ``engine_cts.tcl``) is the next change to
 try; it has not been run.

@@ -28,8 +28,8 @@ the middle of the spine, the top's register tree is cut into 80 um slices,
 and the scan chains are restitched by clock leaf after the tree, so that 860
 hold buffers remain (e09: 5,332). Setup after global routing is -26.6 ps, on
 the core ports' address inputs through the hash. The detailed router of
-e13 came down from 24,491 markers to 37, all but one of them 'Rect Only' on
-the wide wires of the clock rule (`runs/e10-e11-engine-fourth-pass.rst`,
+e13 came down from 24,491 markers to 19, 18 of them 'Rect Only' on the wide
+wires of the clock rule (`runs/e10-e11-engine-fourth-pass.rst`,
 `runs/e12-e13-engine-route.rst`). The engine's last sign-off run is still
 e07's (`runs/e07-engine-routed.rst`); every miss below is listed in
 `signoff/pending`. `make signoff`, the rebuild of both levels from a clean
@@ -53,7 +53,7 @@ commit 8bae836, with four changes since, each with its proof and reason in
 | tile port-register skew | 5% of the period (44.4 ps) | 17.4 ps (FF), 16.1 ps (SS); clock slew 26.9 ps at TT | sign-off, r10b, c2f8086 |
 | engine setup slack after its tree, SS | at least 0 | -27.7 ps, TNS -0.36 ns (core port inputs through the hash); e09: -93.6 ps | e12, 5ccc166 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine DRC and LVS, routed | clean | router: 19 markers at the 58th pass, nearly all 'Rect Only' on the clock rule's wires (e13, 58dc888, `runs/e12-e13-engine-route.rst`); deck and LVS last run on e07: 6,122 deck markers, 893 shorts (33,894 router markers) | e13; e07, 8e76394 |
+| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires (e13, 58dc888, `runs/e12-e13-engine-route.rst`); deck and LVS last run on e07: 6,122 deck markers, 893 shorts (33,894 router markers) | e13; e07, 8e76394 |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine port-register skew after its tree | 30 ps | -12.3 to +16.9 ps | e12, 5ccc166 |
 | SLVT share of cells | at most 32% | tile 16.0%, top 16.8%, engine 16.1% (routed r08b and e07) | `make slvt-share`, 4a038e2 (runs/e07-engine-routed.rst) |
