@@ -26,3 +26,4 @@ e12-engine-grt,5ccc166,engine,global route (repair after it),39354 (placement),1
 r10a-tile-grt,r09's placement with the tree kept as built,tile,global route,35433,not recorded,-4.4,-8.7,+7.1 (FF),0,not run,5140.8,-8.1 ps timed as sign-off picks its reference
 r10b-tile-grt,764165c,tile,global route,35439,not recorded,-3.4,-5.9,+7.1 (FF),0,not run,5142.5,-7.1 ps timed as sign-off picks its reference; offer gate enable from rd_grant
 r10b-tile-route,764165c (final stage again on c2f8086),tile,detailed route (converged) GDS views and sign-off,35439 (global route),not recorded,-8.4,-42.0,+6.1 (FF),0,0 router markers; deck clean,5142.5,sign-off run with --record on c2f8086: 26 passed; slack open (req_bank[4] into bank 0's address registers)
+e13-engine-route,58dc888 with the tile views of r10b,engine,detailed route (64 passes) and GDS,39354 (placement),12.9,-26.6 (global route),-1735 (global route),+10.0 (global route),0,19 router markers (18 Rect Only on the clock rule's wires),not recorded,north M6 pair 1 um below the tiles; 605 dont-touch cells released before the final report; sign-off running at this commit
