@@ -52,8 +52,8 @@ commit 8bae836, with four changes since, each with its proof and reason in
 | tile hold slack, routed, all corners | at least 0 | +6.1 ps (FF) | sign-off, r10b, c2f8086 |
 | tile port-register skew | 5% of the period (44.4 ps) | 17.4 ps (FF), 16.1 ps (SS); clock slew 26.9 ps at TT | sign-off, r10b, c2f8086 |
 | engine setup slack after its tree, SS | at least 0 | -27.7 ps, TNS -0.36 ns (core port inputs through the hash); e09: -93.6 ps | e12, 5ccc166 |
-| engine setup and hold slack, routed (sign-off) | at least 0 | setup -518 ps at SS (2,127 endpoints), hold -96 ps at FF (1,301 endpoints) | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires (e13, 58dc888, `runs/e12-e13-engine-route.rst`); deck and LVS last run on e07: 6,122 deck markers, 893 shorts (33,894 router markers) | e13; e07, 8e76394 |
+| engine setup and hold slack, routed (sign-off) | at least 0 | setup -98.6 ps at SS (192 endpoints, -3.16 ns; tile 3's waiter bus into port 0's output stage), hold met at FF (e07: -518 ps, -96 ps) | sign-off, e13, 272a1a1 |
+| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires; LVS: no short or open (e07: 893 shorts); deck: see below | sign-off, e13, 272a1a1 (`runs/e12-e13-engine-route.rst`) |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
 | engine port-register skew after its tree | 30 ps | -12.3 to +16.9 ps | e12, 5ccc166 |
 | SLVT share of cells | at most 32% | tile 16.0%, top 16.8%, engine 16.1% (routed r08b and e07) | `make slvt-share`, 4a038e2 (runs/e07-engine-routed.rst) |
