@@ -74,3 +74,39 @@ cannot clear them by further passes. The route ended after its 64th pass
 clock nets and one spacing between a clock net and VSS. A rule with the double spacing alone
 (``create_ndr -spacing *2`` in ``engine_cts.tcl``) is the next change to
 try; it has not been run.
+
+Sign-off of e13
+---------------
+
+The final stage released 605 dont-touch cells of the tree before its
+``global_connect``, and sign-off ran on commit 272a1a1 with the tile views
+and GDS of r10b. Against e07, the last engine sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - e07
+     - e13
+   * - slack
+     - setup -518 ps (2,127 endpoints), hold -96 ps at FF (1,301)
+     - setup -98.6 ps (192 endpoints, -3.16 ns), hold met
+   * - clocks (port skew, clock slew at TT)
+     - 76 ps, 94 ps
+     - pass
+   * - electrical
+     - 809 slew pins at SS, one capacitance
+     - 85 slew pins at SS (worst 0.393 ns), 8 at TT, 16 at FF
+   * - routing
+     - 33,894 router markers
+     - 21 Rect Only in sign-off's count, on the clock rule's wires
+   * - LVS
+     - 893 shorts
+     - pass
+
+The worst setup path is tile 3's waiter bus (``wtr_id``) into port 0's output
+stage, through the column-kept OR chain along the spine. At global route the
+worst path was -26.6 ps on the core ports' inputs and the chain met, so its
+routed wires came out slower than their estimate. That has not been looked
+into yet. The slew misses lie on
+the response crossbar's bus logic and two cloned drivers.
