@@ -103,6 +103,10 @@ and GDS of r10b. Against e07, the last engine sign-off:
    * - LVS
      - 893 shorts
      - pass
+   * - DRC (deck)
+     - 6,122 markers in 20 rules
+     - 74 markers in 5 rules (M4.W.3, M5.W.3, M6.W.3, M7.W.3, M5.AUX.3), all on
+       the clock rule's double-width wires
 
 The worst setup path is tile 3's waiter bus (``wtr_id``) into port 0's output
 stage, through the column-kept OR chain along the spine. At global route the
@@ -110,3 +114,9 @@ worst path was -26.6 ps on the core ports' inputs and the chain met, so its
 routed wires came out slower than their estimate. That has not been looked
 into yet. The slew misses lie on
 the response crossbar's bus logic and two cloned drivers.
+
+The verdict was SIGNOFF FAIL only because the pending rows for clocks and LVS
+no longer matched a failure; those rows are removed. The deck forbids a
+width that is an even multiple of the minimum on M4 to M7, so the double-width
+clock rule cannot stand on this kit, which also explains the router's Rect
+Only markers. Port skew at FF is 42.7 ps against 44.4 ps, with little margin.

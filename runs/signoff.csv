@@ -6,21 +6,24 @@ rce_engine,bench_reads_per_kcycle,1000
 rce_engine,bench_requests_per_kcycle,4000
 rce_engine,bench_response_latency_cycles,7
 rce_engine,bench_responses_per_kcycle,1000
+rce_engine,bench_two_tile_reads_per_kcycle,1000
+rce_engine,bench_two_tile_requests_per_kcycle,1000
+rce_engine,bench_two_tile_responses_per_kcycle,1000
 rce_engine,bench_workload_end_ns,2935
 rce_engine,bench_workload_start_ns,1070
-rce_engine,cell_area_um2,6303.98
+rce_engine,cell_area_um2,5661.62
 rce_engine,core_area_um2,112308
 rce_engine,die_area_um2,113069
 rce_engine,excepted_endpoints,1252
 rce_engine,exceptions,8
-rce_engine,hold_slack_ns,-0.095902
+rce_engine,hold_slack_ns,0.003597
 rce_engine,max_delays_ns,0.888
 rce_engine,period_ns,0.888
-rce_engine,power_mw,86.6026
-rce_engine,setup_slack_ns,-0.517946
-rce_engine,synth_cells,23486
-rce_engine,timed_endpoints,30072
-rce_engine,wire_length_um,1.32181e+06
+rce_engine,power_mw,82.4066
+rce_engine,setup_slack_ns,-0.098629
+rce_engine,synth_cells,24759
+rce_engine,timed_endpoints,30235
+rce_engine,wire_length_um,873968
 rce_tile,bench_cycles,3743
 rce_tile,bench_hit_interval_cycles,1
 rce_tile,bench_read_latency_cycles,6

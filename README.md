@@ -30,9 +30,11 @@ hold buffers remain (e09: 5,332). Setup after global routing is -26.6 ps, on
 the core ports' address inputs through the hash. The detailed router of
 e13 came down from 24,491 markers to 19, 18 of them 'Rect Only' on the wide
 wires of the clock rule (`runs/e10-e11-engine-fourth-pass.rst`,
-`runs/e12-e13-engine-route.rst`). The engine's last sign-off run is still
-e07's (`runs/e07-engine-routed.rst`); every miss below is listed in
-`signoff/pending`. `make signoff`, the rebuild of both levels from a clean
+`runs/e12-e13-engine-route.rst`). Sign-off on e13 passes 22 checks, clocks
+and LVS among them now, and hold is met; setup misses by 98.6 ps at 192
+endpoints (tile 3's waiter bus into port 0), 85 pins miss the slew limit, and
+the clock rule's double-width wires break five width and bend rules of the
+deck (74 markers). Every miss is listed in `signoff/pending`. `make signoff`, the rebuild of both levels from a clean
 checkout with every check, has not been run whole yet. The RTL is frozen at
 commit 8bae836, with four changes since, each with its proof and reason in
 `runs/rtl-freeze.rst`.
@@ -53,9 +55,9 @@ commit 8bae836, with four changes since, each with its proof and reason in
 | tile port-register skew | 5% of the period (44.4 ps) | 17.4 ps (FF), 16.1 ps (SS); clock slew 26.9 ps at TT | sign-off, r10b, c2f8086 |
 | engine setup slack after its tree, SS | at least 0 | -27.7 ps, TNS -0.36 ns (core port inputs through the hash); e09: -93.6 ps | e12, 5ccc166 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup -98.6 ps at SS (192 endpoints, -3.16 ns; tile 3's waiter bus into port 0's output stage), hold met at FF (e07: -518 ps, -96 ps) | sign-off, e13, 272a1a1 |
-| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires; LVS: no short or open (e07: 893 shorts); deck: see below | sign-off, e13, 272a1a1 (`runs/e12-e13-engine-route.rst`) |
+| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires; LVS: no short or open (e07: 893 shorts); deck: 74 markers in 5 width and bend rules, all on the same wires (e07: 6,122) | sign-off, e13, 272a1a1 (`runs/e12-e13-engine-route.rst`) |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine port-register skew after its tree | 30 ps | -12.3 to +16.9 ps | e12, 5ccc166 |
+| engine port-register skew and clock slew, routed | 5% of the period (44.4 ps); 60 ps at TT | 42.7 ps (FF), 38.5 ps (TT), 31.8 ps (SS); clock slew 48.5 ps at TT (e07: 76 ps, 94 ps) | sign-off, e13, 272a1a1 |
 | SLVT share of cells | at most 32% | tile 16.0%, top 16.8%, engine 16.1% (routed r08b and e07) | `make slvt-share`, 4a038e2 (runs/e07-engine-routed.rst) |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 0 (e09: 6,683; e07, the last routed run before it: 1,571) | e12, 5ccc166 |
