@@ -8,13 +8,13 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run e07](runs/engine_e07_routed.png)
+![The routed engine, run e13](runs/engine_e13_routed.png)
 
-*The routed engine (run e07, commit 8e76394 with the route settings of
-b5bdb62): two rows of four tile copies (in red, the top's M6 blockages over the
-reserved bands), the spine's wires between them, the west and east strips, and
-the core clock pin at the south edge. Picture made by
-`flow/scripts/layout_png.tcl`.*
+*The routed engine (run e13, commit 58dc888, signed off on 272a1a1): two rows
+of four tile copies (in red, the top's M6 blockages over the reserved bands),
+the spine's wires between them with the response ingress in its middle, the
+west and east strips, and the core clock pin at the south edge. Picture made
+by `flow/scripts/layout_png.tcl`.*
 
 **Status: not signed off.** The tile routes clean (run r10b, tile flow of
 c2f8086): its sign-off run passes 26 checks, routing, DRC, LVS, clocks, port
