@@ -5,7 +5,7 @@ export RCE_TREE_CLOCK       = core_clk
 export RCE_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export RCE_BRANCH_BUFFER    = BUFx12f_ASAP7_75t_L
 export RCE_REGISTER_ZONE_UM = 80
-export RCE_CLOCK_RULE       = clock_double_width
+export RCE_CLOCK_RULE       = clock_double_spacing
 export PRE_CTS_TCL          = $(RCE_SCRIPTS)/engine_cts.tcl
 
 # Register trees and fab_clk, by the stock builder on the nets that PRE_CTS_TCL names

@@ -1,6 +1,8 @@
 # Routing and finish of rce_engine
 export HOLD_SLACK_MARGIN   = 10
-export SETUP_SLACK_MARGIN  = 0
+# Repair after global routing aims 25 ps past the limit: on e13 the response crossbar's paths, met on the
+# global route's estimate, came out up to 99 ps short once routed.
+export SETUP_SLACK_MARGIN  = 25
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/engine_grt.tcl

@@ -14,9 +14,11 @@ set branch_cell [[ord::get_db] findMaster $::env(RCE_BRANCH_BUFFER)]
 
 # Trunk and branch rule
 # The trunk and the branches that this script builds carry the tree's long runs, 100 to 250 um each, and
-# are routed at double width and spacing. The global route must keep this rule (RCE_CLOCK_RULE) while it
-# takes the others off.
-create_ndr -name $::env(RCE_CLOCK_RULE) -width *2 -spacing *2
+# are routed at double spacing and the layers' own width. The global route must keep this rule
+# (RCE_CLOCK_RULE) while it takes the others off. A double width is an even multiple of the minimum, which
+# the kit's deck forbids on M4 to M7 (W.3) and the detailed router cannot legalise (e13: 18 Rect Only and
+# 74 deck markers, all on these wires).
+create_ndr -name $::env(RCE_CLOCK_RULE) -spacing *2
 assign_ndr -ndr $::env(RCE_CLOCK_RULE) -net [$source_net getName]
 
 proc box_centre {box} {
