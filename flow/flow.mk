@@ -85,11 +85,15 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $
 	$(call orfs,tile) do-4_1_cts do-4_cts
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk $(FLOW_SCRIPTS)/tile_grt.tcl \
+    $(FLOW_SCRIPTS)/tile_keepouts.tcl \
     $(FLOW_SCRIPTS)/tile_hold.tcl
 	$(call orfs,tile) do-5_1_grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/tile_route.tcl
-	$(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/tile_route.tcl
+	$(call orfs,tile) do-5_2_route
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
+	$(call orfs,tile) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/release_tree.tcl
 	$(call orfs,tile) do-finish
@@ -145,8 +149,11 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl
 	$(call orfs,engine) do-5_1_grt
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call orfs,engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call orfs,engine) do-5_2_route
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb
+	$(call orfs,engine) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/engine_final_rc.tcl \
     $(FLOW_SCRIPTS)/release_tree.tcl

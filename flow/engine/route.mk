@@ -6,6 +6,8 @@ export SETUP_SLACK_MARGIN  = 25
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/engine_grt.tcl
+# Wire capacitance of the global route's estimate, against e14's extraction of its long nets
+export RCE_GRT_CAP_SCALE    = 1.2
 
 # Global routing keeps its result when overflow is left after ten extra iterations, so that the repair and
 # the detailed router can run; the overflow is reported, and the detailed router's markers judge it.
@@ -25,3 +27,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
 
+# The repair on the routed database (route_eco.tcl) is not in the engine's flow: this OpenROAD's detailed
+# router routes every net again after it, which on e14 undid its setup repair (-52.1 ps before, -71.6 ps
+# after; runs/e14-e15-engine-route-eco.rst).

@@ -9,6 +9,29 @@ set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+# Wire capacitance for the repair after global routing
+# The repair reads each net's parasitics from its global route with the platform's layer values. On e14
+# the extraction of the routed nets gave the long ones more capacitance than that estimate, at about the
+# same resistance: median 1.13 times at 10 to 20 fF and 1.22 times above 20 fF (short nets read less, 0.68
+# times below 2 fF, mostly pin access). The repair therefore left weak drivers on long nets, such as the
+# response crossbar's OR3x1 gates at 280 ps of slew, and setup read -6.8 ps after the repair but -52 ps
+# once routed. The layers' capacitance is scaled by RCE_GRT_CAP_SCALE for this stage.
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::env(RCE_GRT_CAP_SCALE)}]
+  }
+}
+close $stream
+
+# The repair after global routing works on every violating endpoint (the flow's TNS_END_PERCENT of 10
+# left e15's response crossbar OR3x1 gates at 254 ps of slew on 27 fF, on paths outside the worst tenth),
+# and keeps a fifth of the slew and capacitance limits in reserve for the routed wires. Set here, they
+# hold for this stage only.
+set ::env(TNS_END_PERCENT) 100
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 # Clock nets without the tree builder's double spacing
 # With it, the trunk in the middle channel and the west strip's clock nets stay congested, and the router
 # drops the rule net by net and starts its extra iterations again each time. The trunk and branches that
