@@ -47,7 +47,8 @@ What changed
 - The trunk and every branch that the script builds (tile and register
   branches, and the clock port's net) get a rule of double width and
   spacing (``RCE_CLOCK_RULE``). The global route must keep that rule while it
-  takes the others off.
+  takes the others off. From e14 on the rule is double spacing only: the kit's
+  deck forbids the double width on M4 to M7 (``runs/e14-e15-engine-route-eco.rst``).
 - The stock builder clusters 12 sinks within 30 um and places buffers every
   60 um (``RCE_CLUSTER_SIZE``, ``RCE_CLUSTER_DIAMETER_UM``,
   ``RCE_BUFFER_DISTANCE_UM``), and makes no clock rule of its own.

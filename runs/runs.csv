@@ -27,3 +27,8 @@ r10a-tile-grt,r09's placement with the tree kept as built,tile,global route,3543
 r10b-tile-grt,764165c,tile,global route,35439,not recorded,-3.4,-5.9,+7.1 (FF),0,not run,5142.5,-7.1 ps timed as sign-off picks its reference; offer gate enable from rd_grant
 r10b-tile-route,764165c (final stage again on c2f8086),tile,detailed route (converged) GDS views and sign-off,35439 (global route),not recorded,-8.4,-42.0,+6.1 (FF),0,0 router markers; deck clean,5142.5,sign-off run with --record on c2f8086: 26 passed; slack open (req_bank[4] into bank 0's address registers)
 e13-engine-route,58dc888 with the tile views of r10b,engine,detailed route (64 passes) and GDS,39354 (placement),12.9,-26.6 (global route),-1735 (global route),+10.0 (global route),0,19 router markers (18 Rect Only on the clock rule's wires),not recorded,north M6 pair 1 um below the tiles; 605 dont-touch cells released before the final report; sign-off running at this commit
+e14-engine-route,e13's placement (58dc888) with the tree of 18283ea and the tile views of r10b,engine,detailed route (0 markers in 34 min),39354 (placement),not recorded,-52.1 (extracted; -6.8 at global route),-1052,+3.5 (flow),0,0 router markers,not recorded,clock rule double spacing only; repair after global routing at a 25 ps margin; 89 slew pins extracted
+e14-engine-eco,e14 with route_eco.tcl as in 2e97733 less its dont-use line (set by the environment),engine,repair on the routed database and a second detailed route (0 markers) to GDS,39354 (placement),not recorded,-71.6 (extracted),-1620,+9.2 (flow),0,0 router markers,not recorded,366 cells new or changed; every signal net routed again; 15 slew pins extracted; setup worse than before the repair
+e15-engine-route,2e97733's capacitance scale on e14's tree (tile views r10b),engine,detailed route (0 markers),39354 (placement),not recorded,-29.4 (extracted; -27.8 in the repair's view at global route),-555,+2.7 (flow),0,0 router markers,not recorded,repair after global routing with the layers' capacitance scaled 1.2 times; 46 slew pins extracted
+e16-engine-route,2e97733 on e14's tree (tile views r10b),engine,detailed route (0 markers) GDS and sign-off,39354 (placement),68.3 (sign-off),-21.2 (sign-off; -25.5 in the repair's view at global route),-186 (sign-off),+3.2 (FF sign-off),0,0 router markers; deck passes,5769.7 (top),sign-off --record on 2e97733: routing clocks LVS DRC pass; slack and electrical (16 slew pins on one reset net) open
+r11-tile-eco,r10b with route_eco.tcl of 2e97733 and a useful-skew step (set by the environment),tile,repair on the routed database and a second detailed route (0 markers) GDS and views,35439 (global route),not recorded,-58.8 (extracted; -7.5 before),-2504,+5.2 (flow),0,0 router markers,not recorded,dropped: the second route from scratch lost 51 ps

@@ -8,9 +8,9 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run e13](runs/engine_e13_routed.png)
+![The routed engine, run e16](runs/engine_e16_routed.png)
 
-*The routed engine (run e13, commit 58dc888, signed off on 272a1a1): two rows
+*The routed engine (run e16, commit 2e97733): two rows
 of four tile copies (in red, the top's M6 blockages over the reserved bands),
 the spine's wires between them with the response ingress in its middle, the
 west and east strips, and the core clock pin at the south edge. Picture made
@@ -26,15 +26,19 @@ route with no overflow (e09: 6,683): each core port hashes a request once,
 the placement regions are single rectangles, the response ingress sits in
 the middle of the spine, the top's register tree is cut into 80 um slices,
 and the scan chains are restitched by clock leaf after the tree, so that 860
-hold buffers remain (e09: 5,332). Setup after global routing is -26.6 ps, on
-the core ports' address inputs through the hash. The detailed router of
-e13 came down from 24,491 markers to 19, 18 of them 'Rect Only' on the wide
-wires of the clock rule (`runs/e10-e11-engine-fourth-pass.rst`,
-`runs/e12-e13-engine-route.rst`). Sign-off on e13 passes 22 checks, clocks
-and LVS among them now, and hold is met; setup misses by 98.6 ps at 192
-endpoints (tile 3's waiter bus into port 0), 85 pins miss the slew limit, and
-the clock rule's double-width wires break five width and bend rules of the
-deck (74 markers). Every miss is listed in `signoff/pending`. `make signoff`, the rebuild of both levels from a clean
+hold buffers remain (e09: 5,332). The top's clock rule keeps double spacing
+only (the deck forbids its double width), and the repair after global
+routing reads the long nets' capacitance scaled to their extraction (1.2
+times), works on every failing endpoint and keeps a fifth of the slew limit
+in reserve. e16 routes to 0 markers in under an hour (e13: 19 after 64
+passes, 2 h 53). Sign-off on e16 (commit 2e97733): routing, clocks, LVS and
+hold pass; setup misses by 21.2 ps at 25 endpoints (e13: 98.6 ps at 192),
+and 16 pins of one reset net miss the slew limit (e13: 85)
+(`runs/e14-e15-engine-route-eco.rst`). The project's flat timing reads the
+paths from the response ingress into tile 0's drain 80.6 ps short, which
+sign-off's tile views do not show. The tile itself stays at r10b: a repair
+on its routed database with useful skew at two clock gates was tried (r11)
+and lost 51 ps once the tile was routed again. Every miss is listed in `signoff/pending`. `make signoff`, the rebuild of both levels from a clean
 checkout with every check, has not been run whole yet. The RTL is frozen at
 commit 8bae836, with four changes since, each with its proof and reason in
 `runs/rtl-freeze.rst`.
@@ -53,12 +57,13 @@ commit 8bae836, with four changes since, each with its proof and reason in
 | tile setup slack, SS, 888 ps, routed | at least 0 | -8.4 ps (10 of 11,285 endpoints, -42 ps in all; r09: -15.1 ps) | sign-off, r10b, c2f8086 |
 | tile hold slack, routed, all corners | at least 0 | +6.1 ps (FF) | sign-off, r10b, c2f8086 |
 | tile port-register skew | 5% of the period (44.4 ps) | 17.4 ps (FF), 16.1 ps (SS); clock slew 26.9 ps at TT | sign-off, r10b, c2f8086 |
-| engine setup slack after its tree, SS | at least 0 | -27.7 ps, TNS -0.36 ns (core port inputs through the hash); e09: -93.6 ps | e12, 5ccc166 |
-| engine setup and hold slack, routed (sign-off) | at least 0 | setup -98.6 ps at SS (192 endpoints, -3.16 ns; tile 3's waiter bus into port 0's output stage), hold met at FF (e07: -518 ps, -96 ps) | sign-off, e13, 272a1a1 |
-| engine DRC and LVS, routed | clean | router: 19 markers after 64 passes, 18 of them 'Rect Only' on the clock rule's wires; LVS: no short or open (e07: 893 shorts); deck: 74 markers in 5 width and bend rules, all on the same wires (e07: 6,122) | sign-off, e13, 272a1a1 (`runs/e12-e13-engine-route.rst`) |
-| static IR drop, engine (sign-off, workload power) | 1.6% | 1.00% VDD, 0.90% VSS | e07, 8e76394 (`runs/e07-engine-routed.rst`) |
-| engine port-register skew and clock slew, routed | 5% of the period (44.4 ps); 60 ps at TT | 42.7 ps (FF), 38.5 ps (TT), 31.8 ps (SS); clock slew 48.5 ps at TT (e07: 76 ps, 94 ps) | sign-off, e13, 272a1a1 |
-| SLVT share of cells | at most 32% | tile 16.0%, top 16.8%, engine 16.1% (routed r08b and e07) | `make slvt-share`, 4a038e2 (runs/e07-engine-routed.rst) |
+| engine setup slack after global routing, SS (the repair's view) | at least 0 | -25.5 ps with the capacitance scaled 1.2 times; routed and extracted, sign-off -21.2 ps | e16, 2e97733 |
+| engine setup and hold slack, routed (sign-off) | at least 0 | setup -21.2 ps at SS (25 endpoints, -0.186 ns; `core_req1_valid` into port 1's skid word gate enable), hold +3.2 ps at FF (e13: -98.6 ps at 192 endpoints) | sign-off, e16, 2e97733 |
+| engine DRC and LVS, routed | clean | router: 0 markers (e13: 19, on the double-width clock rule); LVS: no short or open; deck: passes (sign-off's sample of windows; e13: 74 markers) | sign-off, e16, 2e97733 (`runs/e14-e15-engine-route-eco.rst`) |
+| static IR drop, engine (sign-off, workload power) | 1.6% | 0.97% | sign-off, e16, 2e97733 |
+| engine port-register skew and clock slew, routed | 5% of the period (44.4 ps); 60 ps at TT | 38.0 ps; clock slew 46.3 ps at TT (e13: 42.7 ps, 48.5 ps) | sign-off, e16, 2e97733 |
+| SLVT share of cells | at most 32% | tile 16.8%, top 18.1%, engine 16.9% (routed r10b and e16) | `make slvt-share`, 2e97733 |
+| flat timing across the hierarchy (own check), routed | setup and hold at least 0 | setup -80.6 ps at SS (88 endpoints), worst from the response ingress's `select_q` into tile 0's drain (`close_select`), which the tile views do not show (into tiles 1 to 7: -4.4 ps at worst; inside the top: -10.8 ps); hold -0.3 ps at SS at one endpoint (`rtr_rsp_data[26]` into the ingress) | `make flat-timing`, e16 and r10b, 2e97733 |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 0 (e09: 6,683; e07, the last routed run before it: 1,571) | e12, 5ccc166 |
 | tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of windows) | sign-off, r10b, c2f8086 |
