@@ -211,8 +211,11 @@ rows for routing and DRC no longer matched a failure; both rows are removed,
 which leaves slack, electrical and levels open.
 
 The project's own checks on e16 and r10b (commit 2e97733): ``make
-utilization`` and ``make slvt-share`` pass (SLVT: tile 16.8%, top 18.1%,
-engine 16.9%). ``make clock-report`` fails on its own 30 ps port-skew limit
+utilization``, ``make slvt-share``, ``make ir-report`` and ``make scan-shift`` (17 chains
+of e16's netlist, 6,316 shift cycles) pass (SLVT: tile
+16.8%, top 18.1%, engine 16.9%; at 1.25 times the power-virus runs the top's
+cells drop 0.61% at worst, against 3.9% and 4.7% on the placed e07, and each
+placement's tile and top together 0.74% to 1.44%). ``make clock-report`` fails on its own 30 ps port-skew limit
 (the architecture's figure; sign-off applies 44.4 ps): one ``core_clk`` port
 register sits 38.0 ps above the mean at FF, and one ``fab_clk`` register
 30.9 ps below it at SS. ``make flat-timing`` fails: flat, with each tile

@@ -69,7 +69,7 @@ commit 8bae836, with four changes since, each with its proof and reason in
 | tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of windows) | sign-off, r10b, c2f8086 |
 | tile LVS (traced) | clean | no short or open | sign-off, r10b, c2f8086 |
 | static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.71% at 1.0 times (sign-off's own run, limit 0.8%) | sign-off, r10b, c2f8086 |
-| static IR drop, top and every placement | 3% per rail | top's cells 3.9% VDD, 4.7% VSS; placements' sums 0.9% to 2.2% (placed e07, tile 4_cts) | `make ir-report`, b639de7 |
+| static IR drop, top and every placement | 3% per rail | top's cells 0.61% at worst (VSS, workload_high); placements' sums 0.74% to 1.44% (routed e16 with r10b; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, 2e97733 |
 
 ## Using the repository
 
