@@ -30,8 +30,55 @@ if {$::clock_tree_built} {
   set_clock_latency 0 [all_clocks]
 }
 set corner $::env(RCE_ABSTRACT_CORNER)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# Input slew limit
+# write_timing_model leaves the input pins without a max_transition, so the top's repair and its sign-off
+# never checked the slew at the tile's inputs: e16 reached the tile's dsp_tag[1] at 819 ps at SS, and the
+# flat timing lost 80 ps there that the view's scalar setup constraint did not show. Each input is read
+# by the tile's own cells, so the view takes their limit: the least max_transition in the corner's cell
+# libraries (the time unit of view and libraries is the same, 1 ps, which is checked).
+set limit ""
+set key [string toupper $corner]_LIB_FILES
+if {![info exists ::env($key)]} {
+  utl::error FLW 976 "No $key for the input slew limit of the $corner view."
+}
+foreach lib_file $::env($key) {
+  set stream [open "|gzip -dcf $lib_file"]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    utl::error FLW 972 "$lib_file: time unit is not 1ps."
+  }
+  foreach {- value} [regexp -all -inline {max_transition\s*:\s*([0-9.]+)} $text] {
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+}
+if {$limit eq ""} {
+  utl::error FLW 973 "No max_transition in the $corner cell libraries."
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  utl::error FLW 974 "$view: time unit is not 1ps."
+}
+set inputs 0
+set text [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;\n)} $text "\\1\\2  max_transition : $limit;\n"]
+set inputs [regexp -all {direction : input;\n\s*max_transition : } $text]
+set all_inputs [regexp -all {direction : input;} $text]
+# Bus headers carry a direction too but no pin of their own: only pins count.
+set pin_inputs [regexp -all {pin\("[^"]+"\) \{\n\s*direction : input;} $text]
+if {$inputs != $pin_inputs || $inputs == 0} {
+  utl::error FLW 975 "$view: $inputs of $pin_inputs input pins carry the slew limit ($all_inputs directions in all)."
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+puts "View $corner: max_transition $limit ps on $inputs input pins"
 
 # LEF
 # Every occupied layer is bloated to a full obstruction, so that the top's grid and routes stay off the
