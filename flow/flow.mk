@@ -12,8 +12,8 @@ FLOW_SCRIPTS := $(RCE_ROOT)/flow/scripts
 FLOW_CORES := 8
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
-# DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin. RVT cells are loaded for the threshold-voltage ECO (vt_eco.tcl) only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(RCE_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \

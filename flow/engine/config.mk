@@ -25,7 +25,9 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
 export SYNTH_CANONICALIZE_TCL = $(RCE_SCRIPTS)/synth_keep.tcl
 export POST_SYNTH_TCL         = $(RCE_SCRIPTS)/synth_counts.tcl
-export ASAP7_USE_VT           = LVT SLVT
+# RVT comes last, and the flow's dont-use list bars it: only the threshold-voltage ECO on the routed
+# database takes it, for useful skew at clock buffers (vt_eco.tcl).
+export ASAP7_USE_VT           = LVT SLVT RVT
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 888
 export ADDER_MAP_FILE         =

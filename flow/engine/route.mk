@@ -6,6 +6,9 @@ export SETUP_SLACK_MARGIN  = 25
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(RCE_SCRIPTS)/engine_final_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/engine_grt.tcl
+# A second slew repair after the flow's setup repair (engine_grt_slew.tcl)
+export POST_GLOBAL_ROUTE_TCL    = $(RCE_SCRIPTS)/engine_grt_slew.tcl
+export RCE_GRT_SLEW_RESERVE_PCT = 20
 # Wire capacitance of the global route's estimate, against e14's extraction of its long nets
 export RCE_GRT_CAP_SCALE    = 1.2
 
@@ -27,6 +30,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
 
-# The repair on the routed database (route_eco.tcl) is not in the engine's flow: this OpenROAD's detailed
-# router routes every net again after it, which on e14 undid its setup repair (-52.1 ps before, -71.6 ps
-# after; runs/e14-e15-engine-route-eco.rst).
+# Repair on the routed database, ahead of the fill cells (finish_eco.tcl)
+# The last setup misses are mended by threshold-voltage swaps alone (vt_eco.tcl), which keep every wire.
+# The repair that reroutes (route_eco.tcl) is not used: the detailed router rips up kept wires near a
+# changed net and then stops on their pins (DRT-1231), with the neighbours within 12 um routed again it
+# had 335,000 markers at 20% of its first pass, and routed again whole from the guides e16 went from
+# -21.3 ps at 25 endpoints to -23.4 ps at 47 (e17; runs/e17-r13-eco.rst).
+export PRE_FILLCELL_TCL       = $(RCE_SCRIPTS)/finish_eco.tcl
+export RCE_VT_ECO             = 1
+export RCE_VT_SETUP_MARGIN_PS = 5
+export RCE_VT_HOLD_FLOOR_PS   = 3
+export RCE_VT_SKEW_LEVELS     = 2

@@ -9,28 +9,11 @@ set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
-# Wire capacitance for the repair after global routing
-# The repair reads each net's parasitics from its global route with the platform's layer values. On e14
-# the extraction of the routed nets gave the long ones more capacitance than that estimate, at about the
-# same resistance: median 1.13 times at 10 to 20 fF and 1.22 times above 20 fF (short nets read less, 0.68
-# times below 2 fF, mostly pin access). The repair therefore left weak drivers on long nets, such as the
-# response crossbar's OR3x1 gates at 280 ps of slew, and setup read -6.8 ps after the repair but -52 ps
-# once routed. The layers' capacitance is scaled by RCE_GRT_CAP_SCALE for this stage.
-set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::env(RCE_GRT_CAP_SCALE)}]
-  }
-}
-close $stream
-
-# The repair after global routing works on every violating endpoint (the flow's TNS_END_PERCENT of 10
-# left e15's response crossbar OR3x1 gates at 254 ps of slew on 27 fF, on paths outside the worst tenth),
-# and keeps a fifth of the slew and capacitance limits in reserve for the routed wires. Set here, they
-# hold for this stage only.
-set ::env(TNS_END_PERCENT) 100
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
+# Wire capacitance and margins for the repair after global routing
+# On e14 the repair left weak drivers on long nets, such as the response crossbar's OR3x1 gates at 280 ps
+# of slew, and setup read -6.8 ps after the repair but -52 ps once routed; the flow's TNS_END_PERCENT of 10
+# left e15's OR3x1 gates at 254 ps of slew on 27 fF, on paths outside the worst tenth.
+source [file join [file dirname [info script]] grt_cap_scale.tcl]
 
 # Clock nets without the tree builder's double spacing
 # With it, the trunk in the middle channel and the west strip's clock nets stay congested, and the router
@@ -52,7 +35,8 @@ utl::info FLW 995 "Clock nets without a non-default rule: $cleared"
 if {[info commands ::rce_global_route] eq ""} {
   rename ::global_route ::rce_global_route
   proc ::global_route {args} {
-    if {("-start_incremental" in $args || "-end_incremental" in $args) && $::env(SKIP_INCREMENTAL_REPAIR)} {
+    if {("-start_incremental" in $args || "-end_incremental" in $args)
+        && [info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPAIR)} {
       return
     }
     uplevel 1 [list ::rce_global_route {*}$args]

@@ -19,3 +19,15 @@ export RCE_VIEW_CORNERS  = slow fast typical
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 export SKIP_LAST_GASP = 1
+
+# Threshold-voltage ECO on the routed database, ahead of the fill cells (finish_eco.tcl, vt_eco.tcl):
+# r10b's routed setup misses (-8.4 ps at sign-off, -7.5 ps in the flow's extraction, the lane select's
+# bank 0 address registers from req_bank and req_valid) are mended by flavour swaps alone, which keep every
+# wire, with useful skew at bank 0's gated clock buffers. The margin covers the 0.9 ps by which the flow's
+# extraction read r10b better than sign-off; hold stays above 3 ps, since the flat timing reads hold
+# inside the tile about 1 ps worse than the tile alone.
+export PRE_FILLCELL_TCL       = $(RCE_SCRIPTS)/finish_eco.tcl
+export RCE_VT_ECO             = 1
+export RCE_VT_SETUP_MARGIN_PS = 5
+export RCE_VT_HOLD_FLOOR_PS   = 3
+export RCE_VT_SKEW_LEVELS     = 2
