@@ -21,18 +21,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
 
+source [file join [file dirname [info script]] extract_outside.tcl]
 proc eco_extract {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  if {[info exists ::eco_corner_defined] == 0} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  # Each corner reads the extraction on its own; read once, the fast corner keeps the slow corner's wires.
-  foreach corner [sta::get_scenes] {
-    read_spef -corner $corner $spef
-  }
+  rce_extract_outside $name
 }
 
 proc eco_figures {stream label} {

@@ -30,14 +30,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # Parasitics: the repair on the routed database, when it ran just before, leaves its extraction loaded.
+source [file join [file dirname [info script]] extract_outside.tcl]
 if {![info exists ::eco_extracted]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_vt_eco.spef
-  write_spef $spef
-  foreach scene [sta::get_scenes] {
-    read_spef -corner $scene $spef
-  }
+  rce_extract_outside 5_2_vt_eco
 }
 
 # Hook scripts run inside a procedure: the state that the procedures below share is in ::vt.
