@@ -41,10 +41,10 @@ rce_tile,core_area_um2,8650.72
 rce_tile,die_area_um2,8840.15
 rce_tile,excepted_endpoints,0
 rce_tile,exceptions,2
-rce_tile,hold_slack_ns,0.006118
+rce_tile,hold_slack_ns,0.004687
 rce_tile,period_ns,0.888
-rce_tile,power_mw,7.03765
-rce_tile,setup_slack_ns,-0.008447
+rce_tile,power_mw,7.03917
+rce_tile,setup_slack_ns,0.004315
 rce_tile,synth_cells,30099
 rce_tile,timed_endpoints,23424
 rce_tile,wire_length_um,253479
