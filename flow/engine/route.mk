@@ -41,3 +41,7 @@ export RCE_VT_ECO             = 1
 export RCE_VT_SETUP_MARGIN_PS = 5
 export RCE_VT_HOLD_FLOOR_PS   = 3
 export RCE_VT_SKEW_LEVELS     = 2
+# On e18 a skew swap for the core ports' gates (a west leaf buffer to RVT) delayed the request crossbar's
+# lane 0 registers that it also clocks, and their path into tile 3 went from -1.8 to -9.9 ps: the
+# launching registers' buffers are tried one flavour faster as well.
+export RCE_VT_LAUNCH          = 1

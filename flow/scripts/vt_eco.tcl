@@ -4,7 +4,9 @@
 # such swaps alone, each kept only if it helps:
 #  1. the capturing register or clock gate, and the cells of the worst path into it, from LVT to SLVT;
 #  2. useful skew: the clock buffers between the capturing register and its clock gate (or up to
-#     RCE_VT_SKEW_LEVELS buffers above it) from LVT to RVT, which delays its clock.
+#     RCE_VT_SKEW_LEVELS buffers above it) from LVT to RVT, which delays its clock;
+#  3. with RCE_VT_LAUNCH = 1, the same buffers above the launching register one flavour faster (RVT to
+#     LVT, LVT to SLVT).
 # A swap stays only if the setup slack short of the margin, summed over the endpoints, shrinks, the worst
 # setup slack does not fall, the worst hold slack stays above RCE_VT_HOLD_FLOOR_PS (or its own start, if
 # lower), and no slew or capacitance miss is added. RVT cells are in the flow's dont-use list, so the flow's own repairs never
@@ -41,6 +43,7 @@ set margin $::env(RCE_VT_SETUP_MARGIN_PS)
 set ::vt::margin $margin
 set ::vt::hold_floor $::env(RCE_VT_HOLD_FLOOR_PS)
 set levels $::env(RCE_VT_SKEW_LEVELS)
+set launch [expr {[info exists ::env(RCE_VT_LAUNCH)] && $::env(RCE_VT_LAUNCH)}]
 set ::vt::report [open $::env(REPORTS_DIR)/5_3_vt_eco.rpt w]
 set report $::vt::report
 
@@ -176,7 +179,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     # 1. The capturing cell and the path's cells, to SLVT
     set path_insts {}
-    foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
+    set worst [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    set start_pin [get_property $worst startpoint]
+    set start_inst ""
+    if {![$start_pin is_top_level_port]} {
+      set start_inst [sta::sta_to_db_inst [$start_pin instance]]
+    }
+    foreach point [get_property $worst points] {
       set point_pin [get_property $point pin]
       if {[$point_pin is_top_level_port]} {
         continue
@@ -194,6 +203,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     # 2. Useful skew: the capture clock's buffers, to RVT
     foreach buffer [vt_clock_buffers $end_inst $levels] {
       vt_try $buffer R skew
+    }
+    # 3. The launching register's clock buffers one flavour faster, which also undoes a skew swap that
+    #    an earlier endpoint took at the expense of this one
+    if {$launch && $start_inst ni {"" NULL} && [[$start_inst getMaster] getType] eq "CORE"} {
+      foreach buffer [vt_clock_buffers $start_inst $levels] {
+        set faster [dict get {L SL R L SL ""} [regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] ""]]
+        if {$faster ne ""} {
+          vt_try $buffer $faster launch
+        }
+      }
     }
   }
   if {$::vt::kept == $kept_before || [sta::worst_slack -max] >= $margin} {
