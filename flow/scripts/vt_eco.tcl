@@ -5,8 +5,8 @@
 #  1. the capturing register or clock gate, and the cells of the worst path into it, from LVT to SLVT;
 #  2. useful skew: the clock buffers between the capturing register and its clock gate (or up to
 #     RCE_VT_SKEW_LEVELS buffers above it) from LVT to RVT, which delays its clock;
-#  3. with RCE_VT_LAUNCH = 1, the same buffers above the launching register one flavour faster (RVT to
-#     LVT, LVT to SLVT).
+#  3. with RCE_VT_LAUNCH = 1, the buffers above the launching register, through its clock gate and one
+#     level further, one flavour faster (RVT to LVT, LVT to SLVT).
 # A swap stays only if the setup slack short of the margin, summed over the endpoints, shrinks, the worst
 # setup slack does not fall, the worst hold slack stays above RCE_VT_HOLD_FLOOR_PS (or its own start, if
 # lower), and no slew or capacitance miss is added. RVT cells are in the flow's dont-use list, so the flow's own repairs never
@@ -118,7 +118,8 @@ puts $report [vt_line before $start]
 utl::info FLW 978 [vt_line before $start]
 
 # Clock buffers above a register's clock pin, nearest first, up to its clock gate or the given number
-proc vt_clock_buffers {inst levels} {
+# With through_gates, a clock gate on the way is passed, not an end.
+proc vt_clock_buffers {inst levels {through_gates 0}} {
   set buffers {}
   set clock_pin ""
   foreach iterm [$inst getITerms] {
@@ -145,7 +146,15 @@ proc vt_clock_buffers {inst levels} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      break
+    }
+    set driver_master [[$driver getMaster] getName]
+    if {$through_gates && [string match ICG* $driver_master]} {
+      set iterm [$driver findITerm CLK]
+      continue
+    }
+    if {![string match BUF* $driver_master]} {
       break
     }
     lappend buffers $driver
@@ -169,7 +178,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   puts $report "Pass $pass: [llength $ends] endpoints below $margin ps"
   foreach end $ends {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+    # An exact lookup: a pattern misses a hardened block's bus pins (g_tile[3].u_tile/req_addr[36]).
+    set pin [sta::find_pin $end]
+    if {$pin eq "NULL"} {
+      set pin ""
+    }
     if {$pin eq ""} {
       continue
     }
@@ -207,7 +220,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     # 3. The launching register's clock buffers one flavour faster, which also undoes a skew swap that
     #    an earlier endpoint took at the expense of this one
     if {$launch && $start_inst ni {"" NULL} && [[$start_inst getMaster] getType] eq "CORE"} {
-      foreach buffer [vt_clock_buffers $start_inst $levels] {
+      foreach buffer [vt_clock_buffers $start_inst [expr {$levels + 1}] 1] {
         set faster [dict get {L SL R L SL ""} [regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] ""]]
         if {$faster ne ""} {
           vt_try $buffer $faster launch
