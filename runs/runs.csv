@@ -32,3 +32,8 @@ e14-engine-eco,e14 with route_eco.tcl as in 2e97733 less its dont-use line (set 
 e15-engine-route,2e97733's capacitance scale on e14's tree (tile views r10b),engine,detailed route (0 markers),39354 (placement),not recorded,-29.4 (extracted; -27.8 in the repair's view at global route),-555,+2.7 (flow),0,0 router markers,not recorded,repair after global routing with the layers' capacitance scaled 1.2 times; 46 slew pins extracted
 e16-engine-route,2e97733 on e14's tree (tile views r10b),engine,detailed route (0 markers) GDS and sign-off,39354 (placement),68.3 (sign-off),-21.2 (sign-off; -25.5 in the repair's view at global route),-186 (sign-off),+3.2 (FF sign-off),0,0 router markers; deck passes,5769.7 (top),sign-off --record on 2e97733: routing clocks LVS DRC pass; slack and electrical (16 slew pins on one reset net) open
 r11-tile-eco,r10b with route_eco.tcl of 2e97733 and a useful-skew step (set by the environment),tile,repair on the routed database and a second detailed route (0 markers) GDS and views,35439 (global route),not recorded,-58.8 (extracted; -7.5 before),-2504,+5.2 (flow),0,0 router markers,not recorded,dropped: the second route from scratch lost 51 ps
+e17-engine-eco,e16 with route_eco.tcl of f566d0d (set by the environment; every signal net routed again; eight threads),engine,repair on the routed database and a second detailed route (0 markers) to GDS,39354 (placement),not recorded,-23.4 (flow extraction; -21.3 before),-663,+2.8 (flow),0,0 router markers,not recorded,93 cells new or changed; 22 slew pins extracted; dropped: worse than e16
+r12-tile-route,r10b's tree with the engine's settings after global routing (uncommitted trial),tile,detailed route (0 markers in 1 h 58 at seven threads),35439 (global route),not recorded,-3.4 (global route; not extracted),not recorded,not recorded,0,0 router markers,not recorded,not taken further: r13 closed without new wires
+r13-tile-vt-eco,r10b's routed database with vt_eco.tcl of aff2d35,tile,threshold-voltage ECO GDS views and sign-off,35439 (global route),not recorded,+4.3 (sign-off; -8.4 on r10b),0,+4.7 (FF sign-off),0,0 router markers; deck passes,5142.5,SIGNOFF PASS on aff2d35; 19 swaps (13 to SLVT and 6 clock buffers to RVT); wires identical to r10b
+e18-engine-route,f566d0d on e14's tree (tile views r13),engine,detailed route (0 markers in 44 min at nine threads) GDS and sign-off (not recorded),39354 (placement),not recorded,-9.9 (flow extraction after the ECO of aff2d35; -24.2 routed),-15,+0.2 (flow),0,0 router markers; deck passes,not recorded,second slew repair after the setup repair (3 nets); 0 slew pins; sign-off: routing DRC LVS clocks IR pass; macros (tile RVT obstructions) and setup fail
+e18c-engine-vt-eco,e18's routed database with vt_eco.tcl of 7c9936c,engine,threshold-voltage ECO GDS and sign-off,39354 (placement),not recorded,-5.3 (flow extraction),-5.3,+0.2 (flow),0,0 router markers,not recorded,47 swaps (29 to SLVT and 18 clock buffers to RVT); last miss core_req1_valid into port 1's skid word gate enable
