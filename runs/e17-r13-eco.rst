@@ -245,3 +245,24 @@ tile 3's bank 3 address register (the path that the ECO's skew swap on the
 west leaf buffer delayed), and -6.8 ps from the response ingress into tile
 0's drain (e16: -80.6 ps); and hold -4.9 ps at SS at seven endpoints inside
 the top, which the top alone, with the tile views, reads at +3.1 ps.
+
+Guards seen failing
+-------------------
+
+``macro_obstructions.tcl`` stopped with FLW-0984 on e18c's database given a
+copy of r13's abstract with a second M1 obstruction added ("1 obstructions
+on M1 in the database, 2 in ..."). ``extract_outside.tcl`` given RC rules
+that do not exist stopped its caller (the extraction session crashed, and
+``exec`` passed the crash on as an error). The view's input-slew guard in
+``abstract.tcl`` (FLW-0975) has not been seen failing.
+
+Own checks on e18c with r13 (7c9936c)
+-------------------------------------
+
+``make flat-timing`` (figures above) and ``make clock-report`` fail; the
+clock report finds one ``core_clk`` and one ``fab_clk`` port register beyond
+its own 30 ps of the mean (sign-off's limit is 44.4 ps, and its port skew
+reads 36.0 ps). ``make ir-report`` passes (36 of 36 within budget; the top's
+cells 0.61% at worst, the placements' sums 0.74% to 1.43%), ``make
+scan-shift`` passes (17 chains, 49,831 scan flops, every one shifted), and
+``make slvt-share`` (engine 17.0%) and ``make utilization`` pass.

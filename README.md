@@ -64,7 +64,7 @@ reason in `runs/rtl-freeze.rst`.
 | tile DRC, routed | clean | 0 router markers (r10b's wires, unchanged); deck passes (sign-off's sample of windows) | sign-off, r13, aff2d35 |
 | tile LVS (traced) | clean | no short or open | sign-off, r13, aff2d35 |
 | static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.71% at 1.0 times (sign-off's own run, limit 0.8%) | sign-off, r13, aff2d35 |
-| static IR drop, top and every placement | 3% per rail | top's cells 0.61% at worst (VSS, workload_high); placements' sums 0.74% to 1.44% (routed e16 with r10b; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, 2e97733 |
+| static IR drop, top and every placement | 3% per rail | top's cells 0.61% at worst (VSS, workload_high); placements' sums 0.74% to 1.43% (routed e18c with r13; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, 7c9936c |
 
 ## Using the repository
 
