@@ -266,3 +266,21 @@ reads 36.0 ps). ``make ir-report`` passes (36 of 36 within budget; the top's
 cells 0.61% at worst, the placements' sums 0.74% to 1.43%), ``make
 scan-shift`` passes (17 chains, 49,831 scan flops, every one shifted), and
 ``make slvt-share`` (engine 17.0%) and ``make utilization`` pass.
+
+Why the last engine miss is structural
+--------------------------------------
+
+In sign-off's report of e18c, ``core_req1_valid`` reaches port 1's skid word
+gate enable through four SLVT cells in 230 ps (input buffer, wire buffer,
+NAND2, NOR2). The port's input delay of 445 ps counts from the mean clock
+arrival of the port registers (458 ps at SS), but the gate's clock pin hangs
+on the west register tree above the leaves and its delay taps, and its clock
+arrives at 309 ps, 149 ps earlier, even after the ECO took the leaf buffer
+above it to RVT. The budget left is 888 - 445 - 149 - 27 (uncertainty) - 45
+(the gate's setup) = 222 ps against 230 ps. The repair after global routing
+reads the same class at -28.7 ps whatever its margin: a trial (e19) with a
+45 ps margin ended its repair at -28.7 ps on port 3's FIFO word gate enable
+(as e18 at 25 ps), and was stopped before routing. Closing it takes the
+port gates' clock later in the tree (hung below the port registers' delay
+taps, as useful skew at the tree, with the gated registers' own launch and
+hold checked) or a change of the port logic, not another repair.
