@@ -16,7 +16,7 @@ all: sim
 
 # RTL lint and the project's own bench runs
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module rce_engine sim/asap7_icg.v $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module rce_engine sim/lint_waivers.vlt sim/asap7_icg.v $(RTL_FILES)
 
 $(BUILD)/sim/Vrce_engine_tb: $(RTL_FILES) $(TB_FILES) sim/asap7_icg.v
 	mkdir -p $(BUILD)/sim
