@@ -143,7 +143,8 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS
 	$(call orfs,engine) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR)/engine/cts.mk) \
-    $(wildcard $(FLOW_SCRIPTS)/engine_cts*.tcl) $(FLOW_SCRIPTS)/engine_post_cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl
+    $(wildcard $(FLOW_SCRIPTS)/engine_cts*.tcl) $(FLOW_SCRIPTS)/engine_post_cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
+    $(FLOW_SCRIPTS)/gate_clones.tcl
 	$(call orfs,engine) do-4_1_cts do-4_cts
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl

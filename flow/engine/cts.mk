@@ -8,6 +8,11 @@ export RCE_REGISTER_ZONE_UM = 80
 export RCE_CLOCK_RULE       = clock_double_spacing
 export PRE_CTS_TCL          = $(RCE_SCRIPTS)/engine_cts.tcl
 
+# Clock gates on core_clk: one clone for every 12 registers, driving them without a tree (gate_clones.tcl)
+export RCE_GATE_CLONE_SINKS  = 12
+export RCE_GATE_CLONE_MASTER = ICGx4_ASAP7_75t_L
+export RCE_GATE_CLONE_SE_BUFFER = BUFx4_ASAP7_75t_L
+
 # Register trees and fab_clk, by the stock builder on the nets that PRE_CTS_TCL names
 # The builder adds no rule of its own (-apply_ndr none): the global route takes its rules off.
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

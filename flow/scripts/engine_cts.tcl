@@ -121,6 +121,14 @@ set root_y [expr {$band_top + $row_height}]
 # Trunk
 # Root buffer above the band, then the spine buffer at the spine's centre, which feeds the roots of the tile
 # branches and of the registers. The two roots keep the long tile branches off the registers' path.
+# Clock gates on the core clock, cloned by location (gate_clones.tcl)
+source [file join [file dirname [info script]] gate_clones.tcl]
+set ::gate_clone_nets {}
+if {$::env(RCE_GATE_CLONE_SINKS) > 0} {
+  clone_clock_gates $source_net $::env(RCE_GATE_CLONE_SINKS) $::env(RCE_GATE_CLONE_MASTER) \
+    $::env(RCE_GATE_CLONE_SE_BUFFER)
+}
+
 set sinks [$source_net getITerms]
 set trunk_net [add_clock_buffer clk_trunk_root $trunk_cell $source_net $channel_x $root_y]
 set spine_net [add_clock_buffer clk_trunk_spine $trunk_cell $trunk_net $channel_x $spine_y]
@@ -215,7 +223,8 @@ global_connect
 
 # Register trees and the other clocks
 # The stock builder takes only the nets that it is given: the register root, every net behind a clock gate
-# below it, and each other clock from its port.
+# below it but the cloned gates' own nets, which keep their direct drive, and each other clock from its
+# port.
 proc gated_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -224,7 +233,8 @@ proc gated_nets {net} {
       continue
     }
     foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [lsearch -exact $::gate_clone_nets [[$output getNet] getName]] < 0} {
         lappend found {*}[gated_nets [$output getNet]]
       }
     }

@@ -42,3 +42,17 @@ if {[info commands ::rce_global_route] eq ""} {
     uplevel 1 [list ::rce_global_route {*}$args]
   }
 }
+
+# Clock gates' data pins open to the repair
+# The tree builder marks every clock gate dont_touch, and the repair then cannot buffer in front of a
+# gate's enable or test enable (ODB-1211, RSZ-3006). The cloned gates of gate_clones.tcl share one enable
+# net each, which the repair may need to buffer. The clock side stays out of the repair's reach as a clock
+# net, and the dont-use list keeps the gates' masters.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 959 "Clock gates released from dont_touch: $released"
