@@ -570,6 +570,17 @@ The two ends are equal in length from the centre, so the west and east port
 registers arrive within the 30 ps that we plan for. The tile's clock latency, from its timing
 view, is balanced inside the top's tree.
 
+The top's 38 clock gates (the port word gates, the request crossbar's lane
+gates, the response ingress's entry gates and the read arbiter's gate) each
+clock 64 to 104 registers. Built as one gate with a tree below it, a gate's
+clock pin arrives about 150 ps before the port registers that the input
+budgets count from, and a port enable that reaches the gate through four
+cells then misses its setup check. Before the tree is built, each gate is
+therefore cloned once for every 12 of its registers, grouped by location,
+and each clone drives its group directly, so its clock pin is only one gate
+delay ahead of its registers. The clones share the gate's enable and test
+enable, so every register sees the same gated clock as in the netlist.
+
 ``fab_clk`` enters on the west edge and feeds only the AHB-Lite registers in
 the west strip.
 
