@@ -68,7 +68,40 @@ if {$scope eq "flat"} {
 }
 
 step parasitics
+
+# Port budgets count from the mean clock arrival at the top's own registers, as sign-off takes them with
+# the tiles as blocks. Flat, the mean would take in every register of the copies too (about 9 ps earlier
+# on e20 at SS), so the flat session uses the reference registers that the top session chose.
+if {$scope eq "flat"} {
+  set top_result $::env(RCE_TOP_RESULT)
+  set references {}
+  if {[file readable $top_result]} {
+    set stream [open $top_result]
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex $line 0] eq "references"} {
+        set references [lindex $line 1]
+      }
+    }
+    close $stream
+  }
+  if {[llength $references] != 4} {
+    dict set result missing [list "port references in $top_result"]
+    write_result $::env(RCE_RESULT) $result
+    puts "FAIL $scope $mode $corner: no port references in $top_result"
+    exit 1
+  }
+  set ::port_reference $references
+  dict set result references $references
+}
 read_mode_sdc $mode $sdc
+if {$scope eq "top"} {
+  set references {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    lappend references $clock $label
+  }
+  dict set result references $references
+}
 step constraints
 set unannotated [unannotated_drivers]
 dict set result unannotated [llength $unannotated]

@@ -82,6 +82,7 @@ flat-timing: $(REPORT_PLACED)
 	      $(report_env) RCE_SCOPE=$$scope RCE_MODE=$$mode RCE_CORNER=$$corner RCE_TILE_VIEW=$$view \
 	        RCE_TILE_SDC=$(call report_sdc,tile,$$mode) RCE_ENGINE_SDC=$(call report_sdc,engine,$$mode) \
 	        RCE_RESULT=$(REPORT_DIR)/flat/$$scope-$$mode-$$corner.result \
+	        RCE_TOP_RESULT=$(REPORT_DIR)/flat/top-$$mode-$$corner.result \
 	        sta -no_init -threads 4 -exit checks/flat_timing.tcl \
 	        > $(REPORT_DIR)/flat/$$scope-$$mode-$$corner.log 2>&1; \
 	      tail -n 1 $(REPORT_DIR)/flat/$$scope-$$mode-$$corner.log; \

@@ -35,8 +35,21 @@ set_load 5 [get_ports scan_out*]
 
 # Port budgets, against the mean clock arrival at the engine's registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival fab_clk]
+if {[info exists ::port_reference]} {
+    # Flat timing with the tile copies: the reference registers of the top alone
+    foreach {clock name} $::port_reference {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "port reference $name of $clock not found"
+        }
+        set reference_outside($clock) [list -clock $clock -reference_pin $pin]
+    }
+    set core_outside $reference_outside(core_clk)
+    set fabric_outside $reference_outside(fab_clk)
+} else {
+    set core_outside [at_mean_arrival core_clk]
+    set fabric_outside [at_mean_arrival fab_clk]
+}
 
 # Core request and response ports, west
 set_input_delay {*}$core_outside -max 445 $core_inputs
