@@ -119,3 +119,8 @@ reason = "Yosys maps the eight queue counts of each port as a memory of four-cou
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan reorder after the clock tree puts into a hop that would otherwise miss hold in shift; each holds its launching flop's value while that flop's clock is high and adds no shift cycle"

@@ -9,6 +9,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/engine_grt.tcl
 # A second slew repair after the flow's setup repair (engine_grt_slew.tcl)
 export POST_GLOBAL_ROUTE_TCL    = $(RCE_SCRIPTS)/engine_grt_slew.tcl
 export RCE_GRT_SLEW_RESERVE_PCT = 20
+export RCE_GRT_SLEW_BUFFER      = BUFx12f_ASAP7_75t_L
+# Slew at the tiles' inputs after the repair: 80% of the views' 320 ps limit, the reserve above
+export RCE_GRT_BLOCK_SLEW_PS    = 256
 # Wire capacitance of the global route's estimate, against e14's extraction of its long nets
 export RCE_GRT_CAP_SCALE    = 1.2
 

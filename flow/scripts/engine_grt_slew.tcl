@@ -11,6 +11,55 @@ estimate_parasitics -global_routing
 set before [sta::max_slew_violation_count]
 global_route -start_incremental
 repair_design -slew_margin $reserve -cap_margin $reserve -verbose
+
+# Slew left at the tiles' inputs
+# The repair leaves a long net from a strong driver alone once the driver is at its largest size: e20's
+# BUFx24 in the spine's middle reached tiles 0 and 4's dsp_tag[0], 128 um to the west, at 370 ps (limit
+# 320 ps) once routed. Block inputs above RCE_GRT_BLOCK_SLEW_PS get a buffer halfway between the driver
+# and their centre.
+set far_loads [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && [get_property $pin slew_max] > $::env(RCE_GRT_BLOCK_SLEW_PS)} {
+      dict lappend far_loads [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set split 0
+dict for {net_name iterms} $far_loads {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $iterms]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $iterms]) / 2}]
+  set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell $::env(RCE_GRT_SLEW_BUFFER) -net [sta::find_net $net_name] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_split_$split -net_name slew_split_net_$split
+  incr split
+}
+utl::info FLW 958 "Slew misses left at hardened-block inputs: [dict size $far_loads] nets split by a buffer"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
