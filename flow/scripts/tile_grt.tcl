@@ -14,4 +14,14 @@ set_global_routing_layer_adjustment M6 0.15
 # post_cts.tcl now prevents, and the margin stays for the rest. Placement keeps the margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 15
 
+# Clock nets at default spacing
+# The double-spacing rule that the tree builder puts on the root nets of every gated tree is taken off
+# before global routing. Those 486 nets hold 1% of the tile's pins, but with the rule the detailed route
+# of r10b took 2 h 24 min and nine passes, and without it 26 minutes and seven.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 source [file join [file dirname [info script]] tile_keepouts.tcl]
