@@ -54,7 +54,9 @@ First review
        M6 tracks. Synthesis balanced the chains back into trees in the
        middle of the spine (e07, 882 of 1,483 overflows there), so each
        column's stage is now a kept wire.
-     - global route of the top, congestion of the spine on M4 and M6
+     - global route of the top, congestion of the spine on M4 and M6 (e21:
+       no overflow, detailed route to 0 markers, sign-off's routing, DRC and
+       LVS checks pass on commit 5e8b0ec)
    * - 4
      - The response ingress was first in, first out, so one busy tile held up
        the responses for every other tile. Credits came back only for
@@ -132,7 +134,8 @@ First review
        register. With the later fix of S4 the path is 7 cycles, 8 with its one
        spare stage.
      - ``+test=latency`` (``response_latency_cycles``, fails above 8), repeated
-       in gate simulation of the final netlist
+       in gate simulation of the final netlist (sign-off's bench and gatesim
+       checks on e21 and r13, commit 5e8b0ec: 7 cycles)
    * - 11
      - One virus run loads only four tile placements, and the bump grid does
        not repeat with the tile pitch, so the drop in the other four
@@ -142,7 +145,8 @@ First review
        adds each placement's tile drop to the top's drop under it and reports
        all eight against 3% at 1.25 times the power.
      - IR report over both virus runs (``+test=workload`` and
-       ``+test=workload_high``), all eight placements, both rails
+       ``+test=workload_high``), all eight placements, both rails (``make
+       ir-report`` on e21 with r13)
    * - 12
      - A balanced clock tree of 370 to 450 ps insertion delay seemed to leave
        no room for the 445 ps and 355 ps output delays.
@@ -152,7 +156,8 @@ First review
        port registers, about 480 um apart, must lie within the port-skew limit
        of that mean (5% of the period or 30 ps on ASAP7), which the plan now
        states.
-     - sign-off timing, port skew at both corners
+     - sign-off timing, port skew at both corners (e21, commit 5e8b0ec),
+       and the own clock report's 30 ps check (``make clock-report``)
    * - 13
      - The append's link write landed a cycle after the bank cycle, but the
        walk reads the head waiter and its link in the cycle after the close. A
@@ -227,7 +232,7 @@ Second review
        One spare stage is allowed on the push or the port bus, none on the
        dispatch, which makes 8.
      - ``+test=latency`` (latency and 8 waiters on 8 consecutive cycles),
-       sign-off setup timing of the top at SS
+       sign-off setup timing of the top at SS (e21, commit 5e8b0ec)
    * - S5
      - The reserved M6 tracks were kept free only over the tiles. A
        chip-level router bus crossing the engine met the top's own M6 wires

@@ -37,3 +37,6 @@ r12-tile-route,r10b's tree with the engine's settings after global routing (unco
 r13-tile-vt-eco,r10b's routed database with vt_eco.tcl of aff2d35,tile,threshold-voltage ECO GDS views and sign-off,35439 (global route),not recorded,+4.3 (sign-off; -8.4 on r10b),0,+4.7 (FF sign-off),0,0 router markers; deck passes,5142.5,SIGNOFF PASS on aff2d35; 19 swaps (13 to SLVT and 6 clock buffers to RVT); wires identical to r10b
 e18-engine-route,f566d0d on e14's tree (tile views r13),engine,detailed route (0 markers in 44 min at nine threads) GDS and sign-off (not recorded),39354 (placement),not recorded,-9.9 (flow extraction after the ECO of aff2d35; -24.2 routed),-15,+0.2 (flow),0,0 router markers; deck passes,not recorded,second slew repair after the setup repair (3 nets); 0 slew pins; sign-off: routing DRC LVS clocks IR pass; macros (tile RVT obstructions) and setup fail
 e18c-engine-vt-eco,e18's routed database with vt_eco.tcl of 7c9936c,engine,threshold-voltage ECO GDS and sign-off,39354 (placement),not recorded,-5.3 (flow extraction),-5.3,+0.2 (flow),0,0 router markers,not recorded,47 swaps (29 to SLVT and 18 clock buffers to RVT); last miss core_req1_valid into port 1's skid word gate enable
+e20-engine-route,1e12d86 (clock gates cloned) on e14's placement (tile views r13),engine,tree global and detailed route (0 markers in 45 min at nine threads) threshold-voltage ECO GDS and sign-off (3a311ff not recorded),33323 (sign-off),68.3 (sign-off),+3.4 (sign-off; -11.9 at global route; -13.1 routed),0,+2.3 (FF sign-off),0,0 router markers; deck passes,5740 (top),38 gates cloned into 283; sign-off failed electrical (tiles 0 and 4 dsp_tag[0] at 370 and 342 ps) structure (two lockup latches not listed) and the stale pending row; flat timing -52.8 ps into tile 4
+e21-engine-route,a82cc83 (block-input slew split) on e20's tree (tile views r13),engine,global and detailed route (0 markers in 61 min at nine threads on a loaded machine) threshold-voltage ECO GDS and sign-off,33323 (sign-off),68.3 (sign-off),+3.3 (sign-off; -9.3 routed before the ECO),0,+3.4 (FF sign-off),0,0 router markers; deck passes,5740 (top),SIGNOFF PASS on 5e8b0ec (29 checks); one net split at global routing; 21 swaps; port skew 38.1 ps; clock slew 55.0 ps at TT; flat timing setup -10.9 ps into tiles 0 and 4
+r14-tile-route,r10b's tree with the clock rule taken off before global routing,tile,global and detailed route (0 markers in 24 min at six threads) and the threshold-voltage ECO's report,35439 (global route),not recorded,+1.1 (flow extraction after the ECO; -5.6 routed),0,+4.8 (flow),0,0 router markers,not recorded,iteration 0 15255 markers in 6 min (r10b 18300 in 22 min); not finished or signed off

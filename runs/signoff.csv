@@ -11,19 +11,19 @@ rce_engine,bench_two_tile_requests_per_kcycle,1000
 rce_engine,bench_two_tile_responses_per_kcycle,1000
 rce_engine,bench_workload_end_ns,2935
 rce_engine,bench_workload_start_ns,1070
-rce_engine,cell_area_um2,5772.16
+rce_engine,cell_area_um2,5740.23
 rce_engine,core_area_um2,112308
 rce_engine,die_area_um2,113069
 rce_engine,excepted_endpoints,1252
 rce_engine,exceptions,8
-rce_engine,hold_slack_ns,0.000954
+rce_engine,hold_slack_ns,0.00336
 rce_engine,max_delays_ns,0.888
 rce_engine,period_ns,0.888
-rce_engine,power_mw,82.7839
-rce_engine,setup_slack_ns,-0.008423
+rce_engine,power_mw,83.3748
+rce_engine,setup_slack_ns,0.00327
 rce_engine,synth_cells,24759
-rce_engine,timed_endpoints,30235
-rce_engine,wire_length_um,875720
+rce_engine,timed_endpoints,30729
+rce_engine,wire_length_um,879749
 rce_tile,bench_cycles,3743
 rce_tile,bench_hit_interval_cycles,1
 rce_tile,bench_read_latency_cycles,6
