@@ -253,8 +253,20 @@ Guards seen failing
 copy of r13's abstract with a second M1 obstruction added ("1 obstructions
 on M1 in the database, 2 in ..."). ``extract_outside.tcl`` given RC rules
 that do not exist stopped its caller (the extraction session crashed, and
-``exec`` passed the crash on as an error). The view's input-slew guard in
-``abstract.tcl`` (FLW-0975) has not been seen failing.
+``exec`` passed the crash on as an error).
+
+The view's input-slew guard in ``abstract.tcl`` (FLW-0975) was later given a
+bad view and did not fail. With an attribute put ahead of ``core_clk``'s
+direction, that pin lost its limit and the guard counted 425 of 425 pins,
+because it counted the input pins with the same pattern that placed the
+limit. The step now reads every pin and bus group's own attributes, up to
+the first nested group, places the limit after the direction wherever it
+stands, and stops unless every input direction of the view lies in such a
+header (FLW-0975) and every input pin then carries the limit (FLW-0971). On
+r13's fast view it writes the same file as before (426 pins, compared byte
+for byte), it places the limit on the altered ``core_clk``, and it stops
+with FLW-0975 on a view with a stray input direction at cell level ("426
+input pins and 12 input buses found for 439 input directions").
 
 Own checks on e18c with r13 (7c9936c)
 -------------------------------------

@@ -66,14 +66,43 @@ close $stream
 if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
   utl::error FLW 974 "$view: time unit is not 1ps."
 }
-set inputs 0
-set text [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;\n)} $text "\\1\\2  max_transition : $limit;\n"]
-set inputs [regexp -all {direction : input;\n\s*max_transition : } $text]
-set all_inputs [regexp -all {direction : input;} $text]
-# Bus headers carry a direction too but no pin of their own: only pins count.
-set pin_inputs [regexp -all {pin\("[^"]+"\) \{\n\s*direction : input;} $text]
-if {$inputs != $pin_inputs || $inputs == 0} {
-  utl::error FLW 975 "$view: $inputs of $pin_inputs input pins carry the slew limit ($all_inputs directions in all)."
+# Each pin and bus group's own attributes run up to its first nested group. Every input direction of the
+# view must lie in such a header, so a layout of the view that the scan does not expect stops the step.
+proc input_headers {text} {
+  set pins {}
+  set buses 0
+  foreach {whole indent kind} [regexp -all -inline -indices {\n([ \t]*)(pin|bus)\s*\([^)]*\)\s*\{} $text] {
+    set open [lindex $whole 1]
+    set next_open [string first "\{" $text [expr {$open + 1}]]
+    set next_close [string first "\}" $text [expr {$open + 1}]]
+    set end [expr {$next_open < 0 ? $next_close : min($next_open, $next_close)}]
+    set header [string range $text $open $end]
+    if {![regexp -indices {\n\s*direction\s*:\s*input\s*;[^\n]*\n} $header line]} {
+      continue
+    }
+    if {[string range $text {*}$kind] eq "bus"} {
+      incr buses
+      continue
+    }
+    lappend pins [list [expr {$open + [lindex $line 1]}] [string range $text {*}$indent] \
+      [regexp {max_transition\s*:} $header]]
+  }
+  return [list $pins $buses]
+}
+
+set all_inputs [regexp -all {direction\s*:\s*input\s*;} $text]
+lassign [input_headers $text] pins buses
+if {[llength $pins] == 0 || [llength $pins] + $buses != $all_inputs} {
+  utl::error FLW 975 "$view: [llength $pins] input pins and $buses input buses found for $all_inputs input directions."
+}
+foreach pin [lsort -integer -decreasing -index 0 $pins] {
+  lassign $pin at indent
+  set text [string replace $text $at $at "\n$indent  max_transition : $limit;\n"]
+}
+lassign [input_headers $text] pins buses
+set inputs [llength [lsearch -all -index 2 $pins 1]]
+if {$inputs != [llength $pins]} {
+  utl::error FLW 971 "$view: $inputs of [llength $pins] input pins carry the slew limit."
 }
 set stream [open $view w]
 puts -nonewline $stream $text
