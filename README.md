@@ -97,8 +97,8 @@ The make flow runs eight threads and the own checks four; the runs in
 `runs/runs.csv` name their own thread counts (e21's routing took nine, r13's five). `.ci/run` took 17 minutes
 on a clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
-placement. On a clean clone of 7c9936c it passed again (`9 passed, 0 failed`)
-in 23 minutes, at nice 10 beside a sign-off run and the own checks.
+placement. On a clean clone of 481218b it passed again (`9 passed, 0 failed`)
+in 20 minutes, beside a routing run of the engine.
 
 ## Tools the project needs
 
