@@ -9,11 +9,12 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Drivers and loads
-# Timing views are written without the clock's driver, which write_timing_model would add to every arc.
+# Timing views are written without the clock's driver, which write_timing_model would add to every arc,
+# and without the inputs' driver: the view-writing session sets each input transition itself.
 if {![info exists ::writing_views]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports core_clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Port budgets, against the mean clock arrival at the tile's registers

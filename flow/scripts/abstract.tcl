@@ -31,7 +31,6 @@ if {$::clock_tree_built} {
 }
 set corner $::env(RCE_ABSTRACT_CORNER)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
 # Input slew limit
 # write_timing_model leaves the input pins without a max_transition, so the top's repair and its sign-off
@@ -60,9 +59,62 @@ foreach lib_file $::env($key) {
 if {$limit eq ""} {
   utl::error FLW 973 "No max_transition in the $corner cell libraries."
 }
-set stream [open $view]
-set text [read $stream]
-close $stream
+
+# Setup and hold over the input transition
+# write_timing_model gives each input one scalar setup and hold, valid only at the transition it was written
+# at. Written at a sharp edge, they hid what a slow edge costs inside the tile: on e21 with r13, tile 4's
+# input buffer took 50 ps at the 152 ps that the top delivered, against about 22 ps in the view, so the top
+# alone read +3.2 ps where the flat timing read -10.9. The view is therefore written at several input
+# transitions, from a sharp edge up to the slew limit, and each input's checks become tables over the
+# constrained pin's transition, which the top's timing interpolates at the slew it delivers.
+set slews [list 10 [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit]
+set data_inputs [all_inputs -no_clocks]
+set constraint_pattern {(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}}
+set texts {}
+foreach slew $slews {
+  set_input_transition $slew $data_inputs
+  set written $view.[llength $texts]
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $written
+  set stream [open $written]
+  lappend texts [read $stream]
+  close $stream
+  file delete $written
+}
+# The writes must differ in the checks' values alone.
+set masked [lmap text $texts {regsub -all $constraint_pattern $text {\1_constraint(scalar)}}]
+foreach other [lrange $masked 1 end] {
+  if {$other ne [lindex $masked 0]} {
+    utl::error FLW 977 "$view: the views written at input transitions $slews differ beyond their checks' values."
+  }
+}
+set tables [lmap text $texts {regexp -all -inline $constraint_pattern $text}]
+set text [lindex $texts 0]
+set places [regexp -all -inline -indices $constraint_pattern $text]
+set checks [expr {[llength $places] / 3}]
+if {$checks == 0} {
+  utl::error FLW 978 "$view: no scalar setup or hold check on an input."
+}
+for {set i [expr {$checks - 1}]} {$i >= 0} {incr i -1} {
+  lassign [lindex $places [expr {3 * $i}]] from to
+  set values {}
+  foreach table $tables {
+    lappend values [lindex $table [expr {3 * $i + 2}]]
+  }
+  set kind [lindex [lindex $tables 0] [expr {3 * $i + 1}]]
+  set text [string replace $text $from $to "${kind}_constraint(rce_input_slew) \{ values(\"[join $values {, }]\"); \}"]
+}
+set first [string first "lu_table_template(" $text]
+if {$first < 0} {
+  utl::error FLW 979 "$view: no table template to place the input slew template beside."
+}
+set line_start [expr {[string last "\n" $text $first] + 1}]
+set indent [string range $text $line_start [expr {$first - 1}]]
+set index [join [lmap slew $slews {format %.5f $slew}] {, }]
+set template "lu_table_template(rce_input_slew) \{\n$indent  variable_1 : constrained_pin_transition;\n"
+append template "$indent  index_1(\"$index\");\n$indent\}\n$indent"
+set text [string range $text 0 [expr {$first - 1}]]$template[string range $text $first end]
+puts "View $corner: $checks input checks as tables over input transitions $slews ps"
+
 if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
   utl::error FLW 974 "$view: time unit is not 1ps."
 }
