@@ -36,3 +36,35 @@ summary() {
     echo "$passed passed, $failed failed"
     [ $failed -eq 0 ]
 }
+
+# A step in the background, beside the ones that follow; join_steps waits for them and counts them.
+background=()
+step_bg() {
+    local name=$1
+    (
+        passed=0
+        failed=0
+        failures=()
+        step "$@"
+        echo "$passed $failed ${failures[*]}" > "$out/$name.count"
+    ) &
+    background+=("$name")
+}
+
+join_steps() {
+    wait
+    local name p f rest
+    for name in "${background[@]}"; do
+        if [ -s "$out/$name.count" ] && read -r p f rest < "$out/$name.count"; then
+            passed=$((passed + p))
+            failed=$((failed + f))
+            [ -n "$rest" ] && failures+=("$rest")
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name (no result)"
+        fi
+        rm -f "$out/$name.count"
+    done
+    background=()
+}
