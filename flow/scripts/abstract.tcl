@@ -94,6 +94,17 @@ set checks [expr {[llength $places] / 3}]
 if {$checks == 0} {
   utl::error FLW 978 "$view: no scalar setup or hold check on an input."
 }
+# A driving cell on the inputs overrides set_input_transition, and every table would then be flat.
+set flat 0
+for {set i 0} {$i < $checks} {incr i} {
+  set values [lmap table $tables {lindex $table [expr {3 * $i + 2}]}]
+  if {[llength [lsort -unique $values]] == 1} {
+    incr flat
+  }
+}
+if {$flat == $checks} {
+  utl::error FLW 980 "$view: no input check changes with the input transition; is a driving cell set on the inputs?"
+}
 for {set i [expr {$checks - 1}]} {$i >= 0} {incr i -1} {
   lassign [lindex $places [expr {3 * $i}]] from to
   set values {}
@@ -113,7 +124,7 @@ set index [join [lmap slew $slews {format %.5f $slew}] {, }]
 set template "lu_table_template(rce_input_slew) \{\n$indent  variable_1 : constrained_pin_transition;\n"
 append template "$indent  index_1(\"$index\");\n$indent\}\n$indent"
 set text [string range $text 0 [expr {$first - 1}]]$template[string range $text $first end]
-puts "View $corner: $checks input checks as tables over input transitions $slews ps"
+puts "View $corner: $checks input checks as tables over input transitions $slews ps, $flat of them flat"
 
 if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
   utl::error FLW 974 "$view: time unit is not 1ps."
