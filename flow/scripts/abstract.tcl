@@ -84,7 +84,7 @@ foreach slew $slews {
 set masked [lmap text $texts {regsub -all $constraint_pattern $text {\1_constraint(scalar)}}]
 foreach other [lrange $masked 1 end] {
   if {$other ne [lindex $masked 0]} {
-    utl::error FLW 977 "$view: the views written at input transitions $slews differ beyond their checks' values."
+    utl::error FLW 1240 "$view: the views written at input transitions $slews differ beyond their checks' values."
   }
 }
 set tables [lmap text $texts {regexp -all -inline $constraint_pattern $text}]
@@ -92,7 +92,7 @@ set text [lindex $texts 0]
 set places [regexp -all -inline -indices $constraint_pattern $text]
 set checks [expr {[llength $places] / 3}]
 if {$checks == 0} {
-  utl::error FLW 978 "$view: no scalar setup or hold check on an input."
+  utl::error FLW 1241 "$view: no scalar setup or hold check on an input."
 }
 # A driving cell on the inputs overrides set_input_transition, and every table would then be flat.
 set flat 0
@@ -103,7 +103,7 @@ for {set i 0} {$i < $checks} {incr i} {
   }
 }
 if {$flat == $checks} {
-  utl::error FLW 980 "$view: no input check changes with the input transition; is a driving cell set on the inputs?"
+  utl::error FLW 1243 "$view: no input check changes with the input transition; is a driving cell set on the inputs?"
 }
 for {set i [expr {$checks - 1}]} {$i >= 0} {incr i -1} {
   lassign [lindex $places [expr {3 * $i}]] from to
@@ -116,7 +116,7 @@ for {set i [expr {$checks - 1}]} {$i >= 0} {incr i -1} {
 }
 set first [string first "lu_table_template(" $text]
 if {$first < 0} {
-  utl::error FLW 979 "$view: no table template to place the input slew template beside."
+  utl::error FLW 1242 "$view: no table template to place the input slew template beside."
 }
 set line_start [expr {[string last "\n" $text $first] + 1}]
 set indent [string range $text $line_start [expr {$first - 1}]]
