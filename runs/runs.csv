@@ -40,3 +40,4 @@ e18c-engine-vt-eco,e18's routed database with vt_eco.tcl of 7c9936c,engine,thres
 e20-engine-route,1e12d86 (clock gates cloned) on e14's placement (tile views r13),engine,tree global and detailed route (0 markers in 45 min at nine threads) threshold-voltage ECO GDS and sign-off (3a311ff not recorded),33323 (sign-off),68.3 (sign-off),+3.4 (sign-off; -11.9 at global route; -13.1 routed),0,+2.3 (FF sign-off),0,0 router markers; deck passes,5740 (top),38 gates cloned into 283; sign-off failed electrical (tiles 0 and 4 dsp_tag[0] at 370 and 342 ps) structure (two lockup latches not listed) and the stale pending row; flat timing -52.8 ps into tile 4
 e21-engine-route,a82cc83 (block-input slew split) on e20's tree (tile views r13),engine,global and detailed route (0 markers in 61 min at nine threads on a loaded machine) threshold-voltage ECO GDS and sign-off,33323 (sign-off),68.3 (sign-off),+3.3 (sign-off; -9.3 routed before the ECO),0,+3.4 (FF sign-off),0,0 router markers; deck passes,5740 (top),SIGNOFF PASS on 5e8b0ec (29 checks); one net split at global routing; 21 swaps; port skew 38.1 ps; clock slew 55.0 ps at TT; flat timing setup -10.9 ps into tiles 0 and 4
 r14-tile-route,r10b's tree with the clock rule taken off before global routing,tile,global and detailed route (0 markers in 24 min at six threads) and the threshold-voltage ECO's report,35439 (global route),not recorded,+1.1 (flow extraction after the ECO; -5.6 routed),0,+4.8 (flow),0,0 router markers,not recorded,iteration 0 15255 markers in 6 min (r10b 18300 in 22 min); not finished or signed off
+b01-clean-build,0e17357 (make signoff on a clean checkout),tile and engine,tile synthesis to GDS views and sign-off; engine stopped at its floorplan (bumps moved),30770 (tile global placement),51.9 (tile global placement),-25.1 (tile sign-off SS),-490.5 (tile sign-off),-4.4 (FF sign-off; 2 scan inputs),0,0 router markers; deck passes,5138.9 (tile),3 passed 10 failed in 2 h 22 min; tile SIGNOFF FAIL on ir (1.08%) slack and record; the new synthesis gives an 8806.8 um2 tile; req_valid into the bank address registers at -25.1 ps
