@@ -45,6 +45,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/flow.mk
+-include flow/views.mk
 -include $(sort $(wildcard checks/*.mk))
 
 # The checks of every landing (CI): sign-off's function checks, the tile through global placement, the

@@ -21,12 +21,13 @@ step tile_views make tile-abstract
 step_bg signoff_tile signoff_verdict "$out/signoff_tile" signoff/rce_tile.toml -j 6
 step engine_layout make engine-final
 join_steps
+step views make views
 
 # The engine's sign-off needs the tile's whole run (its check levels).
 step_bg signoff_engine signoff_verdict "$out/signoff_engine" signoff/rce_engine.toml -j 8
 
 # Own checks
-for check in scan-shift gatesim xcheck flat-timing slvt-share utilization clock-report ir-report; do
+for check in scan-shift gatesim xcheck flat-timing engine-model-check slvt-share utilization clock-report ir-report; do
     step "$check" make "$check"
 done
 join_steps

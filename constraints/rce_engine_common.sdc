@@ -18,14 +18,15 @@ set fabric_inputs [get_ports -filter "direction == input" ahb_*]
 set fabric_outputs [get_ports -filter "direction == output" ahb_*]
 
 # Drivers
-# Timing views are written without the clocks' driver, which write_timing_model would add to every arc.
+# Timing models are written without the clocks' driver, which write_timing_model would add to every arc,
+# and without the inputs' drivers: the session that writes a model sets each input transition itself.
 if {![info exists ::writing_views]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk fab_clk}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $core_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $router_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $fabric_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n fab_rst_n scan_en test_mode scan_in*}]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $core_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $router_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $fabric_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n fab_rst_n scan_en test_mode scan_in*}]
 
 # Loads
 set_load 10 $core_outputs

@@ -153,10 +153,13 @@ outside repeater plus its input (0.5 fF). A load of 5 fF stands for about
      - The tester, through the chip's test logic.
 
 All cells are the LVT flavour (``_ASAP7_75t_L``), which the flow loads first.
-The tile's timing views are to be written without the clock's driver, because
-``write_timing_model`` adds that cell's delay to every arc (about 25 ps). A
-session that writes views sets ``::writing_views`` before it reads the SDC,
-and the clock ports then get no driving cell.
+The timing views of both levels (the tile's views and the engine's model) are
+written without the clock's driver, because ``write_timing_model`` adds that
+cell's delay to every arc (about 25 ps). They are also written without the
+input drivers, because the session sets each input's transition itself to
+tabulate the input checks. A session that writes views sets
+``::writing_views`` before it reads the SDC, and the clock and input ports then
+get no driving cell.
 
 The scan pins carry no data in ``func``, but OpenSTA still times the scan
 input of an SDFH flop whatever ``scan_en`` holds, and ``scan_out`` comes from a

@@ -113,32 +113,207 @@ given the chain order from the delivered netlist. In functional mode
 Views handed over
 -----------------
 
+``make views`` collects the views of both levels from the routed databases
+into ``build/views/rce_tile`` and ``build/views/rce_engine``. It depends on
+the routed layouts, so from a clean checkout it runs the whole flow first.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files of the engine (the tile's are named alike)
      - contents
    * - GDS
-     - the tile and the engine top, the top referencing the tile
+     - ``rce_engine.gds``
+     - the engine top with the tile's layout merged in, the top referencing
+       the tile
    * - LEF abstract
-     - the engine, with its pins, its M9 supply pins and the reserved M6
-       bands shown open, and the tile for reference
+     - ``rce_engine.lef``
+     - the engine, with its signal pins as placed, its M9 supply pins and the
+       reserved M6 bands open; the tile's abstract as the top reads it
    * - Liberty
-     - timing model of the engine at SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-       and TT (0.70 V, 25 C)
+     - ``rce_engine_slow.lib``, ``rce_engine_fast.lib``,
+       ``rce_engine_typical.lib``
+     - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+       25 C), written by ``make engine-model``
    * - netlist
-     - Verilog, hierarchical, with the tile as its own module and the scan
-       chains stitched
+     - ``rce_engine.v``
+     - final Verilog, with the tile as its own module in ``rce_tile.v`` and
+       the scan chains stitched
    * - SPEF
-     - each level (ASAP7 has one RC set)
+     - ``rce_engine.spef``
+     - the flow's extraction of the routed level (ASAP7 has one RC set); the
+       tile's serves all eight copies
    * - SDC
-     - each level in ``func`` and ``shift`` mode
+     - ``rce_engine_func.sdc``, ``rce_engine_shift.sdc``
+     - each mode as sign-off reads it, resolved on the final layout
    * - IR report
+     - (``make ir-report``)
      - static drop of both power-virus runs, all eight tile placements and
        both rails, at 1.25 times the virus power
 
-``make`` builds every view from a clean checkout. The measured figures (area,
-timing, power and drop) are those of the run records, not of this page.
+The SDC files need no project Tcl, and their values are in ps and fF, as
+their ``set_units`` line says. Each port budget counts from the mean clock
+arrival at the level's registers, and the written file names the clock pin of
+the register nearest that mean as the delay's reference pin. The pin belongs
+to the delivered netlist, so the SDC must be read with that netlist.
+
+The engine's abstract is written from the routed top. Every layer that the
+layout uses becomes one obstruction over the whole die, except M6, which is
+cut into strips between the bands. The step stops if the top's M6 blockages
+do not hold a band from edge to edge, if an M6 shape of the layout (the top's
+wires, grid and vias, or a tile copy's M6 pins and obstructions) lies in a
+band, or if the written LEF has an M6 shape in a band, a routing layer up to
+M9 that is not obstructed over the die less the bands, a supply pin off M9, a
+signal pin off the die edge or a line that the step cannot read.
+
+The measured figures (area, timing, power and drop) are those of the run
+records, not of this page.
+
+Timing model
+------------
+
+The engine's Liberty model is one cell, ``rce_engine``, at SS
+(``rce_engine_slow.lib``), FF (``rce_engine_fast.lib``) and TT
+(``rce_engine_typical.lib``). ``make engine-model`` writes it to
+``build/views/rce_engine/`` from the routed engine's final database and SPEF
+and the functional SDC. OpenSTA's ``write_timing_model`` writes each corner in
+a session of its own, because with several corners loaded every model gets the
+slow corner's clock-to-output. The SDC is read without the drivers of the
+clocks and data inputs, since the model writer would add the clock driver to
+every arc, and with the budgets counted from the clock edge at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - timing in the model
+   * - data inputs
+     - setup and hold against ``core_clk`` or ``fab_clk`` (the test pins
+       against both), as tables over the input's own transition at 10, 80,
+       160 and 320 ps, and a ``max_transition`` of 320 ps
+   * - ``core_rst_n``, ``fab_rst_n``
+     - one setup check against their clock, counted from the clock edge at
+       the pin (below)
+   * - outputs
+     - clock to output from the latest arrival, and beside each an early arc
+       with ``min_delay_flag``
+   * - ``core_clk``, ``fab_clk``
+     - the least and greatest insertion delay of the engine's tree
+   * - ``VDD``, ``VSS``
+     - none
+
+``write_timing_model`` times the engine without its derates, so every figure
+it writes is nominal. The arcs can stay that way, because the chip derates
+them like those of any cell. The checks cannot, since a check is not derated
+at the chip, while the engine's own timing takes the late input path against
+the early clock for setup and the other way round for hold. With 5% on a
+400 ps tree that is some 25 ps. The script therefore adds to each check the
+difference between its input's slack without and with the SDC's derates, at
+each transition of its table. It also adds three things that the writer
+leaves out:
+
+* Each clocked output arc is the latest arrival, so a hold check at the chip
+  would start from the slowest register behind the output. The AHB read data
+  has paths of some 340 and 880 ps at SS. Each output therefore gets an early
+  arc, shifted by the nominal difference between its earliest and latest
+  arrival. ``min_delay_flag`` marks it for hold. OpenSTA ignores the flag and
+  keeps only one of two arcs of the same pins and type, so the early arc also
+  carries a constant ``sdf_cond`` to set it apart. OpenSTA then takes the
+  earlier arc for hold and the later for setup.
+* The SDC bounds each raw reset from its pin to its synchronizer with
+  ``set_max_delay -ignore_clock_latency``, but the writer counts the check
+  from the clock at the synchronizer. That would give the chip the whole tree
+  as slack, so the reset checks get the tree's latency back.
+* The slew limit on every input, as in the tile's views.
+
+Each tile copy inside the engine is timed by a model of the tile written the
+same way (``build/views/rce_engine/tile/``), and not by the tile's views that
+the engine's flow reads. Those views have nominal checks and only the late
+clock-to-output arcs. A model holds for the clock transition at which it was
+written, since none of its tables runs over the clock pin's transition. The
+tile's model is therefore written at the mean transition that the engine's
+tree delivers to the eight tile clock pins at the same corner, which a short
+session on the engine measures first.
+
+The chip must derate the cell delays of the model's instances like those of
+any cell, but not their checks, give its own clock uncertainty, and keep the
+transition at every input within 320 ps. The clock reaches the pins through
+the chip's own tree, and the model's figures count from there. They hold for
+a sharp clock edge at ``core_clk`` and ``fab_clk``, since no table runs over
+the clock pin's transition.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make engine-model-check`` times every port of the engine twice at SS and FF
+in the functional mode: once as the model in a wrapper with the engine's
+ports, and once flat, with the engine's netlist and each tile copy's own
+netlist and SPEF as in the flat timing. Both sessions read the functional SDC
+as it stands before the clock tree, since the model has no registers to take a
+mean clock arrival from. The check compares the setup and hold slack of every
+port, the worst of rise and fall. Each difference must be within 5 ps, both
+sessions must constrain the same figures, the model's library must be of the
+corner, and the flat session must have linked eight copies with every net
+annotated.
+
+The judged figures are taken as the model is written, without drivers and
+with 120 ps at every data input, midway between two points of the tables.
+This leaves out what the Liberty format cannot show: a driver at the chip sees
+an input's whole net as one capacitance at the pin. The check also prints the
+figures with the SDC's drivers, for the record, but does not judge them.
+
+The 5 ps is the sum of the following terms at SS. At FF each is smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - bound
+   * - linear interpolation of a check at 120 ps between its points at 80 and
+       160 ps, from the bend of each of the 1,890 tables (the table's slopes on
+       either side of the segment)
+     - 1.2 ps
+   * - the eight tile copies take their clock between 214 and 268 ps of
+       transition on the trial engine below, and the tile's model is written
+       at the mean (241 ps). Its figures move by about 0.05 ps for each ps of
+       clock transition (13 ps from 0 to 242 ps at FF). SS was not measured
+       and is taken as twice that
+     - 3 ps
+   * - the top's buffers see each tile pin as one capacitance in the engine's
+       model, and as a wire in the flat timing
+     - 1 ps
+
+A model of the other corner fails the check by more than 100 ps, and a model
+written with the clock ports' driving cell by 15 to 17 ps at nearly every port
+at SS.
+
+The check has not yet run on a routed engine. On a trial engine after its
+clock tree, with estimated wires and the routed tile inside, it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - figures
+     - largest difference, judged
+     - largest difference with the SDC's drivers
+   * - SS
+     - 1,866
+     - +0.8 ps (``rtr_rsp_data[47]``, setup)
+     - +12.5 ps (``scan_in[8]``, hold)
+   * - FF
+     - 1,866
+     - -0.5 ps (``core_rsp2_data[34]``, hold)
+     - -6.9 ps (``scan_in[8]``, setup)
+
+With the SDC's drivers most figures differ by 3 to 6 ps at SS and 1 to 3 ps
+at FF. The model shows each pin's net as one capacitance, and a driver into
+that capacitance is not the same as a driver into the wire: the BUFx8 at the
+clock pins moves every port, and the inputs with long nets differ most
+(``scan_in[8]`` and ``rtr_rsp_*`` show some 18 fF at the pin). On the trial
+engine the chip would have to allow for up to 13 ps at SS there, or buffer
+such inputs near the engine's pins.
 
 Router buses over the engine
 ----------------------------

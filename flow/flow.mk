@@ -163,6 +163,47 @@ $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/eng
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
 	$(call orfs,engine) do-gds
 
+# Engine timing model for chip integration, from the routed engine with each tile copy timed by the
+# tile's own model (build/views/rce_engine/tile), which carries what the tile's views leave out. The
+# sessions go through the flow's plain run step, one a corner, so that the flow's own steps and settings
+# stay as they are. ENGINE_MODEL_STAGE = 4_cts models an engine with estimated wires, for trials only.
+ENGINE_MODEL_STAGE ?= 6_final
+ENGINE_MODEL_DIR   := $(RCE_ROOT)/build/views/rce_engine
+MODEL_CORNERS      := slow fast typical
+ENGINE_MODELS      := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/rce_engine_$(corner).lib)
+TILE_MODELS        := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/tile/rce_tile_$(corner).lib)
+TILE_CLOCK_SLEWS   := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/tile/clock_slew_$(corner).txt)
+MODEL_SCRIPTS      := $(FLOW_SCRIPTS)/timing_model.tcl $(FLOW_SCRIPTS)/view_timing.tcl
+
+# The engine's flow has no typical corner; the model's sessions get one.
+ENGINE_TYPICAL := 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_RESULTS)/rce_tile_typical.lib'
+
+# One session a corner of a level's run step: LEVEL, script, log name, settings; the lines the script
+# prints about the model
+model_sessions = @for corner in $(MODEL_CORNERS); do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=7_$(3)_$$corner \
+	    RCE_MODEL_CORNER=$$corner $(4) > /dev/null \
+	    || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/asap7/rce_$(1)/base/7_$(3)_$$corner.log; exit 1; }; \
+	  grep -h "^View\|^Model\|^Tile clock" $(FLOW_BUILD)/$(1)/logs/asap7/rce_$(1)/base/7_$(3)_$$corner.log; \
+	done
+
+.PHONY: engine-model
+engine-model: $(ENGINE_MODELS)
+
+$(TILE_CLOCK_SLEWS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef $(ENGINE_SDC) \
+    $(FLOW_SCRIPTS)/tile_clock_slew.tcl
+	$(call model_sessions,engine,tile_clock_slew.tcl,tile_clock,RCE_VIEW_STAGE=$(ENGINE_MODEL_STAGE) \
+	  RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL))
+
+$(TILE_MODELS) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(MODEL_SCRIPTS) $(TILE_CLOCK_SLEWS)
+	$(call model_sessions,tile,timing_model.tcl,model,RCE_VIEW_STAGE=$(TILE_VIEW_STAGE) \
+	  RCE_MODEL_DIR=$(ENGINE_MODEL_DIR)/tile RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile)
+
+$(ENGINE_MODELS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef $(TILE_MODELS) \
+    $(ENGINE_SDC) $(MODEL_SCRIPTS)
+	$(call model_sessions,engine,timing_model.tcl,model,RCE_VIEW_STAGE=$(ENGINE_MODEL_STAGE) \
+	  RCE_MODEL_DIR=$(ENGINE_MODEL_DIR) RCE_MODEL_TILE_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL))
+
 # Functional path summaries of the placed levels
 .PHONY: tile-paths engine-paths
 tile-paths:

@@ -1,5 +1,6 @@
 # Tile abstract: timing view of one corner and the LEF
 source [file join [file dirname [info script]] grid.tcl]
+source [file join [file dirname [info script]] view_timing.tcl]
 
 # The view reads the functional SDC itself rather than the stage's written copy, which carries the clock
 # port's driving cell into every arc.
@@ -32,145 +33,14 @@ if {$::clock_tree_built} {
 set corner $::env(RCE_ABSTRACT_CORNER)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
-# Input slew limit
-# write_timing_model leaves the input pins without a max_transition, so the top's repair and its sign-off
-# never checked the slew at the tile's inputs: e16 reached the tile's dsp_tag[1] at 819 ps at SS, and the
-# flat timing lost 80 ps there that the view's scalar setup constraint did not show. Each input is read
-# by the tile's own cells, so the view takes their limit: the least max_transition in the corner's cell
-# libraries (the time unit of view and libraries is the same, 1 ps, which is checked).
-set limit ""
-set key [string toupper $corner]_LIB_FILES
-if {![info exists ::env($key)]} {
-  utl::error FLW 976 "No $key for the input slew limit of the $corner view."
-}
-foreach lib_file $::env($key) {
-  set stream [open "|gzip -dcf $lib_file"]
-  set text [read $stream]
-  close $stream
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    utl::error FLW 972 "$lib_file: time unit is not 1ps."
-  }
-  foreach {- value} [regexp -all -inline {max_transition\s*:\s*([0-9.]+)} $text] {
-    if {$limit eq "" || $value < $limit} {
-      set limit $value
-    }
-  }
-}
-if {$limit eq ""} {
-  utl::error FLW 973 "No max_transition in the $corner cell libraries."
-}
+# Input slew limit, and setup and hold over the input transition
+set limit [view_slew_limit $corner]
+set text [view_with_slew_tables $view $::env(DESIGN_NAME)_$corner $limit $corner]
+set text [view_with_slew_limit $text $view $limit $corner]
 
-# Setup and hold over the input transition
-# write_timing_model gives each input one scalar setup and hold, valid only at the transition it was written
-# at. Written at a sharp edge, they hid what a slow edge costs inside the tile: on e21 with r13, tile 4's
-# input buffer took 50 ps at the 152 ps that the top delivered, against about 22 ps in the view, so the top
-# alone read +3.2 ps where the flat timing read -10.9. The view is therefore written at several input
-# transitions, from a sharp edge up to the slew limit, and each input's checks become tables over the
-# constrained pin's transition, which the top's timing interpolates at the slew it delivers.
-set slews [list 10 [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit]
-set data_inputs [all_inputs -no_clocks]
-set constraint_pattern {(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}}
-set texts {}
-foreach slew $slews {
-  set_input_transition $slew $data_inputs
-  set written $view.[llength $texts]
-  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $written
-  set stream [open $written]
-  lappend texts [read $stream]
-  close $stream
-  file delete $written
-}
-# The writes must differ in the checks' values alone.
-set masked [lmap text $texts {regsub -all $constraint_pattern $text {\1_constraint(scalar)}}]
-foreach other [lrange $masked 1 end] {
-  if {$other ne [lindex $masked 0]} {
-    utl::error FLW 1240 "$view: the views written at input transitions $slews differ beyond their checks' values."
-  }
-}
-set tables [lmap text $texts {regexp -all -inline $constraint_pattern $text}]
-set text [lindex $texts 0]
-set places [regexp -all -inline -indices $constraint_pattern $text]
-set checks [expr {[llength $places] / 3}]
-if {$checks == 0} {
-  utl::error FLW 1241 "$view: no scalar setup or hold check on an input."
-}
-# A driving cell on the inputs overrides set_input_transition, and every table would then be flat.
-set flat 0
-for {set i 0} {$i < $checks} {incr i} {
-  set values [lmap table $tables {lindex $table [expr {3 * $i + 2}]}]
-  if {[llength [lsort -unique $values]] == 1} {
-    incr flat
-  }
-}
-if {$flat == $checks} {
-  utl::error FLW 1243 "$view: no input check changes with the input transition; is a driving cell set on the inputs?"
-}
-for {set i [expr {$checks - 1}]} {$i >= 0} {incr i -1} {
-  lassign [lindex $places [expr {3 * $i}]] from to
-  set values {}
-  foreach table $tables {
-    lappend values [lindex $table [expr {3 * $i + 2}]]
-  }
-  set kind [lindex [lindex $tables 0] [expr {3 * $i + 1}]]
-  set text [string replace $text $from $to "${kind}_constraint(rce_input_slew) \{ values(\"[join $values {, }]\"); \}"]
-}
-set first [string first "lu_table_template(" $text]
-if {$first < 0} {
-  utl::error FLW 1242 "$view: no table template to place the input slew template beside."
-}
-set line_start [expr {[string last "\n" $text $first] + 1}]
-set indent [string range $text $line_start [expr {$first - 1}]]
-set index [join [lmap slew $slews {format %.5f $slew}] {, }]
-set template "lu_table_template(rce_input_slew) \{\n$indent  variable_1 : constrained_pin_transition;\n"
-append template "$indent  index_1(\"$index\");\n$indent\}\n$indent"
-set text [string range $text 0 [expr {$first - 1}]]$template[string range $text $first end]
-puts "View $corner: $checks input checks as tables over input transitions $slews ps, $flat of them flat"
-
-if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-  utl::error FLW 974 "$view: time unit is not 1ps."
-}
-# Each pin and bus group's own attributes run up to its first nested group. Every input direction of the
-# view must lie in such a header, so a layout of the view that the scan does not expect stops the step.
-proc input_headers {text} {
-  set pins {}
-  set buses 0
-  foreach {whole indent kind} [regexp -all -inline -indices {\n([ \t]*)(pin|bus)\s*\([^)]*\)\s*\{} $text] {
-    set open [lindex $whole 1]
-    set next_open [string first "\{" $text [expr {$open + 1}]]
-    set next_close [string first "\}" $text [expr {$open + 1}]]
-    set end [expr {$next_open < 0 ? $next_close : min($next_open, $next_close)}]
-    set header [string range $text $open $end]
-    if {![regexp -indices {\n\s*direction\s*:\s*input\s*;[^\n]*\n} $header line]} {
-      continue
-    }
-    if {[string range $text {*}$kind] eq "bus"} {
-      incr buses
-      continue
-    }
-    lappend pins [list [expr {$open + [lindex $line 1]}] [string range $text {*}$indent] \
-      [regexp {max_transition\s*:} $header]]
-  }
-  return [list $pins $buses]
-}
-
-set all_inputs [regexp -all {direction\s*:\s*input\s*;} $text]
-lassign [input_headers $text] pins buses
-if {[llength $pins] == 0 || [llength $pins] + $buses != $all_inputs} {
-  utl::error FLW 975 "$view: [llength $pins] input pins and $buses input buses found for $all_inputs input directions."
-}
-foreach pin [lsort -integer -decreasing -index 0 $pins] {
-  lassign $pin at indent
-  set text [string replace $text $at $at "\n$indent  max_transition : $limit;\n"]
-}
-lassign [input_headers $text] pins buses
-set inputs [llength [lsearch -all -index 2 $pins 1]]
-if {$inputs != [llength $pins]} {
-  utl::error FLW 971 "$view: $inputs of [llength $pins] input pins carry the slew limit."
-}
 set stream [open $view w]
 puts -nonewline $stream $text
 close $stream
-puts "View $corner: max_transition $limit ps on $inputs input pins"
 
 # LEF
 # Every occupied layer is bloated to a full obstruction, so that the top's grid and routes stay off the

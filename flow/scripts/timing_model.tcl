@@ -1,0 +1,276 @@
+# Timing model of a level at one corner, for the chip or for the level above
+source [file join [file dirname [info script]] view_timing.tcl]
+
+# Liberty of the corner
+# The engine's model times each tile copy by the tile's own model (RCE_MODEL_TILE_DIR), written by this
+# script in place of the tile's view: the view's checks lack the tile's on-chip variation and its outputs
+# have no early arc (below).
+set corner $::env(RCE_MODEL_CORNER)
+define_corners $corner
+set tile_models 0
+foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+  if {[info exists ::env(RCE_MODEL_TILE_DIR)] && [file tail $lib_file] eq "rce_tile_$corner.lib"} {
+    set lib_file $::env(RCE_MODEL_TILE_DIR)/rce_tile_$corner.lib
+    if {![file readable $lib_file]} {
+      utl::error FLW 968 "No tile model $lib_file for the $corner model."
+    }
+    incr tile_models
+  }
+  read_liberty -corner $corner $lib_file
+}
+if {[info exists ::env(RCE_MODEL_TILE_DIR)] && $tile_models != 1} {
+  utl::error FLW 967 "The $corner Liberty files name $tile_models tile views of the $corner corner."
+}
+
+set stage $::env(RCE_VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed level is modelled from its extraction only. Placed levels, for trials of the script, get the
+# placement estimate.
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {[string compare $stage 5] < 0} {
+  source $::env(RCE_SCRIPTS)/pre_cts.tcl
+  estimate_parasitics -placement
+} else {
+  utl::error FLW 969 "No SPEF of the routed $::env(DESIGN_NAME): $spef."
+}
+
+# Constraints
+# The functional SDC is read without the clocks' and inputs' drivers (::writing_views), and with the
+# budgets counted from the clock edge at the pins, as before the tree: write_timing_model does not read
+# the budgets, but the correction below compares slacks, and a reference register's arrival would move
+# with the derates. The tree itself is timed as built.
+set ::writing_views 1
+read_sdc $::env(RCE_FUNC_SDC)
+set_clock_latency -source 0 [all_clocks]
+if {[string compare $stage 4_cts] >= 0} {
+  set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency 0 [all_clocks]
+}
+
+# The tile's model for the engine takes the transition that the engine's tree delivers to its clock pin.
+if {[info exists ::env(RCE_MODEL_CLOCK_SLEW_DIR)]} {
+  set stream [open $::env(RCE_MODEL_CLOCK_SLEW_DIR)/clock_slew_$corner.txt]
+  set clock_slew [string trim [read $stream]]
+  close $stream
+  set_input_transition $clock_slew [get_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]]
+  puts "Model $corner: clock transition $clock_slew ps at the clock pins"
+}
+
+file mkdir $::env(RCE_MODEL_DIR)
+set model $::env(RCE_MODEL_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set limit [view_slew_limit $corner]
+set text [view_with_slew_tables $model $::env(DESIGN_NAME)_$corner $limit $corner]
+
+# On-chip variation in the input checks
+# write_timing_model times the level without its derates. Each arc is nominal, and the chip derates it
+# like any cell's. Each input check is the nominal input path less the nominal clock latency, though,
+# and checks are not derated, while the level's own timing takes the late input path against the early
+# clock for setup, and the other way round for hold (5% of both, some 25 ps on a 400 ps tree). Each
+# check therefore gets the difference between its input's slack without and with the derates, at every
+# input transition of its table.
+set scratch $model.derates.sdc
+write_sdc -no_timestamp $scratch
+set stream [open $scratch]
+set derates [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_timing_derate\s}]
+close $stream
+file delete $scratch
+if {![llength $derates]} {
+  utl::error FLW 966 "No derate in the constraints of the $corner model."
+}
+
+# The checks and the clocks that each input is checked against
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  dict set inputs [get_full_name $port] $port
+}
+set pattern {(rise|fall)_constraint\(rce_input_slew\) \{ values\("([^"]*)"\); \}}
+set checks {}
+set clocks {}
+foreach group [regexp -all -inline -indices {\n[ \t]*timing\(\)\s*\{(?:[^\{\}]|\{[^\{\}]*\})*\}} $text] {
+  lassign $group start end
+  set body [string range $text $start $end]
+  if {![regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $body -> check edge]} {
+    continue
+  }
+  regexp -start [string last "pin(" $text $start] {pin\(\s*"?([^")]+)"?\s*\)} $text -> name
+  if {![dict exists $inputs $name] || ![regexp {related_pin\s*:\s*"?(\w+)"?\s*;} $body -> clock]} {
+    utl::error FLW 965 "$model: $check check on $name, which is no data input, or with no related pin."
+  }
+  lappend checks [list $start $end $name $clock $check [string map {rising rise falling fall} $edge]]
+  if {![dict exists $clocks $name] || $clock ni [dict get $clocks $name]} {
+    dict lappend clocks $name $clock
+  }
+}
+
+# Slack of each check and data transition, with and without the derates. An input checked against one
+# clock takes its own slack, and one checked against both (the test pins) the worst path to each clock.
+proc check_slack {port clocks clock check transition} {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  if {[llength $clocks] == 1} {
+    return [get_property $port slack_${side}_$transition]
+  }
+  set paths [find_timing_paths -${transition}_from $port -to [get_clocks $clock] -path_delay $side \
+    -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+}
+
+foreach slew [view_slews $limit] {
+  set_input_transition $slew [all_inputs -no_clocks]
+  foreach derated {1 0} {
+    if {$derated} {
+      foreach derate $derates {
+        eval $derate
+      }
+    } else {
+      unset_timing_derate
+    }
+    dict for {name related} $clocks {
+      foreach clock $related {
+        foreach check {setup hold} {
+          foreach transition {rise fall} {
+            dict lappend slacks($derated) $name,$clock,$check,$transition \
+              [check_slack [dict get $inputs $name] $related $clock $check $transition]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Asynchronous inputs
+# The engine's SDC bounds each raw reset from its pin to its synchronizer (set_max_delay
+# -ignore_clock_latency), but write_timing_model counts the check from the clock edge at the
+# synchronizer, which would give the chip the engine's whole tree as slack. The check of such an input
+# gets the tree's latency back, so that it counts from the clock edge at the pin, as the bound does.
+set latencies {}
+foreach name [expr {[info exists ::env(RCE_ASYNC_INPUTS)] ? $::env(RCE_ASYNC_INPUTS) : {}}] {
+  if {![dict exists $clocks $name]} {
+    continue
+  }
+  foreach transition {rise fall} {
+    set paths [find_timing_paths -${transition}_from [dict get $inputs $name] -path_delay max \
+      -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set clock_pin [get_property [lindex $paths 0] endpoint_clock_pin]
+    foreach edge {rise fall} {
+      dict set latencies $name,$transition,$edge [get_property $clock_pin arrival_min_$edge]
+    }
+  }
+}
+
+# The corrections, last check first so that the places ahead stay valid. A check that the level's own
+# constraints leave untimed (from the test pins into fab_clk, whose hold the crossing exceptions cut)
+# keeps its nominal value.
+set corrected 0
+set untimed {}
+foreach record [lreverse $checks] {
+  lassign $record start end name clock check edge
+  set body [string range $text $start $end]
+  set tables [regexp -all -inline -indices $pattern $body]
+  for {set i [expr {[llength $tables] - 3}]} {$i >= 0} {incr i -3} {
+    lassign [lrange $tables $i [expr {$i + 2}]] - transition values
+    set transition [string range $body {*}$transition]
+    set key $name,$clock,$check,$transition
+    set latency 0
+    if {[dict exists $latencies $name,$transition,$edge]} {
+      set latency [dict get $latencies $name,$transition,$edge]
+    }
+    set timed [lmap slack [concat [dict get $slacks(1) $key] [dict get $slacks(0) $key]] {
+      expr {[string is double -strict $slack] && abs($slack) < 1e20}
+    }]
+    if {0 ni $timed} {
+      set new {}
+      foreach value [split [string range $body {*}$values] ,] derated [dict get $slacks(1) $key] \
+        nominal [dict get $slacks(0) $key] {
+        lappend new [format %.5f [expr {[string trim $value] + $nominal - $derated + $latency}]]
+      }
+      set body [string replace $body {*}$values [join $new {, }]]
+      incr corrected
+    } elseif {1 ni $timed} {
+      lappend untimed "$name $check $transition ($clock)"
+    } else {
+      utl::error FLW 964 "$model: $check of $name ($transition) against $clock timed at some transitions only."
+    }
+  }
+  set text [string replace $text $start $end $body]
+}
+set asynchronous [lsort -unique [lmap key [dict keys $latencies] {lindex [split $key ,] 0}]]
+puts "Model $corner: $corrected input checks corrected for on-chip variation, [llength $asynchronous]\
+  asynchronous inputs for the clock tree"
+if {[llength $untimed]} {
+  puts "Model $corner: [llength $untimed] checks untimed by the SDC and left nominal: [join $untimed {, }]"
+}
+
+# Early clock-to-output arcs
+# Each clocked output arc is the latest arrival from the clock pin. The chip's hold check at the output
+# needs the earliest, which can be a much shorter path (the AHB read data, some 500 ps, comes from the
+# read mux's far and near registers). Each arc therefore gets an early twin, shifted by the nominal
+# difference between the earliest and latest arrival at the output's SDC load, with min_delay_flag,
+# which marks an arc for hold. OpenSTA does not read the flag, but takes the earlier of two parallel arcs
+# for hold and the later for setup, which comes to the same. It keeps only one of two timing groups with
+# the same pins and type, though, so the early arc also carries a constant sdf_cond, which sets it apart
+# and means nothing to the timing.
+set outputs {}
+foreach port [all_outputs] {
+  dict set outputs [get_full_name $port] $port
+}
+set arcs [regexp -all -inline -indices {\n[ \t]*timing\(\)\s*\{(?:[^\{\}]|\{[^\{\}]*\})*\}} $text]
+set doubled 0
+foreach group [lreverse $arcs] {
+  lassign $group start end
+  set body [string range $text $start $end]
+  if {![regexp {timing_type\s*:\s*(rising_edge|falling_edge)\s*;} $body]} {
+    continue
+  }
+  regexp -start [string last "pin(" $text $start] {pin\(\s*"?([^")]+)"?\s*\)} $text -> name
+  if {![dict exists $outputs $name] || ![regexp {related_pin\s*:\s*"?(\w+)"?\s*;} $body -> clock]} {
+    utl::error FLW 963 "$model: clocked arc to $name, which is no output, or with no related pin."
+  }
+  foreach transition {rise fall} {
+    set table [format {cell_%s\(\w+\)\s*\{[^\}]*values\("([^"]*)"\)} $transition]
+    if {![regexp -indices $table $body -> values]} {
+      continue
+    }
+    set arrival {}
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_clocks $clock] -${transition}_to [dict get $outputs $name] \
+        -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        utl::error FLW 956 "$model: no $side path from $clock to $name ($transition)."
+      }
+      dict set arrival $side [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+    }
+    set shift [expr {[dict get $arrival min] - [dict get $arrival max]}]
+    if {$shift > 0.001} {
+      utl::error FLW 957 "$model: earliest arrival at $name ($transition) after the latest."
+    }
+    set early {}
+    foreach value [split [string range $body {*}$values] ,] {
+      lappend early [format %.5f [expr {[string trim $value] + $shift}]]
+    }
+    set body [string replace $body {*}$values [join $early ,]]
+  }
+  regexp {\n([ \t]*)timing_type} $body -> indent
+  set body [regsub {(timing_type\s*:\s*\w+\s*;)} $body \
+    "\\1\n${indent}min_delay_flag : true;\n${indent}sdf_cond : \"1'b1\";"]
+  set text [string replace $text $end $end "\}$body"]
+  incr doubled
+}
+foreach derate $derates {
+  eval $derate
+}
+puts "Model $corner: early arcs beside $doubled clocked output arcs"
+
+set text [view_with_slew_limit $text $model $limit $corner]
+set stream [open $model.part w]
+puts -nonewline $stream $text
+close $stream
+file rename -force $model.part $model
+puts "Model $corner: $model from $stage"

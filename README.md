@@ -91,6 +91,8 @@ and reason in `runs/rtl-freeze.rst`.
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-abstract` | the tile's flow, each stage saved under `build/flow/tile/`; views from the routed tile |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` | the top's flow with the tile's views |
 | `make tile-paths`, `engine-paths` | the functional paths of a placed level, by start point |
+| `make engine-model`, `engine-model-check` | the engine's Liberty model at SS, FF and TT in `build/views/rce_engine/`; the model against flat timing, port by port |
+| `make views` | the hand-off views of both levels from the routed layouts into `build/views/`: GDS, LEF, Liberty at SS, FF and TT, final netlist, SPEF and the SDC of each mode; the engine's LEF keeps the reserved M6 bands open |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 The make flow runs eight threads and the own checks four; the runs in
