@@ -15,7 +15,10 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 straps
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Under the router band there is no M6 strap, so the cells there draw their current along M5 from the
+# lowest M6 pair, up to 30 um away. At 0.12 um those straps gave 1.08% of static drop at the clock buffers
+# near the band's middle against the 0.8% that the tile has; at 0.216 um they have 56% of that resistance.
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M6 straps above the band
 # Strap pairs every 10.8 um, centred in the part of the tile above the band, leave the band to the top's

@@ -42,11 +42,15 @@ export POST_PDN_TCL        = $(RCE_SCRIPTS)/check_supply.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M3 M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/tile_pins.tcl
+# The one-bit controls with the widest fan-out, req_valid into the lane select's bank address muxes and
+# dsp_valid into the drain's gate enables, sit next to the clock pin at the middle of the edge, where that
+# logic is placed. At the west end of the edge the clean build of 0e17357 missed setup by 25 ps at 49 bank
+# address registers, 46 um of wire and four buffers from req_valid's pin.
 export RCE_PIN_ORDER = room_entry room_slot wq_push wq_grant ev_alloc ev_merge ev_drop \
-                       req_valid req_bank_valid req_bank req_addr req_id req_tag \
+                       req_addr req_id req_tag req_bank req_bank_valid req_valid \
                        core_clk \
-                       wtr_valid wtr_id wtr_tag wtr_data rst_n tile_id scan_en scan_in scan_out \
-                       dsp_valid dsp_tag dsp_echo dsp_data dsp_credit rd_grant rd_valid rd_addr rd_tag
+                       dsp_valid wtr_valid wtr_id wtr_tag wtr_data rst_n tile_id scan_en scan_in scan_out \
+                       dsp_tag dsp_echo dsp_data dsp_credit rd_grant rd_valid rd_addr rd_tag
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCE_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(RCE_SCRIPTS)/placed_checks.tcl
 export POST_RESIZE_TCL               = $(RCE_SCRIPTS)/place_repair.tcl
