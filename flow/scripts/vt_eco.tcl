@@ -1,7 +1,7 @@
 # Threshold-voltage ECO on the routed database, ahead of the fill cells
 # The kit's three flavours of a cell share one layout, so a swap between them keeps every placement and
 # every wire, and needs only a new GDS. Once routed and extracted, the last setup misses are mended here by
-# such swaps alone, each kept only if it helps:
+# such swaps alone, each kept only if it helps (the last hold misses too, see Hold below):
 #  1. the capturing register or clock gate, and the cells of the worst path into it, from LVT to SLVT;
 #  2. useful skew: the clock buffers between the capturing register and its clock gate (or up to
 #     RCE_VT_SKEW_LEVELS buffers above it) from LVT to RVT, which delays its clock;
@@ -230,6 +230,61 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   if {$::vt::kept == $kept_before || [sta::worst_slack -max] >= $margin} {
     break
+  }
+}
+
+# Hold
+# An endpoint below the hold floor gets its launching register one flavour slower (SLVT to LVT, LVT to
+# RVT), which delays the data by a few ps and leaves the wires alone. The swap stays only if that
+# endpoint's hold slack rises, the worst hold slack does not fall, the setup slack short of the margin
+# does not grow, and no slew or capacitance miss is added.
+proc vt_hold_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::vt::hold_floor -sort_by_slack] {
+  lappend hold_ends [get_full_name [get_property $path endpoint]]
+}
+puts $report "Hold: [llength $hold_ends] endpoints below $::vt::hold_floor ps"
+foreach end $hold_ends {
+  set pin [sta::find_pin $end]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set start_pin [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] startpoint]
+  if {[$start_pin is_top_level_port]} {
+    continue
+  }
+  set start_inst [sta::sta_to_db_inst [$start_pin instance]]
+  if {$start_inst eq "NULL" || [[$start_inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set flavour [regsub {^.*_ASAP7_75t_} [[$start_inst getMaster] getName] ""]
+  set slower [dict get {SL L L R R ""} $flavour]
+  set master [expr {$slower eq "" ? "" : [vt_master $start_inst $slower]}]
+  if {$master eq ""} {
+    continue
+  }
+  set before [vt_state]
+  set slack0 [vt_hold_slack $pin]
+  set old [$start_inst getMaster]
+  replace_cell [get_cells -quiet [$start_inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+  incr ::vt::tried
+  set after [vt_state]
+  set slack1 [vt_hold_slack $pin]
+  lassign $before setup0 tns0 hold0 slew0 cap0
+  lassign $after setup1 tns1 hold1 slew1 cap1
+  if {$slack1 > $slack0 + 0.05 && $hold1 >= $hold0 - 0.05 && $tns1 >= $tns0 - 0.05 && $slew1 <= $slew0
+      && $cap1 <= $cap0} {
+    incr ::vt::kept
+    puts $report [format "  hold %-60s %-24s -> %-24s slack %6.1f -> %6.1f, worst hold %6.1f" \
+      [$start_inst getName] [$old getName] [$master getName] $slack0 $slack1 $hold1]
+  } else {
+    puts $report [format "  (hold %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
+      [$start_inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
+    replace_cell [get_cells -quiet [$start_inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
   }
 }
 
