@@ -41,3 +41,6 @@ e20-engine-route,1e12d86 (clock gates cloned) on e14's placement (tile views r13
 e21-engine-route,a82cc83 (block-input slew split) on e20's tree (tile views r13),engine,global and detailed route (0 markers in 61 min at nine threads on a loaded machine) threshold-voltage ECO GDS and sign-off,33323 (sign-off),68.3 (sign-off),+3.3 (sign-off; -9.3 routed before the ECO),0,+3.4 (FF sign-off),0,0 router markers; deck passes,5740 (top),SIGNOFF PASS on 5e8b0ec (29 checks); one net split at global routing; 21 swaps; port skew 38.1 ps; clock slew 55.0 ps at TT; flat timing setup -10.9 ps into tiles 0 and 4
 r14-tile-route,r10b's tree with the clock rule taken off before global routing,tile,global and detailed route (0 markers in 24 min at six threads) and the threshold-voltage ECO's report,35439 (global route),not recorded,+1.1 (flow extraction after the ECO; -5.6 routed),0,+4.8 (flow),0,0 router markers,not recorded,iteration 0 15255 markers in 6 min (r10b 18300 in 22 min); not finished or signed off
 b01-clean-build,0e17357 (make signoff on a clean checkout),tile and engine,tile synthesis to GDS views and sign-off; engine stopped at its floorplan (bumps moved),30770 (tile global placement),51.9 (tile global placement),-25.1 (tile sign-off SS),-490.5 (tile sign-off),-4.4 (FF sign-off; 2 scan inputs),0,0 router markers; deck passes,5138.9 (tile),3 passed 10 failed in 2 h 22 min; tile SIGNOFF FAIL on ir (1.08%) slack and record; the new synthesis gives an 8806.8 um2 tile; req_valid into the bank address registers at -25.1 ps
+t1-tile-pins,b01 synthesis with the request controls beside the clock pin (uncommitted trial),tile,global route,30680 (global placement),51.8 (global placement),-29.3 (global route; sign-off reference),-238 (global route),not recorded,0,not run,not recorded,req_valid paths gone from the misses; dsp_valid into the drain gate enables now worst (47 um from its pin); stopped
+t2-tile-pins-grid,bdcd90d (request controls and dsp_valid beside the clock pin; M5 straps 0.216 um) on b01 synthesis,tile,floorplan to views and sign-off,30783 (global placement),51.9 (global placement),+7.4 (sign-off SS; -6.2 at global route; -4.7 routed before the ECO),0 (sign-off),-0.6 (FF sign-off; one scan input),0,0 router markers in 33 min; deck passes,5090.4,SIGNOFF FAIL on slack (hold) only; static drop 0.72% (b01 1.08%); 5 of 61 swaps kept
+t3-tile-hold-eco,1d166f7 (hold swaps in the threshold-voltage ECO) on t2 routed database,tile,fill stage again GDS views and sign-off,35009 (routed without fill and tap),51.9 (global placement),+7.4 (sign-off SS),0,+3.7 (FF sign-off),0,0 router markers; deck passes,5090.4,SIGNOFF PASS on 1d166f7 (27 checks) recorded; one hold swap (LVT to RVT) -0.6 to +7.2 ps; port skew 20.3 ps; clock slew 36.3 ps at TT; static drop 0.72%

@@ -36,15 +36,15 @@ rce_tile,bench_two_tile_requests_per_kcycle,1000
 rce_tile,bench_two_tile_responses_per_kcycle,1000
 rce_tile,bench_workload_end_ns,2935
 rce_tile,bench_workload_start_ns,1070
-rce_tile,cell_area_um2,5142.47
-rce_tile,core_area_um2,8650.72
-rce_tile,die_area_um2,8840.15
+rce_tile,cell_area_um2,5090.45
+rce_tile,core_area_um2,8617.83
+rce_tile,die_area_um2,8806.79
 rce_tile,excepted_endpoints,0
 rce_tile,exceptions,2
-rce_tile,hold_slack_ns,0.004687
+rce_tile,hold_slack_ns,0.003695
 rce_tile,period_ns,0.888
-rce_tile,power_mw,7.03917
-rce_tile,setup_slack_ns,0.004315
-rce_tile,synth_cells,30099
+rce_tile,power_mw,7.00683
+rce_tile,setup_slack_ns,0.007354
+rce_tile,synth_cells,29954
 rce_tile,timed_endpoints,23424
-rce_tile,wire_length_um,253479
+rce_tile,wire_length_um,256038

@@ -16,34 +16,40 @@ the spine's wires between them with the response ingress in its middle, the
 west and east strips, and the core clock pin at the south edge. Picture made
 by `flow/scripts/layout_png.tcl`.*
 
-**Status: both levels pass sign-off; two own checks and the whole rebuild
-are open.** The tile (run r13) passes sign-off on commit aff2d35 (`SIGNOFF
-PASS`, 27 checks): r10b's routed tile with a threshold-voltage ECO of 19
-swaps, which keeps every wire (setup +4.3 ps at SS, hold +4.7 ps at FF). The
-engine (run e21) passes sign-off on commit 5e8b0ec (`SIGNOFF PASS`, 29
-checks, the level check with the signed-off tile among them): setup +3.3 ps
-at SS, hold +3.4 ps at FF, no slew miss, port skew 38.1 ps, clock slew
-55.0 ps at TT, static drop 0.97%, router and deck clean. The last setup miss
-(e18c, -8.4 ps at the port word gates' enables) was closed in the tree: each
-of the top's 38 clock gates is now cloned for every 12 of its registers,
-which drive no tree below them, so the gates' clock pins no longer arrive
-150 ps before the port registers (`runs/e20-e21-engine-gate-clones.rst`).
-Block inputs that the repair after global routing leaves above 256 ps of
-slew get a buffer halfway, which closed e20's two slew misses at tile pins.
+**Status: not signed off as rebuilt.** The first whole `make signoff` from a
+clean checkout (run b01, commit 0e17357) ended `3 passed, 10 failed` in
+2 h 22 min (`runs/b01-clean-build.rst`). The flow no longer reproduces the
+signed-off r13 and e21: synthesis at the current commit gives a tile of
+8,806.8 um2 instead of 8,840.2 um2, which moved the engine's die and its
+bumps and stopped the engine at its floorplan, and the new tile placement
+missed sign-off on setup (-25.1 ps), hold (-4.4 ps) and static drop (1.08%).
 
-Still open: the project's flat timing reads setup -10.9 ps at SS into the
-drains of tiles 0 and 4 (24 endpoints), where the slew at the tile pins adds
-delay inside the tile that the views' single setup figure does not carry;
-the own clock report finds one port register 38.2 ps from the mean at FF
-against the 30 ps that the port budgets assume (sign-off's limit, 44.4 ps,
-passes). `make signoff`, the rebuild of both levels from a clean checkout,
-has not been run whole, and its layouts will not be e21 and r13 exactly,
-because those were routed at other thread counts and from earlier
-placements. The tile's detailed route now takes the clock tree's spacing
-rule off first, which cut its time from about two hours to 24 minutes
-(`runs/r14-tile-route-time.rst`); r13 was made before that change. The RTL
-is frozen at commit 8bae836, with four changes since, each with its proof
-and reason in `runs/rtl-freeze.rst`.
+The tile has since been fixed in the flow and signed off as rebuilt: run t3
+(commit 1d166f7) passes sign-off (`SIGNOFF PASS`), 27 checks, with setup +7.4 ps at SS, hold +3.7 ps at FF, port skew 20.3 ps, clock slew 36.3 ps at TT and static drop 0.72%. The request
+and dispatch valids now sit beside the clock pin, the M5 straps are 0.216 um
+wide, and the threshold-voltage ECO also mends the last hold misses by
+swapping a launching register one flavour slower
+(`runs/t1-t2-tile-pins-grid.rst`). t3 was made by the flow's stages from b01's
+synthesis, not yet by one `make signoff`.
+
+The engine has not been rebuilt on the current tile. Its last sign-off, e21
+on commit 5e8b0ec with r13's tile, passed (setup +3.3 ps at SS, hold +3.4 ps
+at FF, port skew 38.1 ps, clock slew 55.0 ps at TT, static drop 0.97%), but
+the project's flat timing of e21 read -10.9 ps, because the tile's views gave
+one setup figure per input, valid only at a sharp edge. The views now carry
+each input's setup and hold as tables over the input transition
+(`runs/views-input-slew.rst`). A trial engine with those views on b01's tile
+(e23) reached global routing at -18.1 ps at SS (e20: -11.9 ps) and was not
+finished. The own clock report's 38.2 ps port-register offset at FF (against
+the 30 ps the port budgets assume) is open as well.
+
+The hand-off views are in place but have not run on a routed engine:
+`make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels), the
+engine's abstract with the reserved M6 bands open, and the engine's timing
+model with its port-by-port check against flat timing (largest difference
+0.8 ps on an engine after its clock tree, tolerance 5 ps). The RTL is frozen
+at commit 8bae836, with four changes since, each with its proof and reason in
+`runs/rtl-freeze.rst`.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -54,11 +60,11 @@ and reason in `runs/rtl-freeze.rst`.
 | back-to-back hits to one address | one a cycle | 1 | sign-off bench, r07, 7af21f9 |
 | RTL line and branch coverage | at least 90% | 99.6% lines, 99.4% branches | sign-off coverage, 751b260 |
 | mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30, engine 29 of 30 (one survivor that no pin can show); 20 of 20 control at both | sign-off mutants, ed2699b with the bench of 3810e56 |
-| tile size | about 25,000 instances | 31,026 at placement, 35,439 routed | r10b, 764165c (runs/r10-tile-setup.rst) |
+| tile size | about 25,000 instances | 30,783 at global placement, 35,009 routed (fill and tap cells aside) | t3, 1d166f7 (runs/t1-t2-tile-pins-grid.rst) |
 | engine size | about 214,000 instances | top 33,323 routed (e21); 316,835 with eight routed tiles; 242,298 cells in sign-off's count of all levels | sign-off and `make slvt-share`, e21, 5e8b0ec |
-| tile setup slack, SS, 888 ps, routed | at least 0 | +4.3 ps (r10b before the threshold-voltage ECO: -8.4 ps at 10 of 11,285 endpoints) | sign-off, r13, aff2d35 |
-| tile hold slack, routed, all corners | at least 0 | +4.7 ps (FF; r10b +6.1 ps) | sign-off, r13, aff2d35 |
-| tile port-register skew | 5% of the period (44.4 ps) | 17.3 ps; clock slew 26.9 ps at TT | sign-off, r13, aff2d35 |
+| tile setup slack, SS, 888 ps, routed | at least 0 | +7.4 ps (routed before the threshold-voltage ECO: -4.7 ps at one endpoint in the flow's extraction; b01: -25.1 ps at 56 endpoints) | sign-off, t3, 1d166f7 |
+| tile hold slack, routed, all corners | at least 0 | +3.7 ps (FF; t2 before the ECO's hold swap -0.6 ps, b01 -4.4 ps) | sign-off, t3, 1d166f7 |
+| tile port-register skew | 5% of the period (44.4 ps) | 20.3 ps; clock slew 36.3 ps at TT | sign-off, t3, 1d166f7 |
 | engine setup slack, routed, before and after the threshold-voltage ECO (flow extraction, SS) | at least 0 | -9.3 ps at 4 endpoints routed; +3.7 ps after the ECO (21 swaps); e18: -24.2 ps at 51 | e21, a82cc83 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup +3.3 ps at SS (e18c: -8.4 ps at 4 endpoints), hold +3.4 ps at FF, both modes | sign-off, e21, 5e8b0ec |
 | engine DRC and LVS, routed | clean | router: 0 markers; LVS: no short or open; deck: passes | sign-off, e21, 5e8b0ec |
@@ -70,9 +76,9 @@ and reason in `runs/rtl-freeze.rst`.
 | scan shift through every chain, final netlists (own check) | every scan flop | engine 17 chains, 49,831 of 49,831 flops; tile 4 chains, 5,524 of 5,524 | `make scan-shift`, e21 and r13, 5e8b0ec |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 0 (e09: 6,683; e07, the last routed run before it: 1,571) | e12, 5ccc166 |
-| tile DRC, routed | clean | 0 router markers (r10b's wires, unchanged); deck passes (sign-off's sample of windows) | sign-off, r13, aff2d35 |
-| tile LVS (traced) | clean | no short or open | sign-off, r13, aff2d35 |
-| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.71% at 1.0 times (sign-off's own run, limit 0.8%) | sign-off, r13, aff2d35 |
+| tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of 36 windows) | sign-off, t3, 1d166f7 |
+| tile LVS (traced) | clean | no short or open | sign-off, t3, 1d166f7 |
+| static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%; b01 with 0.12 um M5 straps: 1.08%) | sign-off, t3, 1d166f7 |
 | static IR drop, top and every placement | 3% per rail | top's cells 0.59% at worst (VDD and VSS, workload_high); placements' sums 0.74% to 1.44% (routed e21 with r13; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, 5e8b0ec |
 
 ## Using the repository
@@ -96,11 +102,13 @@ and reason in `runs/rtl-freeze.rst`.
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 The make flow runs eight threads and the own checks four; the runs in
-`runs/runs.csv` name their own thread counts (e21's routing took nine, r13's five). `.ci/run` took 17 minutes
-on a clean clone of commit 170c14e with an empty home folder (nine steps,
+`runs/runs.csv` name their own thread counts (e21's routing took nine, r13's
+five; b01 and t3 ran at the flow's eight). `.ci/run` took 17 minutes on a
+clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
-placement. On a clean clone of 481218b it passed again (`9 passed, 0 failed`)
-in 20 minutes, beside a routing run of the engine.
+placement. On a clean clone of bdcd90d it passed again (`9 passed, 0 failed`)
+in 31 minutes, beside a tile layout, the tile's sign-off and an engine
+routing run, which together asked for 23 threads of the 15 cores.
 
 ## Tools the project needs
 
