@@ -44,3 +44,4 @@ b01-clean-build,0e17357 (make signoff on a clean checkout),tile and engine,tile 
 t1-tile-pins,b01 synthesis with the request controls beside the clock pin (uncommitted trial),tile,global route,30680 (global placement),51.8 (global placement),-29.3 (global route; sign-off reference),-238 (global route),not recorded,0,not run,not recorded,req_valid paths gone from the misses; dsp_valid into the drain gate enables now worst (47 um from its pin); stopped
 t2-tile-pins-grid,bdcd90d (request controls and dsp_valid beside the clock pin; M5 straps 0.216 um) on b01 synthesis,tile,floorplan to views and sign-off,30783 (global placement),51.9 (global placement),+7.4 (sign-off SS; -6.2 at global route; -4.7 routed before the ECO),0 (sign-off),-0.6 (FF sign-off; one scan input),0,0 router markers in 33 min; deck passes,5090.4,SIGNOFF FAIL on slack (hold) only; static drop 0.72% (b01 1.08%); 5 of 61 swaps kept
 t3-tile-hold-eco,1d166f7 (hold swaps in the threshold-voltage ECO) on t2 routed database,tile,fill stage again GDS views and sign-off,35009 (routed without fill and tap),51.9 (global placement),+7.4 (sign-off SS),0,+3.7 (FF sign-off),0,0 router markers; deck passes,5090.4,SIGNOFF PASS on 1d166f7 (27 checks) recorded; one hold swap (LVT to RVT) -0.6 to +7.2 ps; port skew 20.3 ps; clock slew 36.3 ps at TT; static drop 0.72%
+e23-engine-views,6031d36 (tile views as input-transition tables; die 536.544 x 210.06 um) with b01 tile,engine,global route; detailed route stopped in its third pass when t3 superseded b01 tile,not recorded,not recorded,-18.1 (repair at global routing; margin 25 ps; e20 -11.9),-1476.6 (repair),+10.0 (repair),0,not finished,not recorded,worst at g_port[3] skid tile_q (core port hash into the skid); 1777 resized 203 buffers; slew misses 0 after the split of one tile-input net

@@ -89,5 +89,9 @@ Checks of the change
   (numbered FLW-0980 in commit 45e20ec).
 - FLW-1240 has not been seen to fail: no input was found that makes the four
   writes differ beyond their checks.
-- The engine's layout with the new views, and its sign-off and flat timing,
-  are in the release build's record.
+- A trial engine with the new views (e23, b01's tile, the new die) ended its
+  global route at -18.1 ps at SS in the repair's view (e20 with scalar views:
+  -11.9 ps), the worst at a core port's skid register rather than at a tile
+  input. Its detailed route was stopped when t3 replaced b01's tile, so the
+  new views' effect on the routed engine, its sign-off and its flat timing
+  has not been measured.
