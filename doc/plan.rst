@@ -55,7 +55,10 @@ The first synthesis at 12 entries gave 35,076 cells and 37,384 instances at
 placement for one tile, so eight tiles alone would be 300,000. The depth is
 therefore set to 8, the smallest accepted value, which places the tile at
 29,236 instances and the engine at about 272,000 (run records r01, r04 and
-e03). The engine stays above the planned size at any accepted depth.
+e03). The engine stays above the planned size at any accepted depth. With
+the synthesis of the current flow the tile has 30,783 instances at global
+placement and the top 31,377 of its own, so the engine holds about 277,600
+as placed (runs t2 and e24).
 
 Clocks and modes
 ----------------
