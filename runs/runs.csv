@@ -45,3 +45,4 @@ t1-tile-pins,b01 synthesis with the request controls beside the clock pin (uncom
 t2-tile-pins-grid,bdcd90d (request controls and dsp_valid beside the clock pin; M5 straps 0.216 um) on b01 synthesis,tile,floorplan to views and sign-off,30783 (global placement),51.9 (global placement),+7.4 (sign-off SS; -6.2 at global route; -4.7 routed before the ECO),0 (sign-off),-0.6 (FF sign-off; one scan input),0,0 router markers in 33 min; deck passes,5090.4,SIGNOFF FAIL on slack (hold) only; static drop 0.72% (b01 1.08%); 5 of 61 swaps kept
 t3-tile-hold-eco,1d166f7 (hold swaps in the threshold-voltage ECO) on t2 routed database,tile,fill stage again GDS views and sign-off,35009 (routed without fill and tap),51.9 (global placement),+7.4 (sign-off SS),0,+3.7 (FF sign-off),0,0 router markers; deck passes,5090.4,SIGNOFF PASS on 1d166f7 (27 checks) recorded; one hold swap (LVT to RVT) -0.6 to +7.2 ps; port skew 20.3 ps; clock slew 36.3 ps at TT; static drop 0.72%
 e23-engine-views,6031d36 (tile views as input-transition tables; die 536.544 x 210.06 um) with b01 tile,engine,global route; detailed route stopped in its third pass when t3 superseded b01 tile,not recorded,not recorded,-18.1 (repair at global routing; margin 25 ps; e20 -11.9),-1476.6 (repair),+10.0 (repair),0,not finished,not recorded,worst at g_port[3] skid tile_q (core port hash into the skid); 1777 resized 203 buffers; slew misses 0 after the split of one tile-input net
+e24-engine-t3,c7ae276 flow (views as input-transition tables; engine SDC without input drivers under ::writing_views) with t3 tile,engine,synthesis to global route,31377 (top at global placement),9.1 (top at global placement),-18.1 (repair at global routing; margin 25 ps; -9.2 after the tree),-1420.3 (repair),+10.0 (repair),0,not run,not recorded,bumps match the committed table; worst at the core ports word-gate enables (g_port[1] fifo word gate); 1750 resized 193 buffers; port registers within 17.4 ps of the mean after the tree (estimate)

@@ -92,6 +92,8 @@ Checks of the change
 - A trial engine with the new views (e23, b01's tile, the new die) ended its
   global route at -18.1 ps at SS in the repair's view (e20 with scalar views:
   -11.9 ps), the worst at a core port's skid register rather than at a tile
-  input. Its detailed route was stopped when t3 replaced b01's tile, so the
-  new views' effect on the routed engine, its sign-off and its flat timing
-  has not been measured.
+  input. Its detailed route was stopped when t3 replaced b01's tile. e24,
+  the current flow on t3's tile from synthesis, ended its global route at
+  -18.1 ps too (-9.2 ps after the tree), the worst at the core ports' word
+  gate enables. The new views' effect on the routed engine, its sign-off and
+  its flat timing has not been measured.
