@@ -38,9 +38,9 @@ at FF, port skew 38.1 ps, clock slew 55.0 ps at TT, static drop 0.97%), but
 the project's flat timing of e21 read -10.9 ps, because the tile's views gave
 one setup figure per input, valid only at a sharp edge. The views now carry
 each input's setup and hold as tables over the input transition
-(`runs/views-input-slew.rst`). A trial engine with those views on b01's tile
-(e23) reached global routing at -18.1 ps at SS (e20: -11.9 ps) and was not
-finished. The own clock report's 38.2 ps port-register offset at FF (against
+(`runs/views-input-slew.rst`). The current flow on t3's tile (e24) reached
+the end of global routing at -18.1 ps at SS (e20: -11.9 ps), the worst at
+the core ports' word gate enables, and has not been routed. The own clock report's 38.2 ps port-register offset at FF (against
 the 30 ps the port budgets assume) is open as well.
 
 The hand-off views are in place but have not run on a routed engine:
@@ -106,9 +106,9 @@ The make flow runs eight threads and the own checks four; the runs in
 five; b01 and t3 ran at the flow's eight). `.ci/run` took 17 minutes on a
 clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
-placement. On a clean clone of bdcd90d it passed again (`9 passed, 0 failed`)
-in 31 minutes, beside a tile layout, the tile's sign-off and an engine
-routing run, which together asked for 23 threads of the 15 cores.
+placement. On a clean clone of c7ae276 it passed again (`9 passed, 0 failed`)
+in 28 minutes, beside an engine run at eight threads (bdcd90d: 31 minutes on
+a more loaded machine).
 
 ## Tools the project needs
 
