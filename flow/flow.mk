@@ -1,6 +1,9 @@
 # Physical design flow of rce_tile and rce_engine on ORFS
 # Each stage keeps its database under build/flow/LEVEL and is rerun when its inputs or its own scripts
-# change, so that a change restarts the flow at the stage it touches.
+# change, so that a change restarts the flow at the stage it touches. A change means a change of content:
+# a stage depends on a stamp under build/flow/stamps that holds the checksum of its source files and is
+# rewritten only when that checksum changes, so that a fresh checkout over a kept build folder rebuilds
+# nothing that it did not change.
 
 FLOW_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 RCE_ROOT  := $(abspath $(FLOW_DIR)/..)
@@ -62,40 +65,59 @@ $(FLOW_BUILD)/%/flow.sdc: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_SDC) $(FLOW_DIR)/tile/config.mk $(SYNTH_SCRIPTS) \
-    $(FLOW_BUILD)/tile/flow.sdc
+# $(call content,NAME,FILES): the stamp of a stage's source files, named NAME. The checksum covers the
+# files' paths within the checkout and their content; a missing file stops the build.
+STAMPS := $(FLOW_BUILD)/stamps
+define content_rule
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $$(@D)
+	@set -o pipefail; sum="$$$$(cd $(RCE_ROOT) && sha1sum $(sort $(patsubst $(RCE_ROOT)/%,%,$(2))) | sha1sum | cut -d' ' -f1)" \
+	  || { echo "Stamp $(1): a source file is missing"; exit 1; }; \
+	  [ "$$$$(cat $$@ 2>/dev/null)" = "$$$$sum" ] || echo "$$$$sum" > $$@
+endef
+content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha1
+
+$(TILE_RESULTS)/1_synth.odb: $(FLOW_BUILD)/tile/flow.sdc \
+    $(call content,tile_1_synth,$(TILE_RTL) $(TILE_SDC) $(FLOW_DIR)/tile/config.mk $(SYNTH_SCRIPTS))
 	$(call orfs,tile) clean_synth
 	$(call orfs,tile) synth
 
-$(TILE_RESULTS)/1_4_constraints.ok: $(TILE_RESULTS)/1_synth.odb $(TILE_SDC) $(CONSTRAINT_SCRIPTS)
+$(TILE_RESULTS)/1_4_constraints.ok: $(TILE_RESULTS)/1_synth.odb \
+    $(call content,tile_1_4_constraints,$(TILE_SDC) $(CONSTRAINT_SCRIPTS))
 	$(call orfs,tile) rce-constraints
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_4_constraints.ok $(FLOORPLAN_SCRIPTS) \
-    $(FLOW_SCRIPTS)/tile_outline.tcl $(FLOW_SCRIPTS)/tile_floorplan.tcl $(FLOW_SCRIPTS)/tile_pdn.tcl
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_4_constraints.ok \
+    $(call content,tile_2_floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SCRIPTS)/tile_outline.tcl \
+      $(FLOW_SCRIPTS)/tile_floorplan.tcl $(FLOW_SCRIPTS)/tile_pdn.tcl)
 	$(call orfs,tile) do-floorplan
 
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/tile_pins.tcl
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
+    $(call content,tile_3_3_place_gp,$(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/tile_pins.tcl)
 	$(call orfs,tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb \
+    $(call content,tile_3_place,$(FLOW_SCRIPTS)/detail_checks.tcl $(FLOW_SCRIPTS)/place_repair.tcl)
 	$(call orfs,tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/tile/cts.mk $(FLOW_SCRIPTS)/pre_cts.tcl \
-    $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/gate_skew.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
+    $(call content,tile_4_cts,$(FLOW_DIR)/tile/cts.mk $(FLOW_SCRIPTS)/pre_cts.tcl \
+      $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/gate_skew.tcl)
 	$(call orfs,tile) do-4_1_cts do-4_cts
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(FLOW_DIR)/tile/route.mk $(FLOW_SCRIPTS)/tile_grt.tcl \
-    $(FLOW_SCRIPTS)/tile_keepouts.tcl \
-    $(FLOW_SCRIPTS)/tile_hold.tcl
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb \
+    $(call content,tile_5_1_grt,$(FLOW_DIR)/tile/route.mk $(FLOW_SCRIPTS)/tile_grt.tcl \
+      $(FLOW_SCRIPTS)/tile_keepouts.tcl $(FLOW_SCRIPTS)/tile_hold.tcl)
 	$(call orfs,tile) do-5_1_grt
 
-$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/tile_route.tcl
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb \
+    $(call content,tile_5_2_route,$(FLOW_SCRIPTS)/tile_route.tcl)
 	$(call orfs,tile) do-5_2_route
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
 	$(call orfs,tile) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/release_tree.tcl
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb \
+    $(call content,tile_6_final,$(FLOW_SCRIPTS)/release_tree.tcl)
 	$(call orfs,tile) do-finish
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
@@ -105,7 +127,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 # for the engine's early checks.
 TILE_VIEW_STAGE ?= 6_final
 
-$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC)
+$(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb \
+    $(call content,tile_rce_tile,$(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC))
 	$(call orfs,tile) rce-abstract RCE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 
 # Engine
@@ -119,35 +142,40 @@ engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
 engine-final: $(ENGINE_RESULTS)/6_final.gds
 
-$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) $(ENGINE_SDC) $(FLOW_DIR)/engine/config.mk $(SYNTH_SCRIPTS) \
-    $(FLOW_BUILD)/engine/flow.sdc $(TILE_RESULTS)/rce_tile.lef
+$(ENGINE_RESULTS)/1_synth.odb: $(FLOW_BUILD)/engine/flow.sdc $(TILE_RESULTS)/rce_tile.lef \
+    $(call content,engine_1_synth,$(ENGINE_RTL) $(ENGINE_SDC) $(FLOW_DIR)/engine/config.mk $(SYNTH_SCRIPTS))
 	$(call orfs,engine) clean_synth
 	$(call orfs,engine) synth
 
-$(ENGINE_RESULTS)/1_4_constraints.ok: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_SDC) $(CONSTRAINT_SCRIPTS)
+$(ENGINE_RESULTS)/1_4_constraints.ok: $(ENGINE_RESULTS)/1_synth.odb \
+    $(call content,engine_1_4_constraints,$(ENGINE_SDC) $(CONSTRAINT_SCRIPTS))
 	$(call orfs,engine) rce-constraints
 
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_4_constraints.ok $(FLOORPLAN_SCRIPTS) \
-    $(FLOW_SCRIPTS)/engine_outline.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
-    $(FLOW_SCRIPTS)/engine_bumps.tcl
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_4_constraints.ok \
+    $(call content,engine_2_floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SCRIPTS)/engine_outline.tcl \
+      $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl $(FLOW_SCRIPTS)/engine_bumps.tcl)
 	$(call orfs,engine) do-floorplan
 	@cmp -s $(ENGINE_RESULTS)/bumps.toml $(RCE_ROOT)/signoff/rce_engine.bumps.toml || { \
 	  echo "The engine's bumps moved: copy $(ENGINE_RESULTS)/bumps.toml to signoff/rce_engine.bumps.toml"; exit 1; }
 
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl \
-    $(FLOW_SCRIPTS)/engine_regions.tcl
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb \
+    $(call content,engine_3_3_place_gp,$(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/engine_pins.tcl \
+      $(FLOW_SCRIPTS)/engine_regions.tcl)
 	$(call orfs,engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/detail_checks.tcl \
-    $(FLOW_SCRIPTS)/engine_release_regions.tcl $(FLOW_SCRIPTS)/engine_place_repair.tcl
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb \
+    $(call content,engine_3_place,$(FLOW_SCRIPTS)/detail_checks.tcl \
+      $(FLOW_SCRIPTS)/engine_release_regions.tcl $(FLOW_SCRIPTS)/engine_place_repair.tcl)
 	$(call orfs,engine) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(wildcard $(FLOW_DIR)/engine/cts.mk) \
-    $(wildcard $(FLOW_SCRIPTS)/engine_cts*.tcl) $(FLOW_SCRIPTS)/engine_post_cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
-    $(FLOW_SCRIPTS)/gate_clones.tcl
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb \
+    $(call content,engine_4_cts,$(wildcard $(FLOW_DIR)/engine/cts.mk) $(wildcard \
+      $(FLOW_SCRIPTS)/engine_cts*.tcl) $(FLOW_SCRIPTS)/engine_post_cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
+      $(FLOW_SCRIPTS)/gate_clones.tcl)
 	$(call orfs,engine) do-4_1_cts do-4_cts
 
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb \
+    $(call content,engine_5_1_grt,$(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl)
 	$(call orfs,engine) do-5_1_grt
 
 $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -156,8 +184,8 @@ $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb
 	$(call orfs,engine) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/engine_final_rc.tcl \
-    $(FLOW_SCRIPTS)/release_tree.tcl
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb \
+    $(call content,engine_6_final,$(FLOW_SCRIPTS)/engine_final_rc.tcl $(FLOW_SCRIPTS)/release_tree.tcl)
 	$(call orfs,engine) do-finish
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
@@ -190,17 +218,18 @@ model_sessions = @for corner in $(MODEL_CORNERS); do \
 .PHONY: engine-model
 engine-model: $(ENGINE_MODELS)
 
-$(TILE_CLOCK_SLEWS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef $(ENGINE_SDC) \
-    $(FLOW_SCRIPTS)/tile_clock_slew.tcl
+$(TILE_CLOCK_SLEWS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef \
+    $(call content,model_tile_clock,$(ENGINE_SDC) $(FLOW_SCRIPTS)/tile_clock_slew.tcl)
 	$(call model_sessions,engine,tile_clock_slew.tcl,tile_clock,RCE_VIEW_STAGE=$(ENGINE_MODEL_STAGE) \
 	  RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL))
 
-$(TILE_MODELS) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(MODEL_SCRIPTS) $(TILE_CLOCK_SLEWS)
+$(TILE_MODELS) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_CLOCK_SLEWS) \
+    $(call content,model_tile,$(TILE_SDC) $(MODEL_SCRIPTS))
 	$(call model_sessions,tile,timing_model.tcl,model,RCE_VIEW_STAGE=$(TILE_VIEW_STAGE) \
 	  RCE_MODEL_DIR=$(ENGINE_MODEL_DIR)/tile RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile)
 
 $(ENGINE_MODELS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef $(TILE_MODELS) \
-    $(ENGINE_SDC) $(MODEL_SCRIPTS)
+    $(call content,model_engine,$(ENGINE_SDC) $(MODEL_SCRIPTS))
 	$(call model_sessions,engine,timing_model.tcl,model,RCE_VIEW_STAGE=$(ENGINE_MODEL_STAGE) \
 	  RCE_MODEL_DIR=$(ENGINE_MODEL_DIR) RCE_MODEL_TILE_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL))
 
