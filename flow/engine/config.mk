@@ -60,6 +60,8 @@ export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(RCE_SCRIPTS)/engine_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/engine_regions.tcl
 export RCE_WEST_REGION_SPINE_UM      = 170
+# The core ports, from the west edge into the spine (engine_regions.tcl)
+export RCE_PORT_REGION_UM            = 72
 # The response ingress, in a strip this wide halfway between tile 0's dispatch pins and the router pins
 export RCE_INGRESS_REGION_UM         = 60
 export GPL_KEEP_OVERFLOW             = 0

@@ -9,8 +9,12 @@ export RCE_CLOCK_RULE       = clock_double_spacing
 export PRE_CTS_TCL          = $(RCE_SCRIPTS)/engine_cts.tcl
 
 # Clock gates on core_clk: one clone for every 12 registers, driving them without a tree (gate_clones.tcl)
+# The gates are SLVT: the core ports' word gates take their enables from the response ready inputs within
+# the 445 ps budget, and at SS the SLVT gate's enable setup is 5 to 8 ps shorter and its clock to output
+# faster, so its clock pin sits later for the same register arrival (e25: the word gates left the worst
+# paths at global routing, -18.1 to -15.4 ps).
 export RCE_GATE_CLONE_SINKS  = 12
-export RCE_GATE_CLONE_MASTER = ICGx4_ASAP7_75t_L
+export RCE_GATE_CLONE_MASTER = ICGx4_ASAP7_75t_SL
 export RCE_GATE_CLONE_SE_BUFFER = BUFx4_ASAP7_75t_L
 
 # Register trees and fab_clk, by the stock builder on the nets that PRE_CTS_TCL names

@@ -64,15 +64,28 @@ proc place_region {name boxes patterns} {
     [expr {100.0 * $area / $room}]]
 }
 
-# West: core ports, AHB-Lite registers, counters and the request crossbar with its broadcast registers,
-# across the west strip and along the spine's west end. The global placer spreads a region's cells over
-# the region's bounding box, tile copies included, and the detailed placer then packed those that landed
-# on tile 0 into the spine's south edge at over 90% (e10). The region is therefore one rectangle, the
-# spine's height from the west edge, with no tile inside it.
+# West: core ports, AHB-Lite registers, counters and the request crossbar with its broadcast registers.
+# The global placer spreads a region's cells over the region's bounding box, tile copies included, and the
+# detailed placer then packed those that landed on tile 0 into the spine's south edge at over 90% (e10).
+# Each region is therefore one rectangle with no tile inside it.
+#  - core_ports: the core ports, from the west edge RCE_PORT_REGION_UM into the spine. Their inputs have
+#    445 ps from the mean clock arrival, and with the AHB-Lite registers between them and their pins (one
+#    region for all, e24/e25) the pins' wires took some 70 ps of it into the hash and the word gates.
+#  - fabric_west: the AHB-Lite registers, in the west strip below the spine, beside their pins. Their
+#    budgets are in fab_clk's 2.5 ns period, and the configuration they hold is quasi-static.
+#  - west_strip: counters and the request crossbar, east of the core ports to RCE_WEST_REGION_SPINE_UM
+#    into the spine.
 set west_spine [ord::microns_to_dbu $::env(RCE_WEST_REGION_SPINE_UM)]
+set port_end [expr {[$core xMin] + [ord::microns_to_dbu $::env(RCE_PORT_REGION_UM)]}]
+place_region core_ports [list \
+  [list [$core xMin] [expr {$spine_low + $halo}] $port_end [expr {$spine_high - $halo}]]] \
+  {g_port*}
+place_region fabric_west [list \
+  [list [$core xMin] [$core yMin] [expr {$west_edge - $halo}] [expr {$spine_low - $halo}]]] \
+  {u_ahb_regs/*}
 place_region west_strip [list \
-  [list [$core xMin] [expr {$spine_low + $halo}] [expr {$west_edge + $west_spine}] [expr {$spine_high - $halo}]]] \
-  {g_port* u_ahb_regs/* u_counters/* u_req_xbar/*}
+  [list $port_end [expr {$spine_low + $halo}] [expr {$west_edge + $west_spine}] [expr {$spine_high - $halo}]]] \
+  {u_counters/* u_req_xbar/*}
 
 # Response ingress in the middle of the spine, halfway between the west-most tile's dispatch pins and the
 # router pins on the east edge. From the east strip the dispatch into tile 0 crossed the whole spine in one
