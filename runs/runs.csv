@@ -46,3 +46,6 @@ t2-tile-pins-grid,bdcd90d (request controls and dsp_valid beside the clock pin; 
 t3-tile-hold-eco,1d166f7 (hold swaps in the threshold-voltage ECO) on t2 routed database,tile,fill stage again GDS views and sign-off,35009 (routed without fill and tap),51.9 (global placement),+7.4 (sign-off SS),0,+3.7 (FF sign-off),0,0 router markers; deck passes,5090.4,SIGNOFF PASS on 1d166f7 (27 checks) recorded; one hold swap (LVT to RVT) -0.6 to +7.2 ps; port skew 20.3 ps; clock slew 36.3 ps at TT; static drop 0.72%
 e23-engine-views,6031d36 (tile views as input-transition tables; die 536.544 x 210.06 um) with b01 tile,engine,global route; detailed route stopped in its third pass when t3 superseded b01 tile,not recorded,not recorded,-18.1 (repair at global routing; margin 25 ps; e20 -11.9),-1476.6 (repair),+10.0 (repair),0,not finished,not recorded,worst at g_port[3] skid tile_q (core port hash into the skid); 1777 resized 203 buffers; slew misses 0 after the split of one tile-input net
 e24-engine-t3,c7ae276 flow (views as input-transition tables; engine SDC without input drivers under ::writing_views) with t3 tile,engine,synthesis to global route,31377 (top at global placement),9.1 (top at global placement),-18.1 (repair at global routing; margin 25 ps; -9.2 after the tree),-1420.3 (repair),+10.0 (repair),0,not run,not recorded,bumps match the committed table; worst at the core ports word-gate enables (g_port[1] fifo word gate); 1750 resized 193 buffers; port registers within 17.4 ps of the mean after the tree (estimate)
+e24-engine-route,f174ae9 (flow equal to c7ae276) e24 global route,engine,detailed route stopped in its 16th pass after 1 h 31 min (e26 replaced the placement),not recorded,not recorded,-18.1 (repair at global routing),not recorded,not recorded,0,3 shorts on M2 from the 9th pass on (4979 markers after the first),not recorded,not finished; record runs/e25-e26-core-port-region.rst
+e25-engine-slvt-gates,e24 placement with the clock gates and clones ICGx4_ASAP7_75t_SL (four threads),engine,tree and global route,not recorded,not recorded,-15.4 (repair at global routing; margin 25 ps; -21.7 after the tree),-1681.1 (repair),+10.0 (repair),0,not run,not recorded,worst moved from the word gates to the core port hash (g_port[3] skid bank_q); record runs/e25-e26-core-port-region.rst
+e26-engine-port-region,e25 from global placement with regions core_ports (72 um) fabric_west and west_strip (commit bd4edf1; four threads),engine,placement tree and global route,39789 (detailed placement),12.9 (detailed placement),-0.3 (repair at global routing; margin 25 ps; +0.1 after the tree's repair),-1221.4 (repair),+10.0 (repair),0,not run,not recorded,389 endpoints below the 25 ps margin; 1398 hold buffers after the tree; wire 938862 um; record runs/e25-e26-core-port-region.rst

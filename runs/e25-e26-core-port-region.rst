@@ -1,0 +1,125 @@
+Engine e24 routed, e25 and e26: the core ports at the west edge
+================================================================
+
+e24 is the flow of c7ae276 on t3's tile (``runs/views-input-slew.rst``). Its
+repair after global routing ended at -18.1 ps at SS (margin 25 ps), and e25
+and e26 look for the cause. All three share e24's synthesis and floorplan;
+the figures below are from the flow's own logs at SS.
+
+e24 routed
+----------
+
+e24's global route went on to detailed routing at eight threads (commit
+f174ae9, whose flow equals c7ae276's). After the first pass the router had
+4,979 markers, and from the ninth pass on it kept three shorts on M2. It was
+stopped after 1 h 31 min in its sixteenth pass, since e26 had replaced its
+placement. It was not finished or signed off.
+
+Cause of the misses at global routing
+-------------------------------------
+
+The classes at e24's global route, all core-port inputs with 445 ps from the
+mean clock arrival:
+
+* ``core_rspN_ready`` into the enables of the core ports' FIFO word gates
+  (the worst, -18.1 ps);
+* ``core_reqN_addr`` through the address hash into the skid buffers'
+  ``bank_q`` and ``tile_q``.
+
+On e24's worst word-gate path the input pin is at the west edge and the
+port's enable logic 137 um east of it (x = 137 um); the enable then fans out
+back west to the gate and its six clones (x = 95 to 132 um). The pin's wire
+and its two buffers take about 70 ps, the AND3 that drives the eight enable
+pins 45 ps at 68 ps of slew, and the LVT gate's enable setup 55.5 ps at that
+slew. The launch reference is the late arrival of the mean port register
+(derate 1.05) and the capture the early arrival of the gate (0.95), with no
+common path between them: on some 600 ps of insertion that costs about
+60 ps of the budget.
+
+The placement (e25's 3_place, centre of each group's cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - area
+     - centre from the west edge
+   * - AHB-Lite registers
+     - 812 um2
+     - 37 um
+   * - core ports (each)
+     - 346 um2
+     - 85 to 89 um, the FIFOs at 112 to 122 um
+   * - counters
+     - 573 um2
+     - 167 um
+   * - request crossbar
+     - 263 um2
+     - 133 um
+
+The placer put the AHB-Lite registers between the core pins and the ports,
+since all four groups shared one region (the spine's height from the west
+edge to 170 um into the spine) and the AHB-Lite pins lie just below it.
+
+e25: SLVT clock gates
+---------------------
+
+e25 is e24's placement with the clock gates and their clones made
+``ICGx4_ASAP7_75t_SL`` (``RCE_GATE_CLONE_MASTER``). At SS the SLVT gate's
+enable setup is 39 to 46 ps at 20 to 80 ps of slew, against 44 to 55 ps for
+the LVT gate (the kit's SS Liberty, ``ICGx4`` setup tables at a sharp clock).
+
+e26: regions for the ports and the AHB-Lite registers
+------------------------------------------------------
+
+e26 is e25 from global placement with the west region split in three
+(``engine_regions.tcl``): ``core_ports`` (the ports, the spine's height from
+the west edge to 72 um, 1,363 um2 in 3,472 um2, 39%), ``fabric_west`` (the
+AHB-Lite registers in the west strip below the spine, beside their pins,
+802 um2 in 1,818 um2, 44%) and ``west_strip`` (counters and request crossbar,
+from 72 to 194 um, 14%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e24
+     - e25
+     - e26
+   * - repair after the tree, final (margin 25 ps)
+     - -7.9 ps
+     - -21.7 ps
+     - +0.1 ps
+   * - hold buffers after the tree
+     - 1,065
+     - 1,056
+     - 1,398
+   * - port registers west after the tree, from their mean
+     - -14.4 to +11.7 ps
+     - -16.6 to +12.3 ps
+     - -10.2 to +8.6 ps
+   * - global route
+     - no overflow, 945,533 um
+     - no overflow, 949,489 um
+     - no overflow, 938,862 um
+   * - repair at global routing, final (margin 25 ps)
+     - -18.1 ps, 265 endpoints below the margin
+     - -15.4 ps, 285
+     - -0.3 ps, 389
+   * - worst endpoint there
+     - word gate enable, ``g_port[1]`` FIFO 0
+     - ``g_port[3]`` skid ``bank_q[1]``
+     - ``g_port[0]`` skid ``bank_q[1]``
+   * - hold buffers at global routing
+     - 322
+     - 1
+     - 29
+
+The SLVT gates moved the worst class from the word gates to the hash (e25),
+and the port region took 18 ps off the worst path at global routing (e26),
+with no overflow and a shorter total wire. With the ports' inputs now short,
+hold repair after the tree added 333 more buffers than e24's. Both changes are
+in commit bd4edf1.
+
+e26 runs at four threads to global routing and at eight from detailed
+routing on; the clean build of bd4edf1 rebuilds the engine at eight.
