@@ -254,6 +254,15 @@ foreach other [all_clocks] {
     lappend tree_nets {*}[gated_nets [[$block findBTerm [get_full_name $source]] getNet]]
   }
 }
+# Every sink of the nets given to the builder, for engine_cts_sinks.tcl after the tree
+set ::cts_sinks [dict create]
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set ::cts_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
+  }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(RCE_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(RCE_CLUSTER_DIAMETER_UM) \
   -distance_between_buffers $::env(RCE_BUFFER_DISTANCE_UM) -apply_ndr none \

@@ -1,6 +1,9 @@
 # After the tree: latency balance, port budgets against the built tree, setup and hold repair
 set scripts [file dirname [info script]]
 
+# Sinks that the tree builder dropped
+source $scripts/engine_cts_sinks.tcl
+
 # Latency balance
 set_propagated_clock [all_clocks]
 source $scripts/engine_cts_balance.tcl
