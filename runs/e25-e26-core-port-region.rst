@@ -123,3 +123,47 @@ in commit bd4edf1.
 
 e26 runs at four threads to global routing and at eight from detailed
 routing on; the clean build of bd4edf1 rebuilds the engine at eight.
+
+e26 routed and signed off
+-------------------------
+
+e26 went on at eight threads (worktree of commit e538e57 with the three
+changes of bd4edf1): detailed routing to 0 markers in 1 h 31 min (21,238
+markers after the first pass, seven passes, on a machine shared with the
+clean build's tile), then the threshold-voltage ECO: -8.5 ps at 6 endpoints
+before it, +5.0 ps after it (20 of 98 swaps kept), in the flow's extraction
+at SS.
+
+Sign-off of e26 (``signoff run signoff/rce_engine.toml``, with t3's tile run)
+failed five checks, for two causes:
+
+* equiv, structure, crossings and constrained: the clock pins of two clock
+  gate clones (``g_port[0]``'s FIFO 2 word gate, clone 1, and the response
+  ingress's entry 6 gate, clone 8) were unconnected, so 23 registers had no
+  clock. Run again step by step from e26's placement, the engine's own trunk
+  and the cloning left every gate connected, and ``clock_tree_synthesis``,
+  given the register slices and gated nets by ``-clk_nets``, dropped the two
+  pins. e24 and e25 had the same fault at one gate each (``g_port[2]``'s FIFO
+  1 word gate); none of the flow's checks saw it. ``engine_cts.tcl`` now
+  records every sink of the nets that it gives the builder, and
+  ``engine_cts_sinks.tcl``, first in the step after the tree, connects any
+  sink left without a net to the net of its nearest sink from the same
+  recorded net, then stops the flow if one is still open (FLW-1270 to 1274;
+  seen failing on a record that names a missing register). On e26's
+  placement it reconnected the same two pins (commit 1c99595).
+* slack: hold at SS, -4.8 ps at one endpoint in both modes,
+  ``rtr_rsp_data[23]`` into the response ingress's ``edge_word_q[23]``. The
+  ECO had seen -2.1 ps there, because the stage's SDC keeps the port budgets'
+  reference register from the tree step, and its hold pass slows only a
+  launching register, which an input port does not have.
+
+Every other check passed: grid, bench, macros, parasitics, electrical,
+corners, power, coverage, LVS, exceptions, clocks, SDC and IR.
+
+The project's flat timing of e26 with t3's tile: setup +1.9 ps at SS; hold
+-3.1 ps at SS (the same router input) and -3.2 ps at FF over 65 endpoints, all
+inside the tile copies, where the tile alone reads +3.7 ps: the drain's scan
+inputs (``wtr_tag[25]`` into ``g_queue[2].g_word[0].tag_q[6]``), from -3.2 ps
+in tile 7 to +3.0 ps in tile 1. The tile's internal hold is 5 to 7 ps worse
+with the clock that the engine's tree delivers at each tile pin than with the
+tile's own SDC; the tile's hold floor in its ECO (3 ps) leaves less than that.

@@ -43,6 +43,10 @@ export PRE_FILLCELL_TCL       = $(RCE_SCRIPTS)/finish_eco.tcl
 export RCE_VT_ECO             = 1
 export RCE_VT_SETUP_MARGIN_PS = 5
 export RCE_VT_HOLD_FLOOR_PS   = 3
+# The ECO reads the functional SDC again on the routed tree, and mends hold on the data path too, for
+# endpoints launched from input ports (vt_eco.tcl).
+export RCE_VT_REREAD_SDC      = 1
+export RCE_VT_HOLD_PATH       = 1
 export RCE_VT_SKEW_LEVELS     = 2
 # On e18 a skew swap for the core ports' gates (a west leaf buffer to RVT) delayed the request crossbar's
 # lane 0 registers that it also clocks, and their path into tile 3 went from -1.8 to -9.9 ps: the

@@ -37,6 +37,16 @@ if {![info exists ::eco_extracted]} {
   rce_extract_outside 5_2_vt_eco
 }
 
+# With RCE_VT_REREAD_SDC = 1, the port budgets count from the routed tree's mean clock arrival, as
+# sign-off reads them. The stage's SDC keeps the reference register that the tree step picked: on b01 the
+# ECO then worked toward a figure 7 ps better than sign-off's, and on e26 it saw -2.1 ps of hold where
+# sign-off read -4.8 ps.
+if {[info exists ::env(RCE_VT_REREAD_SDC)] && $::env(RCE_VT_REREAD_SDC)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(RCE_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Hook scripts run inside a procedure: the state that the procedures below share is in ::vt.
 namespace eval ::vt {}
 set margin $::env(RCE_VT_SETUP_MARGIN_PS)
@@ -285,6 +295,79 @@ foreach end $hold_ends {
     puts $report [format "  (hold %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
       [$start_inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
     replace_cell [get_cells -quiet [$start_inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
+  }
+}
+
+# Hold on the data path
+# With RCE_VT_HOLD_PATH = 1, an endpoint still below the hold floor, such as one launched from an input
+# port, which has no register to slow (e26: rtr_rsp_data[23] into the response ingress, -4.8 ps at SS in
+# sign-off), gets the cells of its worst hold path one flavour slower, nearest the endpoint first, until it
+# reaches the floor. Each swap is kept under the same conditions as above.
+proc vt_hold_path_cells {pin} {
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  set end_inst [sta::sta_to_db_inst [$pin instance]]
+  set start_pin [get_property $path startpoint]
+  set start_inst [expr {[$start_pin is_top_level_port] ? "" : [sta::sta_to_db_inst [$start_pin instance]]}]
+  set cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[$point_pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$point_pin instance]]
+    if {$inst eq "NULL" || $inst eq $end_inst || $inst eq $start_inst
+        || [[$inst getMaster] getType] ne "CORE" || [lsearch -exact $cells $inst] >= 0} {
+      continue
+    }
+    set cells [linsert $cells 0 $inst]
+  }
+  return $cells
+}
+if {[info exists ::env(RCE_VT_HOLD_PATH)] && $::env(RCE_VT_HOLD_PATH)} {
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::vt::hold_floor -sort_by_slack] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]]
+  }
+  puts $report "Hold on the data path: [llength $hold_ends] endpoints below $::vt::hold_floor ps"
+  foreach end $hold_ends {
+    set pin [sta::find_pin $end]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    foreach inst [vt_hold_path_cells $pin] {
+      set slack0 [vt_hold_slack $pin]
+      if {$slack0 eq "" || $slack0 >= $::vt::hold_floor} {
+        break
+      }
+      set flavour [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
+      set slower [dict get {SL L L R R ""} $flavour]
+      set master [expr {$slower eq "" ? "" : [vt_master $inst $slower]}]
+      if {$master eq ""} {
+        continue
+      }
+      set before [vt_state]
+      set old [$inst getMaster]
+      replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+      incr ::vt::tried
+      set after [vt_state]
+      set slack1 [vt_hold_slack $pin]
+      lassign $before setup0 tns0 hold0 slew0 cap0
+      lassign $after setup1 tns1 hold1 slew1 cap1
+      if {$slack1 > $slack0 + 0.05 && $hold1 >= $hold0 - 0.05 && $tns1 >= $tns0 - 0.05 && $slew1 <= $slew0
+          && $cap1 <= $cap0} {
+        incr ::vt::kept
+        puts $report [format "  hold path %-55s %-24s -> %-24s slack %6.1f -> %6.1f, worst hold %6.1f" \
+          [$inst getName] [$old getName] [$master getName] $slack0 $slack1 $hold1]
+      } else {
+        puts $report [format "  (hold path %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
+          [$inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
+        replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
+      }
+    }
   }
 }
 
