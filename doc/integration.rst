@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The chip places one Massasauga-RCE engine at each of its sixteen router
-endpoints. Each copy is the same hardened block, about 502 x 196 um in the
-first plan, with its core interface on the west edge, its router interface on
+endpoints. Each copy is the same hardened block, 536.544 x 210.060 um as
+*Massasauga-RCE floorplan* derives it from the tile's synthesized area, with
+its core interface on the west edge, its router interface on
 the east edge and its clock at the middle of the south edge. The outline and
 pin positions that the chip must use are those of the delivered abstract. The
 signals and registers are specified in *Massasauga-RCE interface*.
@@ -320,8 +321,9 @@ Router buses over the engine
 
 The chip may route router buses west to east across the engine on M6 in two
 bands, one over each row of tiles at the edge away from the spine. At the
-first-plan size the bands are at y = 2 to 25.7 um and y = 170.3 to 194 um from
-the engine's south-west corner, 369 tracks each and 738 in all. The delivered
+present size the bands are at y = 2.700 to 28.492 um and y = 181.568 to
+207.360 um from the engine's south-west corner, 403 tracks each and 806 in
+all. The delivered
 abstract gives the built positions. Inside a band the engine has no wires,
 straps or pins on M6 over its whole width. Chip wires in a band must stay on
 M6 inside the engine's outline, because M5 and M7 there belong to the engine.
@@ -333,7 +335,7 @@ Supply enters from a VDD and VSS bump array at 50 um pitch over the whole
 engine, with the two nets alternating along every row and column. The
 engine's power grid and its IR report assume bump sites centred on the die,
 as many 50 um columns and rows as fit (44 sites on the present die, the first
-at x = 16.6 um and y = 28.4 um from its south-west corner), landing on its M9
+at x = 18.272 um and y = 30.030 um from its south-west corner), landing on its M9
 straps. The flow writes them to the sign-off configuration's bump table
 (signoff/rce_engine.bumps.toml), and stops if the committed table no longer
 matches the floorplan. Each copy of the engine must therefore sit on the chip's bump grid

@@ -49,3 +49,5 @@ e24-engine-t3,c7ae276 flow (views as input-transition tables; engine SDC without
 e24-engine-route,f174ae9 (flow equal to c7ae276) e24 global route,engine,detailed route stopped in its 16th pass after 1 h 31 min (e26 replaced the placement),not recorded,not recorded,-18.1 (repair at global routing),not recorded,not recorded,0,3 shorts on M2 from the 9th pass on (4979 markers after the first),not recorded,not finished; record runs/e25-e26-core-port-region.rst
 e25-engine-slvt-gates,e24 placement with the clock gates and clones ICGx4_ASAP7_75t_SL (four threads),engine,tree and global route,not recorded,not recorded,-15.4 (repair at global routing; margin 25 ps; -21.7 after the tree),-1681.1 (repair),+10.0 (repair),0,not run,not recorded,worst moved from the word gates to the core port hash (g_port[3] skid bank_q); record runs/e25-e26-core-port-region.rst
 e26-engine-port-region,e25 from global placement with regions core_ports (72 um) fabric_west and west_strip (commit bd4edf1; four threads),engine,placement tree and global route,39789 (detailed placement),12.9 (detailed placement),-0.3 (repair at global routing; margin 25 ps; +0.1 after the tree's repair),-1221.4 (repair),+10.0 (repair),0,not run,not recorded,389 endpoints below the 25 ps margin; 1398 hold buffers after the tree; wire 938862 um; record runs/e25-e26-core-port-region.rst
+e26-engine-routed,e538e57 worktree with bd4edf1's three changes (eight threads from detailed routing) with t3 tile,engine,detailed route (0 markers in 7 passes 1 h 31 min) ECO GDS and sign-off,not recorded,not recorded,+5.0 (flow extraction after the ECO; -8.5 at 6 endpoints before it),0,-4.8 (SS sign-off; rtr_rsp_data[23] into the response ingress),0,0 router markers,not recorded,SIGNOFF FAIL: equiv structure crossings constrained gatesim (two clock gate clones left unconnected by clock_tree_synthesis: 23 registers unclocked) and slack (hold); flat timing setup +1.9 hold -3.2 at FF inside the tile copies; record runs/e25-e26-core-port-region.rst
+e26b-engine-eco,e26 routed database with the ECO of 4368a9d (SDC read again on the routed tree; hold on the data path),engine,ECO fill and finish; sign-off parasitics slack and electrical only,not recorded,not recorded,+3.8 (sign-off SS; +5.0 flow),0,+3.1 (sign-off),0,0 router markers,not recorded,one hold swap on the data path (wire26783 LVT to RVT: -4.7 to +4.4 ps); the unconnected clock gates of e26 remain in this database

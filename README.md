@@ -8,13 +8,14 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run e21](runs/engine_e21_routed.png)
+![The routed engine, run e26](runs/engine_e26_routed.png)
 
-*The routed engine (run e21, commit a82cc83): two rows
-of four tile copies (in red, the top's M6 blockages over the reserved bands),
-the spine's wires between them with the response ingress in its middle, the
-west and east strips, and the core clock pin at the south edge. Picture made
-by `flow/scripts/layout_png.tcl`.*
+*The routed engine (run e26, the flow of commit bd4edf1): two rows of four
+tile copies (in red, the top's M6 blockages over the reserved bands), the
+spine's wires between them with the response ingress in its middle, the core
+ports at the west end of the spine and the AHB-Lite registers in the west
+strip below it, and the core clock pin at the south edge. Picture made by
+`flow/scripts/layout_png.tcl`.*
 
 **Status: not signed off as rebuilt.** The first whole `make signoff` from a
 clean checkout (run b01, commit 0e17357) ended `3 passed, 10 failed` in
@@ -32,16 +33,29 @@ swapping a launching register one flavour slower
 (`runs/t1-t2-tile-pins-grid.rst`). t3 was made by the flow's stages from b01's
 synthesis, not yet by one `make signoff`.
 
-The engine has not been rebuilt on the current tile. Its last sign-off, e21
-on commit 5e8b0ec with r13's tile, passed (setup +3.3 ps at SS, hold +3.4 ps
-at FF, port skew 38.1 ps, clock slew 55.0 ps at TT, static drop 0.97%), but
-the project's flat timing of e21 read -10.9 ps, because the tile's views gave
-one setup figure per input, valid only at a sharp edge. The views now carry
-each input's setup and hold as tables over the input transition
-(`runs/views-input-slew.rst`). The current flow on t3's tile (e24) reached
-the end of global routing at -18.1 ps at SS (e20: -11.9 ps), the worst at
-the core ports' word gate enables, and has not been routed. The own clock report's 38.2 ps port-register offset at FF (against
-the 30 ps the port budgets assume) is open as well.
+The engine has been rebuilt on the current tile but not yet signed off. The
+current flow on t3's tile (e24) ended global routing at -18.1 ps at SS: the
+placer had put the AHB-Lite registers between the core pins and the core
+ports, and the ports' input wires took some 70 ps of their 445 ps budget.
+With the core ports in their own region at the west edge, the AHB-Lite
+registers below the spine beside their pins and SLVT clock gates (e26, commit
+bd4edf1), global routing ended at -0.3 ps with no overflow, detailed routing
+at 0 markers, and the threshold-voltage ECO at +5.0 ps
+(`runs/e25-e26-core-port-region.rst`). Sign-off of e26 failed on two faults,
+both fixed since: the stock tree builder had left the clock pins of two clock
+gate clones unconnected (23 registers unclocked; the flow now records the
+tree's sinks, reconnects any that the builder drops and stops if one stays
+open, commit 1c99595), and hold at SS missed by 4.8 ps at one router input
+(the ECO now reads the port budgets on the routed tree, as sign-off does, and
+mends hold on the data path; on e26's routed database sign-off's slack check
+then passes with setup +3.8 ps and hold +3.1 ps, commit 4368a9d). The
+project's flat timing of e26 reads hold -3.2 ps at FF inside the tile copies,
+where the tile alone reads +3.7 ps: open. A clean `make signoff` (run b02)
+was started at bd4edf1, and its checkout was moved to 1c99595 before the
+engine's tree and to 4368a9d before its ECO, with the sources of every stage
+already built unchanged; its figures are recorded once it ends. The own
+clock report's 38.2 ps port-register offset at FF on e21 (against the 30 ps
+the port budgets assume) is open as well.
 
 The hand-off views are in place but have not run on a routed engine:
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels), the
@@ -67,15 +81,16 @@ at commit 8bae836, with four changes since, each with its proof and reason in
 | tile port-register skew | 5% of the period (44.4 ps) | 20.3 ps; clock slew 36.3 ps at TT | sign-off, t3, 1d166f7 |
 | engine setup slack, routed, before and after the threshold-voltage ECO (flow extraction, SS) | at least 0 | -9.3 ps at 4 endpoints routed; +3.7 ps after the ECO (21 swaps); e18: -24.2 ps at 51 | e21, a82cc83 |
 | engine setup and hold slack, routed (sign-off) | at least 0 | setup +3.3 ps at SS (e18c: -8.4 ps at 4 endpoints), hold +3.4 ps at FF, both modes | sign-off, e21, 5e8b0ec |
+| engine setup and hold slack, current flow, routed (sign-off slack check only) | at least 0 | setup +3.8 ps at SS, hold +3.1 ps (e26 before the ECO change: hold -4.8 ps at SS; its unconnected clock gates failed equivalence, gate simulation and four other checks) | sign-off `--only parasitics,slack,electrical`, e26b, 4368a9d |
 | engine DRC and LVS, routed | clean | router: 0 markers; LVS: no short or open; deck: passes | sign-off, e21, 5e8b0ec |
 | static IR drop, engine (sign-off, workload power) | 1.6% | 0.97% | sign-off, e21, 5e8b0ec |
 | engine port-register skew and clock slew, routed | 5% of the period (44.4 ps); 60 ps at TT | 38.1 ps; clock slew 55.0 ps at TT (e18c: 36.0 ps, 43.9 ps) | sign-off, e21, 5e8b0ec |
 | SLVT share of cells | at most 32% | tile 16.8%, top 17.5%, engine 16.9% (routed r13 and e21) | `make slvt-share`, e21 and r13, 5e8b0ec |
-| flat timing across the hierarchy (own check), routed | setup and hold at least 0 | setup -10.9 ps at SS (24 endpoints), from the response ingress's `select_q` into the drains of tiles 0 and 4 (e20: -52.8 ps at one unbuffered net's 370 ps of slew); hold +11.5 ps at SS, +3.4 ps at FF | `make flat-timing`, e21 and r13, 5e8b0ec |
+| flat timing across the hierarchy (own check), routed | setup and hold at least 0 | e26 with t3: setup +1.9 ps at SS; hold -3.1 ps at SS (the router input that the ECO of 4368a9d mends) and -3.2 ps at FF over 65 endpoints inside the tile copies (tile alone +3.7 ps); e21 with r13: setup -10.9 ps | `make flat-timing`, e26 (bd4edf1 flow) and e21 (5e8b0ec) |
 | port registers within the 30 ps that the port budgets assume (own check), routed | 30 ps of the mean | engine: 38.2 ps at FF at one `core_clk` register (`u_config_handshake.dst_data[185]`, output side), 29.5 ps for `fab_clk` at SS; tile 17.3 ps | `make clock-report`, e21 and r13, 5e8b0ec |
 | scan shift through every chain, final netlists (own check) | every scan flop | engine 17 chains, 49,831 of 49,831 flops; tile 4 chains, 5,524 of 5,524 | `make scan-shift`, e21 and r13, 5e8b0ec |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
-| engine global route overflow | none | 0 (e09: 6,683; e07, the last routed run before it: 1,571) | e12, 5ccc166 |
+| engine global route overflow | none | 0, total wire 938,862 um (e09: 6,683; e07: 1,571) | e26, bd4edf1 |
 | tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of 36 windows) | sign-off, t3, 1d166f7 |
 | tile LVS (traced) | clean | no short or open | sign-off, t3, 1d166f7 |
 | static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%; b01 with 0.12 um M5 straps: 1.08%) | sign-off, t3, 1d166f7 |
@@ -92,6 +107,7 @@ at commit 8bae836, with four changes since, each with its proof and reason in
 | `make scan-shift`, `gatesim` | shift through every scan chain of both levels' netlists; the latency run on the netlists |
 | `make flat-timing`, `clock-report` | timing across the hierarchy (engine and tile netlists, each copy's SPEF, both modes, SS and FF); clock latency, skew, port-register skew and clock slew |
 | `make slvt-share`, `utilization`, `ir-report` | SLVT share of cells, utilization, and the static drop of every tile placement and the top over both power-virus runs |
+| `make ir-tables IR_RUN_NAME=...` | the IR report's tables for `doc/ir_report.rst` (`doc/ir_tables.rst`, generated by `checks/ir_tables.py`), naming the build that made them |
 | `make lint` | Verilator lint of the RTL, with the two waivers of sim/lint_waivers.vlt and their reasons |
 | `make model` | the Murphi models of the protocol and of the bank pipeline (needs the Debian package `rumur`; outside CI) |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-abstract` | the tile's flow, each stage saved under `build/flow/tile/`; views from the routed tile |
@@ -108,7 +124,8 @@ clean clone of commit 170c14e with an empty home folder (nine steps,
 `9 passed, 0 failed`), most of it in sign-off's mutants and the tile's
 placement. On a clean clone of c7ae276 it passed again (`9 passed, 0 failed`)
 in 28 minutes, beside an engine run at eight threads (bdcd90d: 31 minutes on
-a more loaded machine).
+a more loaded machine), and on a clean clone of bd4edf1 in 36 minutes, beside
+a clean `make signoff` and an engine route at eight threads each.
 
 ## Tools the project needs
 
