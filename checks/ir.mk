@@ -93,3 +93,10 @@ $(IR_DIR)/engine/drop.tsv: $(IR_DIR)/engine/engine_ir.odb checks/ir_engine.tcl
 ir-report: $(IR_DIR)/engine/drop.tsv $(IR_DIR)/tile/drop.tsv checks/ir_report.py
 	python3 checks/ir_report.py $(IR_DIR) --supply $(IR_SUPPLY_V) --scale $(IR_SCALE) $(IR_BUDGETS) \
 	  --note "Tile $(IR_TILE_ODB), engine $(IR_ENGINE_ODB), bumps $(IR_BUMPS) with $(IR_BUMP_UM) um pads."
+
+# The report's tables for doc/ir_report.rst, from the same figures; IR_RUN_NAME names the build that made them
+.PHONY: ir-tables
+ir-tables: ir-report checks/ir_tables.py
+	$(if $(IR_RUN_NAME),,$(error IR_RUN_NAME must name the build whose figures go into doc/ir_tables.rst))
+	python3 checks/ir_tables.py $(IR_DIR) doc/ir_tables.rst --run "$(IR_RUN_NAME)" --supply $(IR_SUPPLY_V) \
+	  --scale $(IR_SCALE) $(IR_BUDGETS)

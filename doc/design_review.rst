@@ -243,7 +243,11 @@ Second review
      - The same M6 bands run through the channels and both strips to the
        engine's west and east edges, free of wires, straps and pins at both
        levels, and the abstracts show them open.
-     - floorplan check of both levels and of the engine's abstract (planned)
+     - floorplan check of both levels, and the engine's abstract step
+       (``engine_abstract.tcl``, FLW-1250 to 1260, seen failing on bad
+       inputs): on the routed e26b (commit 4368a9d flow) both bands open
+       from the west edge to the east edge, at y = 2.700 to 28.492 um and
+       181.568 to 207.360 um
 
 Changes since the review
 ------------------------

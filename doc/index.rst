@@ -18,3 +18,4 @@ built in ASAP7 at 1.125 GHz as eight combining tiles under a shared top.
    verification
    design_review
    integration
+   ir_report
