@@ -167,3 +167,44 @@ inputs (``wtr_tag[25]`` into ``g_queue[2].g_word[0].tag_q[6]``), from -3.2 ps
 in tile 7 to +3.0 ps in tile 1. The tile's internal hold is 5 to 7 ps worse
 with the clock that the engine's tree delivers at each tile pin than with the
 tile's own SDC; the tile's hold floor in its ECO (3 ps) leaves less than that.
+
+t3b: a higher hold floor in the tile's ECO (trial, not adopted)
+---------------------------------------------------------------
+
+To see whether hold margin inside the tile covers the flat figures, t3b ran
+t3's fill stage again with the ECO of 4368a9d and, for the tile only, a hold
+floor of 10 ps, the SDC read again on the routed tree and hold on the data
+path (worktree change, not committed). The ECO kept 139 of 195 swaps: hold
++8.9 ps and setup +5.2 ps in sign-off's slack check of the tile (t3: +3.7 and
++7.4 ps). The flat timing of e26b's engine with t3b's tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e26 with t3
+     - e26b with t3b
+   * - hold at FF, flat, inside the tile copies
+     - -3.2 ps, 65 endpoints
+     - -0.4 ps, 7 endpoints (tile 7; tile 1 +7.0 ps)
+   * - setup at SS, flat
+     - +1.9 ps
+     - -19.2 ps, out of tile 7's drain (``wtr_data[131]``) into
+       ``g_port[2]``'s ``pin_word_q[3]``
+   * - hold at SS, flat
+     - -3.1 ps (router input)
+     - +5.9 ps
+
+The hold swaps slowed some of the tile's output registers to RVT, and the
+engine, built against t3's faster views, lost 21 ps on one path out of a tile;
+a consistent build would see it in the views, but the trade goes the wrong
+way. The difference between the tile alone and its copies also varies by
+copy, up to 9 ps, and follows the clock transition that the engine's tree
+delivers at each tile's clock pin (e26b at SS): 66 ps at tile 1 and 98 ps at
+tile 5, whose copies read within 2 ps of the tile alone, against 159 to
+186 ps at the other six. The tile's own SDC drives its clock pin from a BUFx8.
+The cause is therefore the slow clock edge at six tile pins, not the tile's
+hold margin: each column's buffer in the spine drives the clock pins of both
+rows. The next change gives each tile clock pin a buffer of its own beside
+the pin, so that every copy sees the edge that the tile was timed with. The
+hold floor stays at 3 ps.
