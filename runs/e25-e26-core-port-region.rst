@@ -201,8 +201,8 @@ a consistent build would see it in the views, but the trade goes the wrong
 way. The difference between the tile alone and its copies also varies by
 copy, up to 9 ps, and follows the clock transition that the engine's tree
 delivers at each tile's clock pin (e26b at SS): 66 ps at tile 1 and 98 ps at
-tile 5, whose copies read within 2 ps of the tile alone, against 159 to
-186 ps at the other six. The tile's own SDC drives its clock pin from a BUFx8.
+tile 5, whose copies read 0.7 and 2.8 ps below the tile alone in e26 with t3,
+against 159 to 186 ps at the other six, which read 5.4 to 6.9 ps below it. The tile's own SDC drives its clock pin from a BUFx8.
 The cause is therefore the slow clock edge at six tile pins, not the tile's
 hold margin: each column's buffer in the spine drives the clock pins of both
 rows. The next change gives each tile clock pin a buffer of its own beside
