@@ -208,3 +208,28 @@ hold margin: each column's buffer in the spine drives the clock pins of both
 rows. The next change gives each tile clock pin a buffer of its own beside
 the pin, so that every copy sees the edge that the tile was timed with. The
 hold floor stays at 3 ps.
+
+A buffer at each tile's clock pin (judged after the tree only)
+---------------------------------------------------------------
+
+``engine_cts.tcl`` can now give each tile's clock pin a buffer of its own
+(``RCE_TILE_PIN_BUFFER``, a ``BUFx12f``), placed in the spine's first row off
+the tile beside the pin and driven by the column's buffer. On e26's placement,
+the trunk, the tree builder, the sink repair and the latency balance run in
+one session with the placement estimate, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile clock pins
+     - one column buffer for both rows
+     - a buffer at each pin
+   * - transition
+     - 203.4 ps (tiles 0 to 3), 259.9 ps (tiles 4 to 7)
+     - 16.2 ps at all eight
+   * - arrival
+     - 331.5 to 332.1 ps and 350.5 to 351.1 ps
+     - 245.1 to 245.8 ps
+
+It is set in ``flow/engine/cts.mk`` (commit after 6c8a0e1). It has not been
+through routing, sign-off or flat timing yet; the next build judges it.

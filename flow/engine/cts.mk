@@ -1,6 +1,12 @@
 # Clock tree of rce_engine: own trunk, tile and register branches, stock register trees, then a latency balance
 
 # Trunk, tile branches and register slices along the spine
+# Each tile's clock pin gets a buffer of its own beside it (RCE_TILE_PIN_BUFFER): with one column buffer
+# in the spine for both rows' pins, the routed e26b delivered 159 to 186 ps of clock transition at six of
+# the eight tile pins, and those copies read hold 5 to 7 ps worse than the tile alone (runs/e25-e26-core-
+# port-region.rst). On e26's placement after the tree (estimate) the pin buffers give every tile pin
+# 16 ps and the same arrival in both rows, against 203 and 260 ps and 19 ps between the rows.
+export RCE_TILE_PIN_BUFFER  = BUFx12f_ASAP7_75t_L
 export RCE_TREE_CLOCK       = core_clk
 export RCE_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export RCE_BRANCH_BUFFER    = BUFx12f_ASAP7_75t_L

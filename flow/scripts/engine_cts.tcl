@@ -213,8 +213,20 @@ foreach side {west east} {
   set index 0
   foreach x [lsort -integer [dict keys $side_columns]] {
     set column_net [add_clock_buffer clk_tile_${side}_$index $branch_cell $side_net $x $spine_y]
+    set pin_index 0
     foreach iterm [dict get $side_columns $x] {
-      move_pin $iterm $column_net
+      if {[info exists ::env(RCE_TILE_PIN_BUFFER)] && $::env(RCE_TILE_PIN_BUFFER) ne ""} {
+        # A buffer of its own beside each tile's clock pin, in the spine's first row off the tile
+        lassign [box_centre [$iterm getBBox]] pin_x pin_y
+        set tile_box [[$iterm getInst] getBBox]
+        set buffer_y [expr {[$tile_box yMax] <= $spine_y ? [$tile_box yMax] : [$tile_box yMin] - $row_height}]
+        set pin_net [add_clock_buffer clk_tile_${side}_${index}_$pin_index \
+          [[ord::get_db] findMaster $::env(RCE_TILE_PIN_BUFFER)] $column_net $pin_x $buffer_y]
+        move_pin $iterm $pin_net
+        incr pin_index
+      } else {
+        move_pin $iterm $column_net
+      }
     }
     incr index
   }
