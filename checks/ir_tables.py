@@ -9,13 +9,9 @@ a row is missing, or a figure cannot be read; the verdicts are those of checks/i
 """
 
 import argparse
-import csv
 import sys
 
-
-def rows(file_name):
-    with open(file_name) as stream:
-        return list(csv.DictReader(stream, delimiter="\t"))
+from ir_report import rows
 
 
 def main():

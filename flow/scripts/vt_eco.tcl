@@ -252,11 +252,47 @@ proc vt_hold_slack {pin} {
   set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
   return [expr {$path eq "" ? "" : [get_property $path slack]}]
 }
-set hold_ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $::vt::hold_floor -sort_by_slack] {
-  lappend hold_ends [get_full_name [get_property $path endpoint]]
+
+# One cell one flavour slower for the hold endpoint `pin`, kept under the conditions above; `label` and
+# `width` set the report line.
+proc vt_hold_slower {inst pin label width} {
+  set flavour [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
+  set slower [dict get {SL L L R R ""} $flavour]
+  set master [expr {$slower eq "" ? "" : [vt_master $inst $slower]}]
+  if {$master eq ""} {
+    return
+  }
+  set before [vt_state]
+  set slack0 [vt_hold_slack $pin]
+  set old [$inst getMaster]
+  replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+  incr ::vt::tried
+  set after [vt_state]
+  set slack1 [vt_hold_slack $pin]
+  lassign $before setup0 tns0 hold0 slew0 cap0
+  lassign $after setup1 tns1 hold1 slew1 cap1
+  if {$slack1 > $slack0 + 0.05 && $hold1 >= $hold0 - 0.05 && $tns1 >= $tns0 - 0.05 && $slew1 <= $slew0
+      && $cap1 <= $cap0} {
+    incr ::vt::kept
+    puts $::vt::report [format "  %s %-*s %-24s -> %-24s slack %6.1f -> %6.1f, worst hold %6.1f" $label $width \
+      [$inst getName] [$old getName] [$master getName] $slack0 $slack1 $hold1]
+  } else {
+    puts $::vt::report [format "  (%s %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
+      $label [$inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
+    replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
+  }
 }
+# The endpoints below the hold floor, by name: a swap frees the path objects, so each endpoint's pin is
+# found again before it is read.
+proc vt_hold_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::vt::hold_floor -sort_by_slack] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return $ends
+}
+set hold_ends [vt_hold_ends]
 puts $report "Hold: [llength $hold_ends] endpoints below $::vt::hold_floor ps"
 foreach end $hold_ends {
   set pin [sta::find_pin $end]
@@ -271,31 +307,7 @@ foreach end $hold_ends {
   if {$start_inst eq "NULL" || [[$start_inst getMaster] getType] ne "CORE"} {
     continue
   }
-  set flavour [regsub {^.*_ASAP7_75t_} [[$start_inst getMaster] getName] ""]
-  set slower [dict get {SL L L R R ""} $flavour]
-  set master [expr {$slower eq "" ? "" : [vt_master $start_inst $slower]}]
-  if {$master eq ""} {
-    continue
-  }
-  set before [vt_state]
-  set slack0 [vt_hold_slack $pin]
-  set old [$start_inst getMaster]
-  replace_cell [get_cells -quiet [$start_inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
-  incr ::vt::tried
-  set after [vt_state]
-  set slack1 [vt_hold_slack $pin]
-  lassign $before setup0 tns0 hold0 slew0 cap0
-  lassign $after setup1 tns1 hold1 slew1 cap1
-  if {$slack1 > $slack0 + 0.05 && $hold1 >= $hold0 - 0.05 && $tns1 >= $tns0 - 0.05 && $slew1 <= $slew0
-      && $cap1 <= $cap0} {
-    incr ::vt::kept
-    puts $report [format "  hold %-60s %-24s -> %-24s slack %6.1f -> %6.1f, worst hold %6.1f" \
-      [$start_inst getName] [$old getName] [$master getName] $slack0 $slack1 $hold1]
-  } else {
-    puts $report [format "  (hold %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
-      [$start_inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
-    replace_cell [get_cells -quiet [$start_inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
-  }
+  vt_hold_slower $start_inst $pin hold 60
 }
 
 # Hold on the data path
@@ -327,11 +339,7 @@ proc vt_hold_path_cells {pin} {
   return $cells
 }
 if {[info exists ::env(RCE_VT_HOLD_PATH)] && $::env(RCE_VT_HOLD_PATH)} {
-  set hold_ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max $::vt::hold_floor -sort_by_slack] {
-    lappend hold_ends [get_full_name [get_property $path endpoint]]
-  }
+  set hold_ends [vt_hold_ends]
   puts $report "Hold on the data path: [llength $hold_ends] endpoints below $::vt::hold_floor ps"
   foreach end $hold_ends {
     set pin [sta::find_pin $end]
@@ -343,30 +351,7 @@ if {[info exists ::env(RCE_VT_HOLD_PATH)] && $::env(RCE_VT_HOLD_PATH)} {
       if {$slack0 eq "" || $slack0 >= $::vt::hold_floor} {
         break
       }
-      set flavour [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
-      set slower [dict get {SL L L R R ""} $flavour]
-      set master [expr {$slower eq "" ? "" : [vt_master $inst $slower]}]
-      if {$master eq ""} {
-        continue
-      }
-      set before [vt_state]
-      set old [$inst getMaster]
-      replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
-      incr ::vt::tried
-      set after [vt_state]
-      set slack1 [vt_hold_slack $pin]
-      lassign $before setup0 tns0 hold0 slew0 cap0
-      lassign $after setup1 tns1 hold1 slew1 cap1
-      if {$slack1 > $slack0 + 0.05 && $hold1 >= $hold0 - 0.05 && $tns1 >= $tns0 - 0.05 && $slew1 <= $slew0
-          && $cap1 <= $cap0} {
-        incr ::vt::kept
-        puts $report [format "  hold path %-55s %-24s -> %-24s slack %6.1f -> %6.1f, worst hold %6.1f" \
-          [$inst getName] [$old getName] [$master getName] $slack0 $slack1 $hold1]
-      } else {
-        puts $report [format "  (hold path %s to %s undone: slack %.1f -> %.1f, worst hold %.1f -> %.1f, short %.1f -> %.1f)" \
-          [$inst getName] [$master getName] $slack0 $slack1 $hold0 $hold1 $tns0 $tns1]
-        replace_cell [get_cells -quiet [$inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
-      }
+      vt_hold_slower $inst $pin "hold path" 55
     }
   }
 }
