@@ -8,14 +8,14 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run e26](runs/engine_e26_routed.png)
+![The routed engine, run b02](runs/engine_b02_routed.png)
 
-*The routed engine (run e26, the flow of commit bd4edf1): two rows of four
-tile copies (in red, the top's M6 blockages over the reserved bands), the
-spine's wires between them with the response ingress in its middle, the core
-ports at the west end of the spine and the AHB-Lite registers in the west
-strip below it, and the core clock pin at the south edge. Picture made by
-`flow/scripts/layout_png.tcl`.*
+*The routed engine of the clean build b02 (the flow of commit 4368a9d from
+the tree on, bd4edf1 before it): two rows of four tile copies (in red, the
+top's M6 blockages over the reserved bands), the spine's wires between them
+with the response ingress in its middle, the core ports at the west end of
+the spine and the AHB-Lite registers in the west strip below it, and the core
+clock pin at the south edge. Picture made by `flow/scripts/layout_png.tcl`.*
 
 **Status: not signed off as rebuilt.** The first whole `make signoff` from a
 clean checkout (run b01, commit 0e17357) ended `3 passed, 10 failed` in
@@ -50,10 +50,22 @@ open, commit 1c99595), and hold at SS missed by 4.8 ps at one router input
 mends hold on the data path; on e26's routed database sign-off's slack check
 then passes with setup +3.8 ps and hold +3.1 ps, commit 4368a9d). The
 project's flat timing of e26 reads hold -3.2 ps at FF inside the tile copies,
-where the tile alone reads +3.7 ps: open. A clean `make signoff` (run b02)
-was started at bd4edf1, and its checkout was moved to 1c99595 before the
-engine's tree and to 4368a9d before its ECO, with the sources of every stage
-already built unchanged; its figures are recorded once it ends. The own
+where the tile alone reads +3.7 ps: open. A clean `make signoff` (run b02, `runs/b02-clean-build.rst`) was started at
+bd4edf1; its checkout was moved to 1c99595 before the engine's tree and to
+4368a9d before its ECO, with the sources of every stage already built
+unchanged. The tile passed sign-off from the clean build (`SIGNOFF PASS`, 28
+checks, the same figures as t3). The engine routed to 0 markers and its ECO
+ended at +5.6 ps; then `make views`, parsing the flow again at 4368a9d, found
+two stage checksums changed by the moves and began rebuilding the engine from
+its tree, and was stopped. Sign-off of b02's engine, run by hand on its
+layout, passed every check it finished but one: `structure`, because the
+configuration lists scan lockup latches under `[[allow]]` and this layout has
+none (a stale row fails). Its equivalence, gate simulation (latency and hit
+interval on the final netlists), slack, LVS, routing and IR checks pass. The
+project's flat timing of b02 reads hold -5.1 ps at FF over 117 endpoints
+inside the tile copies (setup +1.0 ps at SS): open, with the buffer at each
+tile's clock pin (commit df2bc90) as the fix, judged so far only after the
+tree. The own
 clock report's 38.2 ps port-register offset at FF on e21 (against the 30 ps
 the port budgets assume) is open as well.
 
