@@ -65,9 +65,10 @@ interval on the final netlists), slack, LVS, routing and IR checks pass. The
 project's flat timing of b02 reads hold -5.1 ps at FF over 117 endpoints
 inside the tile copies (setup +1.0 ps at SS): open, with the buffer at each
 tile's clock pin (commit df2bc90) as the fix, judged so far only after the
-tree. The own
-clock report's 38.2 ps port-register offset at FF on e21 (against the 30 ps
-the port budgets assume) is open as well.
+tree. The own clock report passes on b02 (port registers within 29.6 ps
+of their mean at FF, against the 30 ps the port budgets assume; e21 read
+38.2 ps), and so do the own IR report (36 of 36, worst sum 1.35%), scan
+shift, gate simulation, SLVT share and utilization.
 
 The hand-off views are in place but have not run on a routed engine:
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels), the
@@ -99,14 +100,14 @@ at commit 8bae836, with four changes since, each with its proof and reason in
 | engine port-register skew and clock slew, routed | 5% of the period (44.4 ps); 60 ps at TT | 38.1 ps; clock slew 55.0 ps at TT (e18c: 36.0 ps, 43.9 ps) | sign-off, e21, 5e8b0ec |
 | SLVT share of cells | at most 32% | tile 16.8%, top 17.5%, engine 16.9% (routed r13 and e21) | `make slvt-share`, e21 and r13, 5e8b0ec |
 | flat timing across the hierarchy (own check), routed | setup and hold at least 0 | e26 with t3: setup +1.9 ps at SS; hold -3.1 ps at SS (the router input that the ECO of 4368a9d mends) and -3.2 ps at FF over 65 endpoints inside the tile copies (tile alone +3.7 ps); e21 with r13: setup -10.9 ps | `make flat-timing`, e26 (bd4edf1 flow) and e21 (5e8b0ec) |
-| port registers within the 30 ps that the port budgets assume (own check), routed | 30 ps of the mean | engine: 38.2 ps at FF at one `core_clk` register (`u_config_handshake.dst_data[185]`, output side), 29.5 ps for `fab_clk` at SS; tile 17.3 ps | `make clock-report`, e21 and r13, 5e8b0ec |
-| scan shift through every chain, final netlists (own check) | every scan flop | engine 17 chains, 49,831 of 49,831 flops; tile 4 chains, 5,524 of 5,524 | `make scan-shift`, e21 and r13, 5e8b0ec |
+| port registers within the 30 ps that the port budgets assume (own check), routed | 30 ps of the mean | engine: 29.6 ps at FF (`g_port[2].u_port/write_ptr_q[1]`), 17.6 ps at SS, `fab_clk` 5.0 ps; tile 20.3 ps (e21: 38.2 ps at FF) | `make clock-report`, b02 (4368a9d flow) |
+| scan shift through every chain, final netlists (own check) | every scan flop | engine 17 chains, tile 4 chains, every scan flop shifted through | `make scan-shift`, b02 (4368a9d flow) |
 | tile global route overflow | none | 0 (M2 60.1%) | r07, 7af21f9 |
 | engine global route overflow | none | 0, total wire 938,862 um (e09: 6,683; e07: 1,571) | e26, bd4edf1 |
 | tile DRC, routed | clean | 0 router markers; deck passes (sign-off's sample of 36 windows) | sign-off, t3, 1d166f7 |
 | tile LVS (traced) | clean | no short or open | sign-off, t3, 1d166f7 |
 | static IR drop at 1.25 times the virus power, tile | 1% of the 3% | 0.72% at 1.0 times (sign-off's own run, limit 0.8%; b01 with 0.12 um M5 straps: 1.08%) | sign-off, t3, 1d166f7 |
-| static IR drop, top and every placement | 3% per rail | top's cells 0.59% at worst (VDD and VSS, workload_high); placements' sums 0.74% to 1.44% (routed e21 with r13; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, 5e8b0ec |
+| static IR drop, top and every placement | 3% per rail | placements' sums 0.75% to 1.35%, the top's cells 0.84% at worst, 36 of 36 within budget (`doc/ir_report.rst`; placed e07: 3.9% and 4.7% on the top's cells) | `make ir-report`, b02 (4368a9d flow) |
 
 ## Using the repository
 
