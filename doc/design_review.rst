@@ -56,8 +56,7 @@ First review
        column's stage is now a kept wire.
      - global route of the top, congestion of the spine on M4 and M6 (b02,
        the 4368a9d flow: no overflow, detailed route to 0 markers,
-       sign-off's routing and LVS checks pass; its DRC had not finished when
-       recorded; e21 passed all three on commit 5e8b0ec)
+       sign-off's routing, DRC and LVS checks pass)
    * - 4
      - The response ingress was first in, first out, so one busy tile held up
        the responses for every other tile. Credits came back only for

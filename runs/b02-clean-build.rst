@@ -91,7 +91,10 @@ were not run on b02.
        tree put no lockup latch into any chain (e26 had one, e20 two). A
        stale row fails by the tool's rules.
    * - drc
-     - not finished when this record was written
+     - pass (3 of 3 items)
+   * - verdict
+     - ``SIGNOFF FAIL rce_engine: 29 passed; failed: structure``; setup
+       +2.9 ps, hold +4.7 ps, power 82.7 mW
 
 .. list-table:: The project's own checks on b02's layout
    :header-rows: 1

@@ -58,10 +58,11 @@ checks, the same figures as t3). The engine routed to 0 markers and its ECO
 ended at +5.6 ps; then `make views`, parsing the flow again at 4368a9d, found
 two stage checksums changed by the moves and began rebuilding the engine from
 its tree, and was stopped. Sign-off of b02's engine, run by hand on its
-layout, passed every check it finished but one: `structure`, because the
+layout, read `SIGNOFF FAIL`, 29 checks passed and one failed: `structure`, because the
 configuration lists scan lockup latches under `[[allow]]` and this layout has
 none (a stale row fails). Its equivalence, gate simulation (latency and hit
-interval on the final netlists), slack, LVS, routing and IR checks pass. The
+interval on the final netlists), slack (setup +2.9 ps, hold +4.7 ps), LVS,
+DRC, routing and IR checks pass. The
 project's flat timing of b02 reads hold -5.1 ps at FF over 117 endpoints
 inside the tile copies (setup +1.0 ps at SS): open, with the buffer at each
 tile's clock pin (commit df2bc90) as the fix, judged so far only after the
