@@ -13,18 +13,19 @@ signoff_verdict() {
     verdict "PASS" "$@"
 }
 
-# Layout, with each level's sign-off beside the work that does not need it. The thread counts are pinned:
-# the engine's layout takes the flow's 8 and the tile's sign-off 6 beside it; the engine's sign-off takes 8
-# and the own checks, which follow one another, take theirs beside it.
+# Layout, with each level's sign-off beside the work that does not need it. The thread counts are pinned
+# (flow/flow.mk): the engine's layout takes the flow's 8 and the tile's sign-off 6 beside it, and each
+# level's detailed route, which runs alone, takes 14. The engine's sign-off takes 8, and the views and the
+# own checks, which follow one another, take theirs beside it.
 step tile_layout make tile-final
 step tile_views make tile-abstract
 step_bg signoff_tile signoff_verdict "$out/signoff_tile" signoff/rce_tile.toml -j 6
 step engine_layout make engine-final
 join_steps
-step views make views
 
-# The engine's sign-off needs the tile's whole run (its check levels).
+# The engine's sign-off needs the tile's whole run (its check levels), and none of the views.
 step_bg signoff_engine signoff_verdict "$out/signoff_engine" signoff/rce_engine.toml -j 8
+step views make views
 
 # Own checks
 for check in scan-shift gatesim xcheck flat-timing engine-model-check slvt-share utilization clock-report ir-report; do

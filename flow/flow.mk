@@ -11,8 +11,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(RCE_ROOT)/build/flow
 FLOW_SCRIPTS := $(RCE_ROOT)/flow/scripts
 
-# Eight threads for every tool run, whatever the machine has
-FLOW_CORES := 8
+# Eight threads for every tool run, whatever the machine has, except the detailed routes: each runs alone
+# in the sign-off build (checks/run_signoff.sh) and takes 14 of the machine's 15 cores. Thread counts stay
+# pinned, since a run repeats exactly only at the same count. The detailed router itself gave the same
+# violations at 8 and 14 threads on the tile (15,936 and 3,437 after its first two passes).
+FLOW_CORES  := 8
+ROUTE_CORES := 14
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
 # DFFHQx4 has no scan twin. RVT cells are loaded for the threshold-voltage ECO (vt_eco.tcl) only.
@@ -111,7 +115,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb \
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb \
     $(call content,tile_5_2_route,$(FLOW_SCRIPTS)/tile_route.tcl)
-	$(call orfs,tile) do-5_2_route
+	$(call orfs,tile) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
 	$(call orfs,tile) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -173,13 +177,15 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb \
       $(FLOW_SCRIPTS)/engine_cts*.tcl) $(FLOW_SCRIPTS)/engine_post_cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
       $(FLOW_SCRIPTS)/gate_clones.tcl)
 	$(call orfs,engine) do-4_1_cts do-4_cts
+	@cmp -s $(ENGINE_RESULTS)/lockups.toml $(RCE_ROOT)/signoff/rce_engine.lockups.toml || { \
+	  echo "The engine's scan lockup latches changed: copy $(ENGINE_RESULTS)/lockups.toml to signoff/rce_engine.lockups.toml"; exit 1; }
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb \
     $(call content,engine_5_1_grt,$(FLOW_DIR)/engine/route.mk $(FLOW_SCRIPTS)/engine_grt.tcl)
 	$(call orfs,engine) do-5_1_grt
 
 $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call orfs,engine) do-5_2_route
+	$(call orfs,engine) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb
 	$(call orfs,engine) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,4 +1,4 @@
-include = ["signoff/rce_engine.limits.toml", "signoff/rce_engine.bumps.toml"]
+include = ["signoff/rce_engine.limits.toml", "signoff/rce_engine.bumps.toml", "signoff/rce_engine.lockups.toml"]
 design = "designs/rce_engine.json"
 patience = 4
 
@@ -119,8 +119,3 @@ reason = "Yosys maps the eight queue counts of each port as a memory of four-cou
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the scan reorder after the clock tree puts into a hop that would otherwise miss hold in shift; each holds its launching flop's value while that flop's clock is high and adds no shift cycle"

@@ -293,6 +293,7 @@ estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/scan_order.rpt w]
 puts $report [format "%-6s %8s %7s %7s %10s %9s %8s %8s" chain elements leaves levels "short hops" "long hops" lockups "hop um"]
 set lockups 0
+set lockup_names {}
 set chain 0
 foreach elements [trace_chains $block] {
   set up_hops 0
@@ -328,6 +329,7 @@ foreach elements [trace_chains $block] {
           [[lindex $element 1] getName] $slack]
         incr chain_lockups
         incr lockups
+        lappend lockup_names $name
       }
     }
     set previous $element
@@ -341,4 +343,17 @@ close $report
 estimate_parasitics -placement
 
 puts "Scan order: [llength $reordered] runs reordered by clock leaf, $hop_buffers hop buffers, $lockups lockup latches"
+
+# Sign-off's structure check allows exactly the latches that this step put in, so the allow row follows
+# the layout: the flow compares this file with the committed signoff/rce_engine.lockups.toml.
+set stream [open $::env(RESULTS_DIR)/lockups.toml w]
+puts $stream "# Scan lockup latches of rce_engine ($lockups), written by flow/scripts/scan_order.tcl after the clock tree"
+if {$lockups > 0} {
+  puts $stream "\[\[allow\]\]"
+  puts $stream "what = \"latch\""
+  puts $stream "names = \[[join [lmap name $lockup_names {format {"%s"} $name}] {, }]\]"
+  puts $stream "reason = \"lockup latches that the scan reorder after the clock tree puts into a hop that would otherwise\
+miss hold in shift; each holds its launching flop's value while that flop's clock is high and adds no shift cycle\""
+}
+close $stream
 puts [exec cat $::env(REPORTS_DIR)/scan_order.rpt]
