@@ -13,8 +13,8 @@ FLOW_SCRIPTS := $(RCE_ROOT)/flow/scripts
 
 # Eight threads for every tool run, whatever the machine has, except the detailed routes: each runs alone
 # in the sign-off build (checks/run_signoff.sh) and takes 14 of the machine's 15 cores. Thread counts stay
-# pinned, since a run repeats exactly only at the same count. The detailed router itself gave the same
-# violations at 8 and 14 threads on the tile (15,936 and 3,437 after its first two passes).
+# pinned, since a run repeats exactly only at the same count. The detailed router itself wrote the same
+# database byte for byte at 8 and 14 threads on b02's tile, in 25 minutes against 40 (run d14).
 FLOW_CORES  := 8
 ROUTE_CORES := 14
 
