@@ -55,3 +55,4 @@ t3b-tile-hold-floor,4368a9d flow with the tile ECO at a 10 ps hold floor SDC rea
 b02-clean-build,bd4edf1 clean clone and empty build folder; checkout moved to 1c99595 before the engine's tree and to 4368a9d before its ECO (eight threads),both,tile to sign-off; engine to GDS then sign-off and own checks by hand (make views stopped: it rebuilt the engine from its tree),not recorded,16.2 SLVT (engine),tile +7.4 (sign-off SS); engine +5.6 after the ECO (flow; -16.5 before) and sign-off slack passes,0,tile +3.7 (FF sign-off); engine sign-off slack passes; flat -5.1 at FF inside the tile copies,0,0 router markers at both levels; deck passes at both,not recorded,tile SIGNOFF PASS (28 checks) from the clean build; engine SIGNOFF FAIL 29 passed failed structure only (stale lockup-latch allow row) setup +2.9 hold +4.7; own checks: flat-timing fails (tile-copy hold) the rest pass; record runs/b02-clean-build.rst
 c27-engine-tile-pin-buffers,caf300c tree stage (df2bc90 pin buffers; eight threads) on b02's engine placement and routed tile,engine,clock tree; flat timing with placement parasitics (func FF only),not recorded,not recorded,flat setup +157.1 at FF (SS not run),not run,flat +3.7 at FF (b02's tree: -9.8 at 842 endpoints),not run,not run,not recorded,adopted: worst clock slew 55.8 ps (b02 tree 265.4 ps at a tile pin); tile pins at SS 230.7 to 231.4 ps; hold inside the copies equals the tile alone; 0 lockup latches; record runs/c27-tile-pin-buffers.rst
 d14-tile-route-threads,caf300c flow; b02's tile global route routed again at 14 threads (b02: 8),tile,detailed route only,not recorded,not recorded,not timed,not run,not timed,0,0 router markers (same eight passes as b02: 15936 3437 3153 109 8 4 4 0),not recorded,5_2_route.odb byte-identical to b02's (sha1 aee3e4b3); 25 min 20 s against 39 min 44 s; adopted: detailed routes take 14 threads in the sign-off build
+v02-views-b02,80950ff views and model scripts on copies of b02's routed tile and engine (make -o on the final databases; two threads),both,views and engine model check,not recorded,not recorded,not timed,not run,not timed,not run,not run,not recorded,make views: 9 files a level; engine abstract with both M6 bands open edge to edge; engine-model-check PASS 3732 figures largest -2.3 ps (fab_rst_n setup FF) against 5 ps; with the SDC's drivers +21.9 ps at scan_in[14] (not judged); record runs/v02-views-b02.rst
