@@ -15,7 +15,8 @@ All SDC values are in ps and fF, the units of the ASAP7 Liberty files.
      - holds
    * - ``constraints/rce_tile.sdc``
      - tile, ``func`` (flow and sign-off)
-     - clock, ``scan_en`` in sign-off, scan budgets
+     - clock, ``scan_en`` held low in sign-off and its setup cut in the
+       flow, scan budgets
    * - ``constraints/rce_tile_shift.sdc``
      - tile, ``shift``
      - clock, ``scan_en`` held high, scan budgets
@@ -24,7 +25,8 @@ All SDC values are in ps and fF, the units of the ASAP7 Liberty files.
      - uncertainty, derates, drivers, loads, port budgets
    * - ``constraints/rce_engine.sdc``
      - top, ``func`` (flow and sign-off)
-     - clocks, test pins in sign-off, scan budgets
+     - clocks, test pins held low in sign-off and their setup cut in the
+       flow, scan budgets
    * - ``constraints/rce_engine_shift.sdc``
      - top, ``shift``
      - clocks, test pins held high, scan budgets
@@ -37,9 +39,12 @@ All SDC values are in ps and fF, the units of the ASAP7 Liberty files.
 
 A mode file sources its shared file from its own folder, so it can be read
 from any working directory. The flow sources the functional file once before
-the clock tree and again after it, with ``::clock_tree_built`` set to 1.
-Sign-off reads each mode at each corner in a session of its own, with the
-clocks propagated, from the project's root.
+the clock tree and again after it, with ``::clock_tree_built`` set to 1. The
+engine's threshold-voltage ECO reads it a third time on the routed tree, so
+that the ECO counts the budgets from the routed tree's mean arrival as
+sign-off does. The tile's ECO keeps the SDC of its stage. Sign-off reads each
+mode at each corner in a session of its own, with the clocks propagated, from
+the project's root.
 
 Clocks
 ------
@@ -80,9 +85,13 @@ The shared files source the sign-off helper ``/opt/signoff/sdc.tcl`` and write
 each delay against ``[at_mean_arrival CLOCK]``. Before the tree that is only
 ``-clock CLOCK``. Once the tree is built it adds a ``-reference_pin``, the
 register clock pin nearest the mean at every corner, so the tree's insertion
-delay of about 400 ps cancels and only skew is left. The plan keeps every port
-register within 30 ps of its mean (*Massasauga-RCE implementation plan*,
-Clocks and modes), and the derivations below charge those 30 ps to each side.
+delay of about 400 ps cancels and only skew is left. For flat timing of the
+engine with its tile copies, the flat-timing script sets ``::port_reference``
+to the reference registers that a session of the top alone chose, and the
+engine's budgets count from those, because the flat mean would also take in
+every register of the copies. The plan keeps every port register within 30 ps
+of its mean (*Massasauga-RCE implementation plan*, Clocks and modes), and the
+derivations below charge those 30 ps to each side.
 
 Every ``-min`` is 0. We assume nothing about the fastest path outside, so each
 level repairs its own hold at its ports.
@@ -141,7 +150,7 @@ outside repeater plus its input (0.5 fF). A load of 5 fF stands for about
      - The chip's reset controller.
    * - ``scan_en``, ``test_mode``
      - ``core_clk``
-     - 100 ps, flow only
+     - 100 ps, flow only (hold only)
      - BUFx2
      -
      - The tester, through the chip's test logic.
@@ -162,10 +171,15 @@ tabulate the input checks. A session that writes views sets
 get no driving cell.
 
 The scan pins carry no data in ``func``, but OpenSTA still times the scan
-input of an SDFH flop whatever ``scan_en`` holds, and ``scan_out`` comes from a
-flop output. A budget of 100 ps keeps any stitching order legal, because the
-far end of the spine is about 450 ps from the west edge. In ``shift`` the
-tester gets 3 ns of the 10 ns cycle at each scan pin.
+input of an SDFH flop whatever ``scan_en`` holds, and ``scan_out`` comes from
+a flop output. A budget of 100 ps keeps any stitching order legal, because the
+far end of the spine is about 450 ps from the west edge. A false path would
+leave the scan ports without a bound in ``func``, and they are the same pins
+that carry the chains in ``shift``, so they keep an ordinary budget. The
+tile's scan pins are constrained in ``func`` for the same reason, with the
+budgets of the broadcast inputs and the result outputs (Tile ports, below),
+because a chain element next to them can lie at the far end of the spine. In
+``shift`` the tester gets 3 ns of the 10 ns cycle at each scan pin.
 
 Spine delay
 ~~~~~~~~~~~
@@ -357,6 +371,11 @@ pin edge towards its strip, shortens the farthest run to about 350 um (about
 across the boundary, or take the spare register stage that the plan allows on
 the push and the port chain.
 
+The ``scan_en`` row is the budget that the tile's enable tree is planned to.
+No mode checks its ``-max``, because sign-off holds ``scan_en`` constant in
+both modes and the flow cuts its setup paths (Test pins, below), so only its
+``-min`` of 0 is timed, in the flow.
+
 Every tile input is driven by a BUFx4, the top's last spine repeater, and
 every output carries 10 fF, one spine segment to the top's first repeater or
 chain gate. ``core_clk`` is driven by a BUFx8, the top tree's branch buffer.
@@ -380,12 +399,19 @@ Test pins
 (*Massasauga-RCE interface*, Ports). Sign-off's ``func`` mode holds them there
 by case analysis, and its ``shift`` mode holds both at 1, which opens every
 clock gate and keeps the synchronized resets inactive. The flow reads the
-functional file without the case analysis and times both pins as ordinary
-inputs. Its repair then sees the scan paths and the enable's tree, the port
-buffers are inserted on both pins, and hold is repaired on the chains in the
-same pass that closes the functional paths. The functional file applies the
-case analysis only when ``SIGNOFF_MODE`` is set, which sign-off does in every
-session and the flow never does. At the tile only ``scan_en`` exists.
+functional file without the case analysis and cuts the setup paths that start
+at both pins with ``set_false_path -setup``, while their hold stays timed.
+Its repair then sees the scan paths and the enable's tree, the port buffers
+are inserted on both pins, and hold is repaired on the chains in the same
+pass that closes the functional paths, without spending area on the setup of
+a pin that is static in functional use. The functional file applies the case
+analysis only when ``SIGNOFF_MODE`` is set, which sign-off does in every
+session, and the setup cut only when it is not set, which is the flow. At the
+tile only ``scan_en`` exists.
+
+Note that the setup of paths from ``scan_en`` and ``test_mode`` is therefore
+timed in no mode, since ``shift`` holds both pins at 1 and no path starts at
+them there either.
 
 With ``scan_en`` held at 1, OpenSTA passes no rising edge through the kit's
 clock gate, so a plain ``check_setup`` in ``shift`` lists the registers behind
@@ -395,8 +421,8 @@ them, so the flow's own checks of the ``shift`` file must expect that list.
 Exceptions
 ----------
 
-The tile has no path exceptions. The top has these, each with its reason in
-the file:
+The tile has only the ``scan_en`` exceptions of the first three rows. The top
+has all of these, each with its reason in the file:
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +436,11 @@ the file:
    * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
      - ``shift``
      - shift, above
+   * - ``set_false_path -setup`` from ``scan_en`` and ``test_mode``
+     - ``func``, flow only
+     - The pins are static in functional use, and sign-off holds them
+       constant in both modes. Hold stays timed, so that the flow's repair
+       still sees the scan paths.
    * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold``
        from ``core_rst_n`` and ``fab_rst_n``
      - both
@@ -427,8 +458,10 @@ The handshake's receiving side takes a held word at least two receiving edges
 after it first samples the request, so a bound of one receiving period would
 do. One core period bounds both directions and keeps each request and its data
 within a core cycle of each other. No clock groups or full false paths are
-used, since those would remove the bound. Where the flow leaves the test pins
-free, their paths into the fabric domain fall under the same bound.
+used, since those would remove the bound. In the flow the setup cut on the
+test pins takes precedence over this bound, so their paths into the fabric
+domain are not bounded there. Sign-off holds both pins constant, so no such
+path exists in either of its modes.
 
 Checking
 --------
@@ -444,5 +477,10 @@ files to the limits:
 Both levels passed it (lock, sdc, constrained, exceptions) with the port
 entries derived above, on netlists that Yosys synthesized from the RTL, with
 the tile a black box at the top.
-No placed or routed design has been timed against these budgets yet, and the
-crossing check, which needs the final netlist, has not run.
+
+Both levels have since been timed against these budgets on routed layouts.
+In the clean build b02 the tile passed sign-off whole (28 checks, with a
+setup slack of 7.4 ps at SS and a hold slack of 3.7 ps at FF). The engine
+passed the sdc, constrained, exceptions, clocks, crossings and slack checks
+(setup 2.9 ps, hold 4.7 ps), and its verdict failed on the structure check
+alone.

@@ -138,12 +138,14 @@ compare cells (0.13 um²) and muxes.
    at 52%        3,860 / 0.52        = 7,420 um²
    at 3:2        sqrt(7,420 x 1.5)   = 105.5 um wide, 70.4 um high
 
-That is about 106 x 71 um. The height is a whole number of row pairs
-(0.54 um), so that a mirrored copy keeps its rails in step with the top's. The
+That is about 106 x 71 um. The height is a whole number of row pairs (0.54
+um), so that a mirrored copy keeps its rails in step with the top's. The
 utilization is held low because the compare arrays are bound by their wiring.
-The flow measures the synthesized cell area and computes the outline from it,
-snapped to the site and row grid. The floorplan document holds the figure
-that the flow measured.
+The flow measures the synthesized cell area, with each flop counted at the
+size of its scan twin, and computes the outline from it, snapped to a grid of
+0.432 um across (a common multiple of the site and of the M3 and M5 pitches)
+and 0.54 um up. The floorplan document holds the figure that the flow
+measured.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -467,10 +469,14 @@ power is computed at SS instead, the same shares of 0.63 V are 5.0 and 10.1 mV.
 Vt mix
 ~~~~~~
 
-Synthesis maps to LVT, and SLVT is allowed where timing repair needs it. SLVT
-cells may be at most 32% of the cells at each level and in the engine as a
-whole. We count every standard-cell instance of the final netlist except the
-physical-only cells (taps, fillers and decaps). LVT is not restricted.
+Synthesis maps to LVT, and SLVT is allowed where timing repair needs it. The
+top's cloned clock gates are SLVT from the start (Clock, below). RVT cells are
+loaded as well, but the dont-use list keeps them out of synthesis and every
+repair. Only the threshold-voltage ECO on the routed database takes them, to
+delay clock buffers for useful skew. SLVT cells may be at most 32% of the
+cells at each level and in the engine as a whole. We count every standard-cell
+instance of the final netlist except the physical-only cells (taps, fillers
+and decaps). LVT is not restricted.
 
 Layer use
 ~~~~~~~~~
@@ -528,12 +534,13 @@ waiters leave at the west. Nothing crosses a channel between tiles.
      - 0 to 196
 
 Both rows sit on the top's row grid, so the tile rails line up with the top's.
-The channels carry a placement blockage and hold only power straps, the clock
-trunk and the odd buffer.
+The channels carry no placement blockage, because the global placer counts
+every blockage into the fixed area of each placement region. They hold power
+straps, the clock trunk and the odd buffer.
 
 Every tile pin, the clock pin included, is on the long edge that faces the
-spine. That is 432 inputs and 428 outputs. On M5 alone, at a spacing of two
-tracks, they would take 83 um of the 106 um edge, more than the M5 straps leave
+spine. That is 424 inputs and 428 outputs. On M5 alone, at a spacing of two
+tracks, they would take 82 um of the 106 um edge, more than the M5 straps leave
 free, so they are shared between M3 and M5. The clock pin is at the middle of
 the edge.
 
@@ -566,23 +573,44 @@ Clock
 ``core_clk`` climbs the middle channel to the centre of the spine, about
 100 um. It stays on M5 through the south band, because a change to M7 there
 would put a via on M6, and may move to M7 above it, with a buffer just north of
-the band and one at the spine. From there the tree spreads east and west
-along the spine, with branches north and south to the clock pin of each tile
-and to the spine's register groups, and it ends in the west and east strips.
-The two ends are equal in length from the centre, so the west and east port
-registers arrive within the 30 ps that we plan for. The tile's clock latency, from its timing
-view, is balanced inside the top's tree.
+the band and one at the spine. From there two branches spread east and west
+along the spine, one for the tiles and one for the top's registers, and the
+tree ends in the west and east strips. The two ends are equal in length from
+the centre, so the west and east port registers arrive within the 30 ps that
+we plan for.
+
+The tile branch has one buffer for each column in the spine, and each tile's
+clock pin gets a BUFx12f of its own (``RCE_TILE_PIN_BUFFER``), placed beside
+the pin in the spine's first row off the tile. With one column buffer driving
+both rows' pins directly, six of the eight pins saw 159 to 186 ps of clock
+transition on the routed e26b, and those copies read hold 5 to 7 ps worse
+than the tile alone. The register branch cuts the top's registers into
+slices 80 um wide along the spine, each with a branch buffer at the centre of
+its registers, and the stock tree builder builds only the local trees below
+those buffers (clusters of at most 12 sinks within 30 um).
+
+A latency balance follows at the slow corner. A leaf whose clock transition
+exceeds 50 ps there first gives its sinks beyond 40 um of its driver a buffer
+of their own. Every group of sinks on one net is then brought up to the
+latest group with delay buffers in steps of about 25 ps, and each tile pin
+counts with the internal latency of its timing view, midway between its
+shortest and longest clock path, so the tiles' registers meet the top's. The
+drivers of the tile pins are sized last for a finer match.
 
 The top's 38 clock gates (the port word gates, the request crossbar's lane
 gates, the response ingress's entry gates and the read arbiter's gate) each
 clock 64 to 104 registers. Built as one gate with a tree below it, a gate's
 clock pin arrives about 150 ps before the port registers that the input
-budgets count from, and a port enable that reaches the gate through four
-cells then misses its setup check. Before the tree is built, each gate is
-therefore cloned once for every 12 of its registers, grouped by location,
-and each clone drives its group directly, so its clock pin is only one gate
-delay ahead of its registers. The clones share the gate's enable and test
-enable, so every register sees the same gated clock as in the netlist.
+budgets count from, and a port enable that reaches the gate through four cells
+then misses its setup check. Before the tree is built, each gate is therefore
+cloned once for every 12 of its registers, grouped by location, and each clone
+drives its group directly, so its clock pin is only one gate delay ahead of
+its registers. The clones share the gate's enable and test enable, so every
+register sees the same gated clock as in the netlist. The test enable reaches
+a gate and its clones through one buffer. The gates and clones are SLVT
+(ICGx4), whose shorter enable setup and faster clock to output help the core
+ports' word gates, whose enables come from the response ready inputs within
+the 445 ps budget.
 
 ``fab_clk`` enters on the west edge and feeds only the AHB-Lite registers in
 the west strip.
@@ -612,9 +640,10 @@ every bump column and row, and M7 straps down to the tiles' M6 pins and to the
 M6 straps of the spine and strips. In the spine and strips the top has an M1
 to M6 grid of its own. Its rows are tied up through M3 and M5 straps, so M4
 has no straps and only the via landings under the M6 straps, and its M6 strap
-pairs, every 8.64 um, stay out of the bands. The top's drop, from the bumps to
-the tile pins, must stay within 1.6% at the virus power. The floorplan document
-gives the strap widths and pitches that the flow builds.
+pairs, every 8.64 um with one more along the spine's north edge, stay out of
+the bands. The top's drop, from the bumps to the tile pins, must stay within
+1.6% at the virus power. The floorplan document gives the strap widths and
+pitches that the flow builds.
 
 The power-virus vector is the ``+test=workload`` run of the bench. All four
 ports send every cycle, one allocation and three merges a cycle into the same
