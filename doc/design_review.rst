@@ -54,9 +54,9 @@ First review
        M6 tracks. Synthesis balanced the chains back into trees in the
        middle of the spine (e07, 882 of 1,483 overflows there), so each
        column's stage is now a kept wire.
-     - global route of the top, congestion of the spine on M4 and M6 (b02,
-       the 4368a9d flow: no overflow, detailed route to 0 markers,
-       sign-off's routing, DRC and LVS checks pass)
+     - global route of the top, congestion of the spine on M4 and M6 (the
+       release build full5, commit caf300c: no overflow, detailed route to 0
+       markers, sign-off's routing, DRC and LVS checks pass)
    * - 4
      - The response ingress was first in, first out, so one busy tile held up
        the responses for every other tile. Credits came back only for
@@ -135,8 +135,8 @@ First review
        spare stage.
      - ``+test=latency`` (``response_latency_cycles``, fails above 8), repeated
        in gate simulation of the final netlist (sign-off's bench and gatesim
-       checks on b02's final netlists, the 4368a9d flow: 24 of 24 gatesim
-       items; e21 and r13: 7 cycles)
+       checks and ``make gatesim`` on full5's final netlists, commit caf300c:
+       24 of 24 gatesim items, 7 cycles)
    * - 11
      - One virus run loads only four tile placements, and the bump grid does
        not repeat with the tile pitch, so the drop in the other four
@@ -147,7 +147,7 @@ First review
        all eight against 3% at 1.25 times the power.
      - IR report over both virus runs (``+test=workload`` and
        ``+test=workload_high``), all eight placements, both rails (``make
-       ir-report`` on b02, the 4368a9d flow: 36 of 36, worst sum 1.35%;
+       ir-report`` on full5, commit caf300c: 36 of 36, worst sum 1.35%;
        doc/ir_report.rst)
    * - 12
      - A balanced clock tree of 370 to 450 ps insertion delay seemed to leave
@@ -158,9 +158,9 @@ First review
        port registers, about 480 um apart, must lie within the port-skew limit
        of that mean (5% of the period or 30 ps on ASAP7), which the plan now
        states.
-     - sign-off timing, port skew at both corners (b02, the 4368a9d flow),
-       and the own clock report's 30 ps check (``make clock-report`` on
-       b02: 29.6 ps at FF)
+     - sign-off timing, port skew at both corners (full5, commit caf300c:
+       engine 26.8 ps, tile 20.3 ps), and the own clock report's 30 ps check
+       (``make clock-report`` on full5: 26.8 ps at FF)
    * - 13
      - The append's link write landed a cycle after the bank cycle, but the
        walk reads the head waiter and its link in the cycle after the close. A
@@ -235,8 +235,10 @@ Second review
        One spare stage is allowed on the push or the port bus, none on the
        dispatch, which makes 8.
      - ``+test=latency`` (latency and 8 waiters on 8 consecutive cycles),
-       sign-off setup timing of the top at SS (b02, the 4368a9d flow: slack
-       check passes)
+       sign-off setup timing of the top at SS (full5, commit caf300c: +5.6
+       ps). Flat timing of full5 reads -5.3 ps at SS on the dispatch from the
+       response ingress into tile 7, which the tile's views read about 10 ps
+       too well (open, runs/full5-clean-build.rst)
    * - S5
      - The reserved M6 tracks were kept free only over the tiles. A
        chip-level router bus crossing the engine met the top's own M6 wires
@@ -249,9 +251,9 @@ Second review
        levels, and the abstracts show them open.
      - floorplan check of both levels, and the engine's abstract step
        (``engine_abstract.tcl``, FLW-1250 to 1260, seen failing on bad
-       inputs): on the routed e26b (commit 4368a9d flow) both bands open
-       from the west edge to the east edge, at y = 2.700 to 28.492 um and
-       181.568 to 207.360 um
+       inputs): on the routed full5 (commit caf300c, ``make views``) both
+       bands open from the west edge to the east edge, at y = 2.700 to
+       28.492 um and 181.568 to 207.360 um
 
 Changes since the review
 ------------------------

@@ -111,6 +111,64 @@ output, so each chain inverts at every flop, and the pattern generator must be
 given the chain order from the delivered netlist. In functional mode
 ``scan_en`` and ``test_mode`` are tied low.
 
+Figures of release 1.0
+----------------------
+
+These are the figures of the release build full5 (``make signoff`` on a
+clean clone of commit caf300c, runs/full5-clean-build.rst). The clock
+latency is the mean arrival at the engine's registers from its clock pin,
+midway between early and late, with the least and greatest register
+(``make clock-report``); the chip's own tree must allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty assumed (setup, hold)
+     - latency at SS
+     - latency at FF
+   * - ``core_clk``
+     - 0.888 ns
+     - 27 ps, 8 ps
+     - 447.2 ps (421.5 to 461.9)
+     - 276.0 ps (260.5 to 302.8)
+   * - ``fab_clk``
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - 100.8 ps (96.0 to 105.1)
+     - 60.5 ps (55.6 to 65.0)
+   * - both, ``shift``
+     - 10 ns
+     - as in ``func``
+     - as in ``func``
+     - as in ``func``
+
+Inside the engine, each tile's clock pin is reached at 208.3 to 211.0 ps at
+SS with 16.5 ps of transition, and the tiles' registers sit within 5.2 ps
+of the top's mean. The port registers are within 26.8 ps of their mean at
+FF and 14.7 ps at SS (``core_clk``), 4.5 ps for ``fab_clk``, against the
+30 ps that the budgets assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload, TT (sign-off)
+     - 82.6 mW, of which the eight tiles 56.1 mW, the clock 5.1 mW and
+       leakage 0.17 mW
+   * - power at 1.25 times the virus, TT (``make ir-report``)
+     - 89.4 mW with the hot banks in tiles 0 to 3, 89.0 mW with them in
+       tiles 4 to 7 (the top's own cells 30.7 and 30.4 mW)
+   * - static drop on the workload (sign-off's own run)
+     - 1.01% of 0.70 V
+   * - static drop at 1.25 times the virus, worst placement, tile and top
+       added
+     - 1.35% of the 3% that the chip allows each rail (VSS at tile 0: the
+       tile's own 0.83% and the top's 0.52% under it); the top's own cells
+       0.84% at most (doc/ir_report.rst)
+
 Views handed over
 -----------------
 
@@ -289,32 +347,13 @@ A model of the other corner fails the check by more than 100 ps, and a model
 written with the clock ports' driving cell by 15 to 17 ps at nearly every port
 at SS.
 
-The check has not yet run on a routed engine. On a trial engine after its
-clock tree, with estimated wires and the routed tile inside, it passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - figures
-     - largest difference, judged
-     - largest difference with the SDC's drivers
-   * - SS
-     - 1,866
-     - +0.8 ps (``rtr_rsp_data[47]``, setup)
-     - +12.5 ps (``scan_in[8]``, hold)
-   * - FF
-     - 1,866
-     - -0.5 ps (``core_rsp2_data[34]``, hold)
-     - -6.9 ps (``scan_in[8]``, setup)
-
-With the SDC's drivers most figures differ by 3 to 6 ps at SS and 1 to 3 ps
-at FF. The model shows each pin's net as one capacitance, and a driver into
-that capacitance is not the same as a driver into the wire: the BUFx8 at the
-clock pins moves every port, and the inputs with long nets differ most
-(``scan_in[8]`` and ``rtr_rsp_*`` show some 18 fF at the pin). On the trial
-engine the chip would have to allow for up to 13 ps at SS there, or buffer
-such inputs near the engine's pins.
+On the release build full5 (commit caf300c) the check passed on the routed
+engine, with 3,732 port figures at SS and FF and the largest difference
+-2.1 ps (``fab_rst_n``, setup, FF). On b02's routed engine (run v02) the
+figures with the SDC's drivers differed by up to 21.9 ps at ``scan_in[14]``
+(hold, SS): the long scan input nets show as one capacitance at the pin in
+the model. The chip must buffer such inputs near the engine's pins or allow
+for the difference.
 
 Router buses over the engine
 ----------------------------

@@ -29,13 +29,18 @@ Timing model against flat timing
 difference -2.3 ps at fab_rst_n (setup, fast), tolerance 5 ps, 0 failures:
 PASS``.
 
-============  ==================================  ==============================
-corner        largest differences (judged)        with the SDC's drivers
-                                                  (not judged)
-============  ==================================  ==============================
-SS            +1.6 ps ``core_rsp3_data[5]`` setup  +21.9 ps ``scan_in[14]`` hold
-FF            -2.3 ps ``fab_rst_n`` setup          -15.5 ps ``scan_in[14]`` setup
-============  ==================================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest difference (judged)
+     - with the SDC's drivers (not judged)
+   * - SS
+     - +1.6 ps, ``core_rsp3_data[5]`` setup
+     - +21.9 ps, ``scan_in[14]`` hold
+   * - FF
+     - -2.3 ps, ``fab_rst_n`` setup
+     - -15.5 ps, ``scan_in[14]`` setup
 
 The trial after the tree had +0.8 ps and -0.5 ps at the same settings. The
 figures with the SDC's drivers are larger on the routed engine than on the
