@@ -183,5 +183,7 @@ clock (5% of each). The tile's timing model for the engine's model
 (``build/views/rce_engine/tile``) already carries that correction, and the
 engine's timing model agreed with flat timing within 2.3 ps on b02. The
 engine's repair and ECO therefore met paths into the tiles that were some
-10 ps short in fact. Trial o01 gives the engine's flow and sign-off the
-tile's corrected models as its views.
+10 ps short in fact. Trial o01 (runs/o01-tile-model-views.rst) gave the
+engine's flow and sign-off the tile's corrected models as its views: the
+paths into the tiles then passed flat, but the models read the tiles'
+outputs 9.5 ps too well, and flat setup ended at -4.5 ps on a tile output.

@@ -22,5 +22,53 @@ on-chip variation`` and ``early arcs beside 427 clocked output arcs``.
 
 The engine's global route ended with its repair at -6.8 ps (full5: -3.3 ps),
 the worst endpoint in a core port's skid buffer, not at a tile input. The
-routed result, sign-off's slack check and flat timing of o01 are not yet in
-this record.
+detailed route took eight passes to 0 markers (20,897 after the first), and
+the ECO went from -21.7 ps to +5.0 ps at SS, hold +5.2 ps (24 of 135 swaps
+kept).
+
+Results
+-------
+
+Sign-off was run with ``--only parasitics,slack,clocks,electrical`` (four
+threads, its own output folder), and flat timing in the functional mode
+only (``make flat-timing REPORT_MODES=func``). The shift mode, the rest of
+sign-off and the other own checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full5 (the tile's views)
+     - o01 (the tile's corrected models)
+   * - sign-off slack check, setup at SS; hold
+     - +5.6 ps; +3.3 ps
+     - +5.0 ps; +3.4 ps
+   * - flat setup at SS, worst (total, endpoints)
+     - -5.3 ps (-15.0 ps, 3)
+     - -4.5 ps (-5.5 ps, 2)
+   * - flat setup into the tile copies, worst
+     - -5.3 ps (tile 7)
+     - +7.5 ps (tile 3)
+   * - flat setup out of the tile copies, worst
+     - +19.3 ps
+     - -4.5 ps (tile 7's ``wtr_data[156]`` into ``g_port[2]``)
+   * - flat hold at FF
+     - +3.3 ps
+     - +3.3 ps
+
+The corrected input checks closed the paths into the tiles, as intended.
+The miss moved to the tiles' outputs. For the worst of them the top alone
+reads +5.0 ps with the corrected models, -19.0 ps with full5's views on the
+same o01 layout, and -4.5 ps flat. The old views were 14.5 ps pessimistic on
+this output and the new models are 9.5 ps optimistic, so the engine's repair
+and ECO, which read the models, left it short. The early arcs are not the
+cause: with every ``min_delay_flag`` arc taken out of the SS model, the top
+alone still reads +5.0 ps. The two writers' late clock-to-output arcs differ
+by some 24 ps, and why was not found in this session.
+
+o01 is not adopted. The change stays uncommitted. The next step is to find
+which part of the model's clock-to-output arcs differs from flat timing
+(the clock edge at the tile pin, the reference pin of the output budgets
+that the abstract's session sets once the tree is built, or the derates),
+and to judge a model by the engine-model check's way of comparing it with
+flat timing, arc by arc, before the engine is built on it.

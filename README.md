@@ -28,9 +28,11 @@ tile 7's drain (total -15.0 ps). Sign-off times the tile copies by the
 tile's Liberty views, whose input checks leave out the tile's on-chip
 variation, so it reads those paths about 10 ps better than flat timing does.
 The engine is therefore signed off by the sign-off command but misses the
-project's own flat setup check by 5.3 ps; the fix, the tile's corrected
-timing models as the views that the engine's flow and sign-off read, is in
-trial (run o01, `runs/o01-tile-model-views.rst`).
+project's own flat setup check by 5.3 ps. A trial with the tile's corrected
+timing models as the views (run o01, `runs/o01-tile-model-views.rst`)
+closed the paths into the tiles, but those models read the tiles' outputs
+9.5 ps better than flat timing, and flat setup stayed at -4.5 ps, now on a
+tile output. It was not adopted.
 
 ## Targets and the release build
 
@@ -89,8 +91,10 @@ Open:
 
 - flat setup at SS, -5.3 ps at three endpoints from the response ingress into
   tile 7's drain. Sign-off passes because it times the copies by the tile's
-  views, whose input checks leave out the tile's on-chip variation; trial o01
-  gives the engine's flow and sign-off the tile's corrected models;
+  views, whose input checks leave out the tile's on-chip variation. Trial o01
+  with the tile's corrected models closed the inputs but read the outputs
+  too well (-4.5 ps flat); the tile's output arcs must first be matched to
+  flat timing;
 - the setup of paths from `scan_en` and `test_mode` is timed in no mode: the
   flow cuts it, and sign-off holds both pins constant in both modes
   (`doc/constraints.rst`, Test pins);
