@@ -66,6 +66,25 @@ cause: with every ``min_delay_flag`` arc taken out of the SS model, the top
 alone still reads +5.0 ps. The two writers' late clock-to-output arcs differ
 by some 24 ps, and why was not found in this session.
 
+The SS arc from ``core_clk`` to ``wtr_data[156]`` at 1.44 fF, nominal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty
+     - late arc
+   * - full5's view (``abstract.tcl``)
+     - 372.8 ps
+   * - o01's view (``timing_model.tcl``, a sharp clock edge at the pin)
+     - 343.4 ps (early arc 323.6 ps)
+   * - the tile's model for the engine's model (the clock transition that
+       the engine's tree delivers)
+     - 348.2 ps (early arc 328.4 ps)
+
+Flat timing corresponds to about 353 ps here. The clock edge at the pin
+accounts for about 5 ps of the 9.5 ps. The other 4 ps, and why the
+abstract's arcs are about 29 ps longer than the model's, were not traced.
+
 o01 is not adopted. The change stays uncommitted. The next step is to find
 which part of the model's clock-to-output arcs differs from flat timing
 (the clock edge at the tile pin, the reference pin of the output budgets
