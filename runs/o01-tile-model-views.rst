@@ -45,7 +45,7 @@ sign-off and the other own checks were not run.
      - +5.0 ps; +3.4 ps
    * - flat setup at SS, worst (total, endpoints)
      - -5.3 ps (-15.0 ps, 3)
-     - -4.5 ps (-5.5 ps, 2)
+     - -4.5 ps (-5.5 ps, 3)
    * - flat setup into the tile copies, worst
      - -5.3 ps (tile 7)
      - +7.5 ps (tile 3)
