@@ -249,8 +249,8 @@ every arc, and with the budgets counted from the clock edge at the pins.
      - timing in the model
    * - data inputs
      - setup and hold against ``core_clk`` or ``fab_clk`` (the test pins
-       against both), as tables over the input's own transition at 10, 80,
-       160 and 320 ps, and a ``max_transition`` of 320 ps
+       against both), as tables over the input's own transition at 10, 20,
+       40, 80, 160 and 320 ps, and a ``max_transition`` of 320 ps
    * - ``core_rst_n``, ``fab_rst_n``
      - one setup check against their clock, counted from the clock edge at
        the pin (below)
@@ -269,31 +269,46 @@ at the chip, while the engine's own timing takes the late input path against
 the early clock for setup and the other way round for hold. With 5% on a
 400 ps tree that is some 25 ps. The script therefore adds to each check the
 difference between its input's slack without and with the SDC's derates, at
-each transition of its table. It also adds three things that the writer
-leaves out:
+each transition of its table. It also mends four more things:
 
+* The writer gives each clocked output arc as the arrival at the output's
+  driving cell plus that cell's delay at the table's load, with the wire
+  inside the level as the output pin's capacitance. That leaves out the
+  wire's resistance and its share of the delay. Also, OpenSTA does not time
+  a port again after a new ``set_load`` once its net has parasitics, so the
+  writer's tables over the load are not the level's timing either. On
+  full5's tile at SS the writer's arc to ``wtr_data[156]`` at 1.44 fF read
+  347.9 ps, and the tile's own timing 360.1 ps. Every table of a clocked
+  output arc is therefore measured by the script: at each load of the table
+  it sets the load on every output, reads the parasitics again, and takes
+  the latest and the earliest arrival from the clock edge at the pin, and
+  the transition at the output. The output pins' capacitance becomes 0,
+  since the measured arcs already hold the wire inside the level.
 * Each clocked output arc is the latest arrival, so a hold check at the chip
   would start from the slowest register behind the output. The AHB read data
   has paths of some 340 and 880 ps at SS. Each output therefore gets an early
-  arc, shifted by the nominal difference between its earliest and latest
-  arrival. ``min_delay_flag`` marks it for hold. OpenSTA ignores the flag and
-  keeps only one of two arcs of the same pins and type, so the early arc also
-  carries a constant ``sdf_cond`` to set it apart. OpenSTA then takes the
-  earlier arc for hold and the later for setup.
+  arc from the earliest arrivals. ``min_delay_flag`` marks it for hold.
+  OpenSTA ignores the flag and keeps only one of two arcs of the same pins
+  and type, so the early arc also carries a constant ``sdf_cond`` to set it
+  apart. OpenSTA then takes the earlier arc for hold and the later for setup.
 * The SDC bounds each raw reset from its pin to its synchronizer with
   ``set_max_delay -ignore_clock_latency``, but the writer counts the check
   from the clock at the synchronizer. That would give the chip the whole tree
   as slack, so the reset checks get the tree's latency back.
 * The slew limit on every input, as in the tile's views.
 
-Each tile copy inside the engine is timed by a model of the tile written the
-same way (``build/views/rce_engine/tile/``), and not by the tile's views that
-the engine's flow reads. Those views have nominal checks and only the late
-clock-to-output arcs. A model holds for the clock transition at which it was
-written, since none of its tables runs over the clock pin's transition. The
-tile's model is therefore written at the mean transition that the engine's
-tree delivers to the eight tile clock pins at the same corner, which a short
-session on the engine measures first.
+The tile's views, which the engine's flow and sign-off read, are written by
+the same script, one session a corner, from the routed tile. A view holds for
+the clock transition at which it was written, since none of its tables runs
+over the clock pin's transition. The engine's tree drives each tile clock pin
+from a buffer of its own beside the pin, and the views are written at the
+transition that this delivered on full5's routed engine: 16.4 ps at SS,
+10.1 ps at FF and 12.1 ps at TT (``flow/tile/view_clock.mk``). The engine's
+model step measures each copy's clock pin on the routed engine again and
+stops if one lies more than 4 ps off the views' transition. Inside the
+engine's model, each tile copy is timed by a model of the tile written at the
+mean transition that the engine's tree delivers to the eight tile clock pins
+at the same corner (``build/views/rce_engine/tile/``).
 
 The chip must derate the cell delays of the model's instances like those of
 any cell, but not their checks, give its own clock uncertainty, and keep the

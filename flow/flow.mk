@@ -128,12 +128,16 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(call orfs,tile) do-gds
 
 # The views come from the routed tile. CI, which stops the tile at placement, sets TILE_VIEW_STAGE = 3_place
-# for the engine's early checks.
+# for the engine's early checks. The LEF's rule writes the timing views too (timing_model.tcl, one session
+# a corner, at the clock transition of view_clock.mk).
 TILE_VIEW_STAGE ?= 6_final
+MODEL_SCRIPTS   := $(FLOW_SCRIPTS)/timing_model.tcl $(FLOW_SCRIPTS)/view_timing.tcl
+include $(FLOW_DIR)/tile/view_clock.mk
 
 $(TILE_RESULTS)/rce_tile.lef: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb \
-    $(call content,tile_rce_tile,$(FLOW_SCRIPTS)/abstract.tcl $(TILE_SDC))
-	$(call orfs,tile) rce-abstract RCE_VIEW_STAGE=$(TILE_VIEW_STAGE)
+    $(call content,tile_rce_tile,$(FLOW_SCRIPTS)/abstract.tcl $(MODEL_SCRIPTS) $(TILE_SDC) \
+      $(FLOW_DIR)/tile/view_clock.mk $(FLOW_DIR)/orfs_steps.mk)
+	$(call orfs,tile) rce-abstract RCE_VIEW_STAGE=$(TILE_VIEW_STAGE) $(TILE_VIEW_CLOCK_SLEWS)
 
 # Engine
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
@@ -207,7 +211,6 @@ MODEL_CORNERS      := slow fast typical
 ENGINE_MODELS      := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/rce_engine_$(corner).lib)
 TILE_MODELS        := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/tile/rce_tile_$(corner).lib)
 TILE_CLOCK_SLEWS   := $(foreach corner,$(MODEL_CORNERS),$(ENGINE_MODEL_DIR)/tile/clock_slew_$(corner).txt)
-MODEL_SCRIPTS      := $(FLOW_SCRIPTS)/timing_model.tcl $(FLOW_SCRIPTS)/view_timing.tcl
 
 # The engine's flow has no typical corner; the model's sessions get one.
 ENGINE_TYPICAL := 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_RESULTS)/rce_tile_typical.lib'
@@ -225,9 +228,9 @@ model_sessions = @for corner in $(MODEL_CORNERS); do \
 engine-model: $(ENGINE_MODELS)
 
 $(TILE_CLOCK_SLEWS) &: $(ENGINE_RESULTS)/$(ENGINE_MODEL_STAGE).odb $(TILE_RESULTS)/rce_tile.lef \
-    $(call content,model_tile_clock,$(ENGINE_SDC) $(FLOW_SCRIPTS)/tile_clock_slew.tcl)
+    $(call content,model_tile_clock,$(ENGINE_SDC) $(FLOW_SCRIPTS)/tile_clock_slew.tcl $(FLOW_DIR)/tile/view_clock.mk)
 	$(call model_sessions,engine,tile_clock_slew.tcl,tile_clock,RCE_VIEW_STAGE=$(ENGINE_MODEL_STAGE) \
-	  RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL))
+	  RCE_MODEL_CLOCK_SLEW_DIR=$(ENGINE_MODEL_DIR)/tile $(ENGINE_TYPICAL) $(TILE_VIEW_CLOCK_SLEWS))
 
 $(TILE_MODELS) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_CLOCK_SLEWS) \
     $(call content,model_tile,$(TILE_SDC) $(MODEL_SCRIPTS))

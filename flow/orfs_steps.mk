@@ -18,16 +18,26 @@ rce-constraints:
 	done
 	@touch $(RESULTS_DIR)/1_4_constraints.ok
 
-# Abstract views, one session a corner
-# With several corners loaded, every view would get the slow corner's clock-to-output.
+# Abstract and timing views
+# The LEF comes from one session, and each corner's view from a session of its own, the three side by side:
+# with several corners loaded in one session, every view would get the slow corner's clock-to-output.
 .PHONY: rce-abstract
 rce-abstract:
 	@mkdir -p $(LOG_DIR)
-	@for corner in $(or $(RCE_VIEW_CORNERS),$(CORNERS)); do \
-	  RCE_ABSTRACT_CORNER=$$corner CORNERS=$$corner \
-	    $(OPENROAD_CMD) -no_splash $(RCE_SCRIPTS)/abstract.tcl > $(LOG_DIR)/7_abstract_$$corner.log 2>&1 \
-	    || { tail -n 30 $(LOG_DIR)/7_abstract_$$corner.log; exit 1; }; \
-	done
+	@$(OPENROAD_CMD) -no_splash $(RCE_SCRIPTS)/abstract.tcl > $(LOG_DIR)/7_abstract.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/7_abstract.log; exit 1; }
+	@corners="$(or $(RCE_VIEW_CORNERS),$(CORNERS))"; pids=""; \
+	for corner in $$corners; do \
+	  RCE_MODEL_CORNER=$$corner RCE_MODEL_DIR=$(RESULTS_DIR) \
+	    $(OPENROAD_CMD) -no_splash $(RCE_SCRIPTS)/timing_model.tcl > $(LOG_DIR)/7_view_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in $$corners; do \
+	  grep -h "^View\|^Model" $(LOG_DIR)/7_view_$$corner.log; \
+	  grep -q "^Model $$corner: .* from " $(LOG_DIR)/7_view_$$corner.log || { tail -n 30 $(LOG_DIR)/7_view_$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Functional paths of a stage (RCE_STAGE, e.g. 3_place), by start point
 .PHONY: rce-paths

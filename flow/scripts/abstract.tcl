@@ -1,46 +1,7 @@
-# Tile abstract: timing view of one corner and the LEF
+# Tile abstract: the LEF. The timing views are written by timing_model.tcl, one session a corner.
 source [file join [file dirname [info script]] grid.tcl]
-source [file join [file dirname [info script]] view_timing.tcl]
-
-# The view reads the functional SDC itself rather than the stage's written copy, which carries the clock
-# port's driving cell into every arc.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set stage $::env(RCE_VIEW_STAGE)
-read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} else {
-  source $::env(RCE_SCRIPTS)/pre_cts.tcl
-  estimate_parasitics -placement
-}
-set ::writing_views 1
-set ::clock_tree_built [expr {[string compare $stage 4_cts] >= 0}]
-read_sdc $::env(RCE_FUNC_SDC)
-
-# The model must not carry the port's source latency.
-set_clock_latency -source 0 [all_clocks]
-
-# Before the clock tree (the early views of CI), the clock is ideal: the unbuffered clock net would
-# otherwise put some 400 ps of wire delay into the model as clock insertion.
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-} else {
-  unset_propagated_clock [all_clocks]
-  set_clock_latency 0 [all_clocks]
-}
-set corner $::env(RCE_ABSTRACT_CORNER)
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-
-# Input slew limit, and setup and hold over the input transition
-set limit [view_slew_limit $corner]
-set text [view_with_slew_tables $view $::env(DESIGN_NAME)_$corner $limit $corner]
-set text [view_with_slew_limit $text $view $limit $corner]
-
-set stream [open $view w]
-puts -nonewline $stream $text
-close $stream
+read_db $::env(RESULTS_DIR)/$::env(RCE_VIEW_STAGE).odb
 
 # LEF
 # Every occupied layer is bloated to a full obstruction, so that the top's grid and routes stay off the
@@ -102,4 +63,4 @@ foreach line $cut {
 if {$faults > 0} {
   utl::error FLW 970 "$faults M6 shapes of $lef lie in the reserved band below $band_top um."
 }
-puts "Abstract $corner: $lef, M6 band below $band_top um open"
+puts "Abstract: $lef, M6 band below $band_top um open"

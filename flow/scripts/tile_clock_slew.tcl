@@ -1,4 +1,5 @@
-# Mean transition at the tile copies' clock pins, for the tile's model inside the engine's
+# Mean transition at the tile copies' clock pins, for the tile's model inside the engine's, and their
+# distance from the transition of the tile's views
 # A model's checks and clock-to-output arcs hold for the clock transition at which the model was written,
 # and none of their tables runs over it. The tile's model for the engine is therefore written at the
 # transition that the engine's tree delivers to the copies.
@@ -43,3 +44,19 @@ puts $stream [format %.2f $mean]
 close $stream
 puts [format "Tile clock pins $corner: transition %.1f ps on average, %.1f to %.1f ps" $mean \
   [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
+
+# The tile's views, which the engine's flow and sign-off read, were written at one transition of the clock
+# pin (view_clock.mk). Every copy's pin must lie near it.
+set view $::env(RCE_VIEW_CLOCK_SLEW_$corner)
+set tolerance $::env(RCE_VIEW_CLOCK_SLEW_TOLERANCE)
+set off 0.0
+foreach slew $slews {
+  if {abs($slew - $view) > abs($off)} {
+    set off [expr {$slew - $view}]
+  }
+}
+if {abs($off) > $tolerance} {
+  utl::error FLW 1284 [format "A tile clock pin's transition at %s is %+.1f ps off the %s ps of the tile's views,\
+    beyond the %s ps allowed." $corner $off $view $tolerance]
+}
+puts [format "Tile clock pins $corner: %+.1f ps off the tile's views (%s ps) at most" $off $view]

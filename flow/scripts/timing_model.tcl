@@ -52,11 +52,21 @@ if {[string compare $stage 4_cts] >= 0} {
   set_clock_latency 0 [all_clocks]
 }
 
-# The tile's model for the engine takes the transition that the engine's tree delivers to its clock pin.
+# The tile's model for the engine takes the transition that the engine's tree delivers to its clock pin,
+# as measured on the routed engine. The tile's views, which the engine's flow and sign-off read before the
+# engine exists, take the transition that the engine's tree is built to deliver (RCE_VIEW_CLOCK_SLEW_corner).
+set clock_slew ""
 if {[info exists ::env(RCE_MODEL_CLOCK_SLEW_DIR)]} {
   set stream [open $::env(RCE_MODEL_CLOCK_SLEW_DIR)/clock_slew_$corner.txt]
   set clock_slew [string trim [read $stream]]
   close $stream
+} elseif {[info exists ::env(RCE_VIEW_CLOCK_SLEW_$corner)]} {
+  set clock_slew $::env(RCE_VIEW_CLOCK_SLEW_$corner)
+}
+if {$clock_slew ne ""} {
+  if {![string is double -strict $clock_slew] || $clock_slew < 0} {
+    utl::error FLW 1283 "Clock transition '$clock_slew' of the $corner model is no time."
+  }
   set_input_transition $clock_slew [get_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]]
   puts "Model $corner: clock transition $clock_slew ps at the clock pins"
 }
@@ -208,65 +218,150 @@ if {[llength $untimed]} {
   puts "Model $corner: [llength $untimed] checks untimed by the SDC and left nominal: [join $untimed {, }]"
 }
 
-# Early clock-to-output arcs
-# Each clocked output arc is the latest arrival from the clock pin. The chip's hold check at the output
-# needs the earliest, which can be a much shorter path (the AHB read data, some 500 ps, comes from the
-# read mux's far and near registers). Each arc therefore gets an early twin, shifted by the nominal
-# difference between the earliest and latest arrival at the output's SDC load, with min_delay_flag,
-# which marks an arc for hold. OpenSTA does not read the flag, but takes the earlier of two parallel arcs
-# for hold and the later for setup, which comes to the same. It keeps only one of two timing groups with
-# the same pins and type, though, so the early arc also carries a constant sdf_cond, which sets it apart
-# and means nothing to the timing.
+# Clock-to-output arcs from the level's own timing
+# write_timing_model gives each clocked output arc as the arrival at the output's driving cell plus that
+# cell's delay at the table's load, and the wire inside the level as the output pin's capacitance. It leaves
+# out the wire's resistance and its share of the delay: on full5's tile at SS, the arc to wtr_data[156] at
+# 1.44 fF read 347.9 ps against 360.1 ps in the tile's own timing, and the engine, which adds the pin's
+# capacitance to its own net, read the tile's outputs 9.5 ps better than flat timing (o01). Each table of a
+# clocked output arc is therefore measured here: the latest and earliest arrival from the clock edge at the
+# pin, and the transition, at the output for every load of the table, nominal as the writer's arcs are. The
+# output pins' capacitance becomes 0, since the measured arcs already hold the wire inside the level.
+# The earliest arrival goes into an early twin of each arc, with min_delay_flag, which marks an arc for hold:
+# the chip's hold check at the output needs the earliest path, which can be much shorter than the latest
+# (the AHB read data, some 500 ps, comes from the read mux's far and near registers). OpenSTA does not read
+# the flag, but takes the earlier of two parallel arcs for hold and the later for setup, which comes to the
+# same. It keeps only one of two timing groups with the same pins and type, though, so the early arc also
+# carries a constant sdf_cond, which sets it apart and means nothing to the timing.
+# OpenSTA does not time a new load again on a port whose net has parasitics (on the tile, set_load left the
+# arrivals as they were until the SPEF was read again), so the parasitics are read again at each load.
+proc read_level_parasitics {} {
+  if {[file exists $::spef]} {
+    read_spef $::spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
 set outputs {}
 foreach port [all_outputs] {
   dict set outputs [get_full_name $port] $port
 }
+set table_pattern {(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}}
 set arcs [regexp -all -inline -indices {\n[ \t]*timing\(\)\s*\{(?:[^\{\}]|\{[^\{\}]*\})*\}} $text]
-set doubled 0
-foreach group [lreverse $arcs] {
+set clocked {}
+set loads {}
+foreach group $arcs {
   lassign $group start end
   set body [string range $text $start $end]
-  if {![regexp {timing_type\s*:\s*(rising_edge|falling_edge)\s*;} $body]} {
+  if {![regexp {timing_type\s*:\s*(\w+)\s*;} $body -> type] || $type ni {rising_edge falling_edge}} {
     continue
   }
   regexp -start [string last "pin(" $text $start] {pin\(\s*"?([^")]+)"?\s*\)} $text -> name
-  if {![dict exists $outputs $name] || ![regexp {related_pin\s*:\s*"?(\w+)"?\s*;} $body -> clock]} {
-    utl::error FLW 963 "$model: clocked arc to $name, which is no output, or with no related pin."
+  if {$type ne "rising_edge" || ![dict exists $outputs $name] || \
+      ![regexp {related_pin\s*:\s*"?(\w+)"?\s*;} $body -> clock]} {
+    utl::error FLW 963 "$model: $type arc to $name, which is no output clocked on a rising edge, or with no related pin."
   }
-  foreach transition {rise fall} {
-    set table [format {cell_%s\(\w+\)\s*\{[^\}]*values\("([^"]*)"\)} $transition]
-    if {![regexp -indices $table $body -> values]} {
-      continue
+  set tables [regexp -all -inline $table_pattern $body]
+  if {[llength $tables] != 20} {
+    utl::error FLW 1282 "$model: the clocked arc to $name has [expr {[llength $tables] / 5}] tables over the load, wanted 4."
+  }
+  set index ""
+  foreach {- kind template table_index values} $tables {
+    set table_index [lmap value [split $table_index ,] {string trim $value}]
+    if {$index eq ""} {
+      set index $table_index
+    } elseif {$table_index ne $index} {
+      utl::error FLW 1281 "$model: the $kind table of $name has loads $table_index, its first table $index."
     }
-    set arrival {}
-    foreach side {max min} {
-      set paths [find_timing_paths -from [get_clocks $clock] -${transition}_to [dict get $outputs $name] \
-        -path_delay $side -group_path_count 1]
-      if {![llength $paths]} {
-        utl::error FLW 956 "$model: no $side path from $clock to $name ($transition)."
+  }
+  lappend loads {*}$index
+  lappend clocked [list $start $end $name $clock]
+}
+set loads [lsort -real -unique $loads]
+if {![llength $clocked]} {
+  utl::error FLW 1280 "$model: no clocked output arc."
+}
+set measured {}
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_level_parasitics
+  foreach record $clocked {
+    lassign $record - - name clock
+    set port [dict get $outputs $name]
+    foreach transition {rise fall} {
+      foreach side {max min} {
+        set paths [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $side \
+          -group_path_count 1]
+        if {![llength $paths]} {
+          utl::error FLW 956 "$model: no $side path from $clock to $name ($transition) at $load fF."
+        }
+        dict set measured $name,$transition,$side,arrival,$load \
+          [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        dict set measured $name,$transition,$side,slew,$load [get_property $port slew_${side}_$transition]
       }
-      dict set arrival $side [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
     }
-    set shift [expr {[dict get $arrival min] - [dict get $arrival max]}]
-    if {$shift > 0.001} {
-      utl::error FLW 957 "$model: earliest arrival at $name ($transition) after the latest."
-    }
-    set early {}
-    foreach value [split [string range $body {*}$values] ,] {
-      lappend early [format %.5f [expr {[string trim $value] + $shift}]]
-    }
-    set body [string replace $body {*}$values [join $early ,]]
   }
-  regexp {\n([ \t]*)timing_type} $body -> indent
-  set body [regsub {(timing_type\s*:\s*\w+\s*;)} $body \
-    "\\1\n${indent}min_delay_flag : true;\n${indent}sdf_cond : \"1'b1\";"]
-  set text [string replace $text $end $end "\}$body"]
-  incr doubled
+}
+set worst_name ""
+set worst 0.0
+foreach record [lreverse $clocked] {
+  lassign $record start end name clock
+  set late [string range $text $start $end]
+  foreach side {max min} {
+    set body $late
+    set places [regexp -all -inline -indices $table_pattern $body]
+    for {set i [expr {[llength $places] - 5}]} {$i >= 0} {incr i -5} {
+      set kind [string range $body {*}[lindex $places [expr {$i + 1}]]]
+      set index [lmap value [split [string range $body {*}[lindex $places [expr {$i + 3}]]] ,] {string trim $value}]
+      set values [lindex $places [expr {$i + 4}]]
+      set transition [lindex [split [string map {cell_ ""} $kind] _] 0]
+      set quantity [expr {[string match cell_* $kind] ? "arrival" : "slew"}]
+      set new [lmap load $index {dict get $measured $name,$transition,$side,$quantity,$load}]
+      if {$side eq "max" && $quantity eq "arrival"} {
+        foreach value [split [string range $body {*}$values] ,] value_new $new {
+          set off [expr {$value_new - [string trim $value]}]
+          if {abs($off) > abs($worst)} {
+            set worst $off
+            set worst_name $name
+          }
+        }
+      }
+      set body [string replace $body {*}$values [join [lmap value $new {format %.5f $value}] ,]]
+    }
+    if {$side eq "max"} {
+      set late_body $body
+    } else {
+      regexp {\n([ \t]*)timing_type} $body -> indent
+      set early_body [regsub {(timing_type\s*:\s*\w+\s*;)} $body \
+        "\\1\n${indent}min_delay_flag : true;\n${indent}sdf_cond : \"1'b1\";"]
+    }
+  }
+  set text [string replace $text $start $end "$late_body$early_body"]
+}
+# The output pins' capacitance
+set zeroed 0
+foreach name [dict keys $outputs] {
+  set at [string first "pin(\"$name\")" $text]
+  if {$at < 0} {
+    set at [string first "pin($name)" $text]
+  }
+  if {$at < 0} {
+    continue
+  }
+  set next [string first "\{" $text [expr {[string first "\{" $text $at] + 1}]]
+  set header [string range $text $at $next]
+  if {[regexp -indices {capacitance\s*:\s*[0-9.eE+-]+\s*;} $header place]} {
+    set text [string replace $text [expr {$at + [lindex $place 0]}] [expr {$at + [lindex $place 1]}] \
+      "capacitance : 0;"]
+    incr zeroed
+  }
 }
 foreach derate $derates {
   eval $derate
 }
-puts "Model $corner: early arcs beside $doubled clocked output arcs"
+puts [format "Model %s: %d clocked output arcs and their early twins measured at %d loads, the writer's late\
+  arcs %+.1f ps off at most (%s); capacitance 0 on %d output pins" $corner [llength $clocked] [llength $loads] \
+  $worst $worst_name $zeroed]
 
 set text [view_with_slew_limit $text $model $limit $corner]
 set stream [open $model.part w]

@@ -37,10 +37,12 @@ proc view_slew_limit {corner} {
 # input buffer took 50 ps at the 152 ps that the top delivered, against about 22 ps in the view, so the top
 # alone read +3.2 ps where the flat timing read -10.9. The view is therefore written at several input
 # transitions, from a sharp edge up to the slew limit, and each input's checks become tables over the
-# constrained pin's transition, which the top's timing interpolates at the slew it delivers. The text of
-# the view is returned.
+# constrained pin's transition, which the top's timing interpolates at the slew it delivers. The check
+# bends with the transition, so a straight line between points lies on the optimistic side: on full5's tile
+# at SS, a line from 10 to 80 ps read dsp_data[51]'s setup 1.8 ps short at 40 ps. The points therefore
+# double from 10 ps up to the limit's sixteenth and on to the limit. The text of the view is returned.
 proc view_slews {limit} {
-  return [list 10 [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit]
+  return [list 10 [expr {$limit / 16.0}] [expr {$limit / 8.0}] [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit]
 }
 
 proc view_with_slew_tables {view library limit label} {
