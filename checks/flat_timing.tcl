@@ -215,6 +215,90 @@ dict for {owner values} $latencies {
   dict set result latency $owner [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
+# Raw resets
+# The SDC bounds core_rst_n and fab_rst_n with set_max_delay -ignore_clock_latency and cuts their hold,
+# because each reaches only the asynchronous clear of its two-stage reset synchronizer, which re-times the
+# release. The functional session of the engine alone proves the reach: every timing endpoint in the fan-out
+# of each raw reset must be the clear or set pin of an asynchronous flop inside its synchronizer.
+if {$scope eq "top" && $mode eq "func"} {
+  set reach {}
+  foreach {name owner} [expr {[info exists ::env(RCE_RAW_RESETS)] ? $::env(RCE_RAW_RESETS) : \
+      {core_rst_n u_core_reset_sync fab_rst_n u_fab_reset_sync}}] {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      dict lappend reach $name "no port"
+      continue
+    }
+    # The loads of the port's net, through buffers and inverters
+    set endpoints {}
+    set nets [get_nets -quiet $name]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            set next [get_nets -quiet -of_objects $out]
+            if {$next ne "" && [get_full_name $next] ni $seen} {
+              lappend seen [get_full_name $next]
+              lappend nets $next
+            }
+          }
+        } else {
+          lappend endpoints $pin
+        }
+      }
+    }
+    if {![llength $endpoints]} {
+      dict lappend reach $name "no endpoint"
+    }
+    foreach pin $endpoints {
+      set pin_name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      set ok [expr {([string first $owner. $pin_name] == 0 || [string first $owner/ $pin_name] == 0) \
+        && [get_property $pin lib_pin_name] in {RESETN SETN} \
+        && [regexp {^(DFFASR|ASYNC_DFF)} [get_property $cell ref_name]]}]
+      dict lappend reach $name [list $pin_name [expr {$ok ? "clear" : "other"}]]
+    }
+  }
+  dict set result raw_resets $reach
+  step raw_resets
+}
+
+# Scan enable at the shift clock
+# Sign-off holds scan_en constant in both modes, and the flow cuts its setup, so no mode times the paths
+# from it. In test it changes at the tester's clock, between the shift and the capture cycles. The shift
+# session therefore frees it, after every other figure of the session, and times every path from it at
+# the shift clock, setup and hold. The engine's test_mode stays held: it selects test for a whole test
+# session, set before the first shift and held through shift and capture, and does not change at the
+# tester's clock. In test the engine's two clocks both come from the tester's shift clock, so the session
+# also takes away the bounds between them, which are made for the functional crossings, and times the
+# enable's paths into either domain at the shift period.
+if {$mode eq "shift"} {
+  set test_pins [get_ports -quiet scan_en]
+  dict set result test_pins [lmap pin $test_pins {get_full_name $pin}]
+  foreach pin $test_pins {
+    unset_case_analysis $pin
+  }
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        unset_path_exceptions -from $from -to $to
+      }
+    }
+  }
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -from $test_pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    dict set result test_pins_$check [expr {[finite $slack] ? [format %.1f $slack] : "untimed"}]
+    dict set result test_pins_${check}_endpoint \
+      [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : ""}]
+  }
+  step test_pins
+}
+
 dict set result seconds [expr {[clock seconds] - $started}]
 write_result $::env(RCE_RESULT) $result
 puts [format "%s %s %s: setup %s ps (%s), hold %s ps (%s), %d s" $scope $mode $corner \

@@ -142,6 +142,47 @@ foreach mode {func shift} {
   }
 }
 
+# Reach of the raw resets, from the engine alone in the functional mode at SS
+puts ""
+puts "Endpoints in the fan-out of each raw reset (engine alone, func, SS)"
+set top_func [session top func slow]
+if {![dict exists $top_func raw_resets]} {
+  lappend failures "top func slow: the raw resets' reach was not traced"
+} else {
+  dict for {name endpoints} [dict get $top_func raw_resets] {
+    set clears [llength [lsearch -all -index 1 $endpoints clear]]
+    puts [format "%-12s %d endpoints, %d of them a synchronizer flop's clear or set pin" $name [llength $endpoints] $clears]
+    if {$clears == 0 || $clears != [llength $endpoints]} {
+      lappend failures "raw reset $name reaches [join [lmap endpoint $endpoints {lindex $endpoint 0}] {, }]"
+    }
+  }
+}
+
+# Scan enable at the shift clock, freed after the shift sessions' other figures
+puts ""
+puts "Paths from scan_en at the shift clock, scan_en free (ps)"
+foreach scope {flat tile top} {
+  foreach corner {slow fast} {
+    set result [session $scope shift $corner]
+    if {![dict exists $result seconds]} {
+      continue
+    }
+    if {![dict exists $result test_pins_setup] || ![dict exists $result test_pins_hold]} {
+      lappend failures "$scope shift $corner: scan_en was not timed"
+      continue
+    }
+    puts [format "%-6s %-6s %-22s setup %8s (%s), hold %8s (%s)" $scope $corner [join [field $result test_pins] ,] \
+      [dict get $result test_pins_setup] [field $result test_pins_setup_endpoint] \
+      [dict get $result test_pins_hold] [field $result test_pins_hold_endpoint]]
+    foreach check {setup hold} {
+      set slack [dict get $result test_pins_$check]
+      if {![string is double -strict $slack] || $slack < 0} {
+        lappend failures "$scope shift $corner: $check from scan_en $slack"
+      }
+    }
+  }
+}
+
 # Clock balance in the flat run
 puts ""
 puts "Mean clock latency of the registers in the flat run (ps)"
@@ -166,4 +207,4 @@ if {[llength $failures]} {
   puts "FAIL flat-timing: [llength $failures] findings"
   exit 1
 }
-puts "PASS flat-timing: setup and hold met flat in both modes at both corners"
+puts "PASS flat-timing: setup and hold met flat in both modes at both corners, and from scan_en at the shift clock"

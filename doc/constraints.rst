@@ -372,9 +372,10 @@ across the boundary, or take the spare register stage that the plan allows on
 the push and the port chain.
 
 The ``scan_en`` row is the budget that the tile's enable tree is planned to.
-No mode checks its ``-max``, because sign-off holds ``scan_en`` constant in
-both modes and the flow cuts its setup paths (Test pins, below), so only its
-``-min`` of 0 is timed, in the flow.
+Sign-off checks neither its ``-max`` nor its ``-min``, because it holds
+``scan_en`` constant in both modes, and the flow cuts its setup paths and
+times only its ``-min`` of 0. The project's flat-timing check times both at
+the shift clock (Test pins, below).
 
 Every tile input is driven by a BUFx4, the top's last spine repeater, and
 every output carries 10 fF, one spine segment to the top's first repeater or
@@ -409,9 +410,28 @@ analysis only when ``SIGNOFF_MODE`` is set, which sign-off does in every
 session, and the setup cut only when it is not set, which is the flow. At the
 tile only ``scan_en`` exists.
 
-Note that the setup of paths from ``scan_en`` and ``test_mode`` is therefore
-timed in no mode, since ``shift`` holds both pins at 1 and no path starts at
-them there either.
+Sign-off therefore times no path that starts at these pins, since ``shift``
+holds both at 1 and no path starts at them there either. ``scan_en`` changes
+at the tester's clock, between the shift and the capture cycles, so the
+project's flat-timing check (``checks/flat_timing.tcl``) times it: each
+``shift`` session, in the tile alone, the engine alone and flat, at SS and FF,
+frees ``scan_en`` after its other figures, takes away the bounds between
+``core_clk`` and ``fab_clk`` (in test both come from the tester's one shift
+clock) and times every path from ``scan_en`` at the 10 ns shift period, setup
+and hold. The check fails on a negative slack or when no path is found. On
+full5's layout the engine alone read setup +7,262.7 ps at SS and hold +17.8 ps at
+FF (to ``u_ahb_regs/u_config_handshake.dst_data[57]``), and the tile +7,342.6
+and +18.1 ps. With the bounds between the clocks left in, the paths from
+``scan_en`` into the fabric domain read -234.1 ps at SS against the 888 ps
+crossing bound, which is made for the functional crossings and not for a
+pin that the tester drives with both clocks.
+
+``test_mode`` is timed in no mode. It selects test for a whole test session:
+it is set before the first shift and held through shift and capture, and it
+does not change at the tester's clock. Freed like ``scan_en``, its paths
+through the reset synchronizers' bypass into the fabric domain's
+synchronous resets read -330.4 ps at SS against the crossing bound on
+full5's layout. Its setup is a limit of this treatment, listed as open.
 
 With ``scan_en`` held at 1, OpenSTA passes no rising edge through the kit's
 clock gate, so a plain ``check_setup`` in ``shift`` lists the registers behind
@@ -440,13 +460,18 @@ has all of these, each with its reason in the file:
      - ``func``, flow only
      - The pins are static in functional use, and sign-off holds them
        constant in both modes. Hold stays timed, so that the flow's repair
-       still sees the scan paths.
+       still sees the scan paths. ``scan_en``'s setup and hold are timed at
+       the shift clock by the flat-timing check (Test pins, above).
    * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold``
        from ``core_rst_n`` and ``fab_rst_n``
      - both
      - The raw resets are asserted asynchronously and reach only the clear
        pins of their reset synchronizers, which re-time the release. They
-       have no input delay.
+       have no input delay. The flat-timing check proves the reach on each
+       build: in the engine alone (``func``, SS) every load of each raw
+       reset, through buffers and inverters, must be the clear or set pin of
+       an asynchronous flop inside its synchronizer (two for each reset on
+       full5). It was seen failing when given ``core_req0_valid``.
    * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold``
        from ``fab_clk`` to ``core_clk`` and back
      - both
