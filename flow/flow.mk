@@ -182,6 +182,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb \
       $(FLOW_SCRIPTS)/gate_clones.tcl)
 	$(call orfs,engine) do-4_1_cts do-4_cts
 	@cmp -s $(ENGINE_RESULTS)/lockups.toml $(RCE_ROOT)/signoff/rce_engine.lockups.toml || { \
+	  rm -f $@; \
 	  echo "The engine's scan lockup latches changed: copy $(ENGINE_RESULTS)/lockups.toml to signoff/rce_engine.lockups.toml"; exit 1; }
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb \
