@@ -237,8 +237,11 @@ Second review
      - ``+test=latency`` (latency and 8 waiters on 8 consecutive cycles),
        sign-off setup timing of the top at SS (full5, commit caf300c: +5.6
        ps). Flat timing of full5 reads -5.3 ps at SS on the dispatch from the
-       response ingress into tile 7, which the tile's views read about 10 ps
-       too well (open, runs/full5-clean-build.rst)
+       response ingress into tile 7, which the tile's views read about 15 ps
+       too well (runs/full5-clean-build.rst). With the tile's views measured
+       from its own timing (run v03, 6fd6caf), the engine rebuilt in full6
+       passes flat timing: setup +4.7 ps at SS, the dispatch into the tiles
+       +14.8 ps (runs/full6-clean-build.rst)
    * - S5
      - The reserved M6 tracks were kept free only over the tiles. A
        chip-level router bus crossing the engine met the top's own M6 wires

@@ -99,5 +99,6 @@ The same script wrote the engine's model at SS from full5's engine (461
 clocked output arcs measured at 7 loads) and the tile's view from the placed
 tile (``3_place``, as CI takes it), without error.
 
-Adopted. The engine is to be rebuilt on these views in the next clean
-sign-off build.
+Adopted (6fd6caf). The engine rebuilt on these views in full6 and full7
+(runs/full6-clean-build.rst) passes flat timing: setup +4.7 ps at SS, paths
+into the tiles +14.8 ps and out of them +7.8 ps, hold +3.7 ps at FF.

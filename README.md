@@ -17,22 +17,26 @@ ports at the west end of the spine and the AHB-Lite registers in the west
 strip below it, and the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: release 1.0, not fully closed.** One `make signoff` on a clean
-clone of commit caf300c (run full5, `runs/full5-clean-build.rst`) rebuilt
-both levels to GDS in 2 h 43 min and ended `14 passed, 1 failed` after 4 h 38 min.
-Both levels pass sign-off from that build, with the plain run and with
-`--release`: `SIGNOFF PASS rce_tile: 28 passed` and `SIGNOFF PASS
-rce_engine: 30 passed`. Every own check passes except flat timing, which
-reads setup -5.3 ps at SS at three endpoints, from the response ingress into
-tile 7's drain (total -15.0 ps). Sign-off times the tile copies by the
-tile's Liberty views, whose input checks leave out the tile's on-chip
-variation, so it reads those paths about 10 ps better than flat timing does.
-The engine is therefore signed off by the sign-off command but misses the
-project's own flat setup check by 5.3 ps. A trial with the tile's corrected
-timing models as the views (run o01, `runs/o01-tile-model-views.rst`)
-closed the paths into the tiles, but those models read the tiles' outputs
-9.5 ps better than flat timing, and flat setup stayed at -4.5 ps, now on a
-tile output. It was not adopted.
+**Status: release 1.0, not fully closed; a second release build is under
+way.** One `make signoff` on a clean clone of commit caf300c (run full5,
+`runs/full5-clean-build.rst`) rebuilt both levels to GDS in 2 h 43 min and
+ended `14 passed, 1 failed` after 4 h 38 min. Both levels pass sign-off from
+that build, with the plain run and with `--release`: `SIGNOFF PASS rce_tile:
+28 passed` and `SIGNOFF PASS rce_engine: 30 passed`. Its one miss was flat
+timing, -5.3 ps at SS into tile 7, because the tile's Liberty views read the
+paths into and out of the tiles up to 18 ps wrong against flat timing.
+
+Since then the tile's views take their clock-to-output arcs from the tile's
+own timing, and their input checks carry the tile's on-chip variation (run
+v03, `runs/v03-measured-tile-views.rst`): on full5's layout the engine alone
+now reads within -5.9 to +2.9 ps of flat timing at every tile pin below 60 ps
+of slack. The engine rebuilt on these views (runs full6 and full7, the same
+engine byte for byte, `runs/full6-clean-build.rst`) passes flat timing
+(setup +4.7 ps at SS, hold +3.7 ps at FF), but nine of its port registers
+now lie up to 40.6 ps after their mean clock arrival at FF, against the 30 ps
+that the port budgets assume, so the own clock report fails there. full7,
+`make signoff` on a clean clone of 8e9c5a3, was still running when this page
+was written; the table below is full5's.
 
 ## Targets and the release build
 
@@ -89,20 +93,21 @@ Closed in release 1.0:
 
 Open:
 
-- flat setup at SS, -5.3 ps at three endpoints from the response ingress into
-  tile 7's drain. Sign-off passes because it times the copies by the tile's
-  views, whose input checks leave out the tile's on-chip variation. Trial o01
-  with the tile's corrected models closed the inputs but read the outputs
-  too well (-4.5 ps flat); the tile's output arcs must first be matched to
-  flat timing;
-- the setup of paths from `scan_en` and `test_mode` is timed in no mode: the
-  flow cuts it, and sign-off holds both pins constant in both modes
-  (`doc/constraints.rst`, Test pins);
-- the reset bounds' hold cuts and the flow's setup cut on the test pins rest
-  on their written reasons in `doc/constraints.rst`; no proof or bench
-  assertion stands behind them yet;
+- the engine rebuilt on the new views puts nine `core_clk` port registers
+  (control registers of core ports 2 and 3) up to 40.6 ps after the mean
+  clock arrival at FF, below a delay buffer of the tree's balance
+  (`clk_delay_81`, 61.5 ps at FF against the 25 ps planned); sign-off's
+  port-skew limit of 44.4 ps holds, the project's 30 ps does not
+  (`runs/full6-clean-build.rst`);
+- `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
+  sign-off holds the pin constant in both modes. It is set before a test
+  session and held through it (`doc/constraints.rst`, Test pins). Since
+  14bd018 the flat-timing check times `scan_en` at the 10 ns shift clock
+  (engine +7,262.7 ps setup, +17.8 ps hold on full5) and proves that each raw
+  reset reaches only its synchronizer's clear pins, the reason for the reset
+  bounds' hold cut;
 - the engine's timing model with the SDC's drivers differs from flat timing
-  by up to 21.9 ps at the long scan inputs (not judged; the chip must buffer
+  by up to 20.9 ps at the long scan inputs (not judged; the chip must buffer
   them near the pins);
 - the stock tree builder drops two clock gate clones' clock pins on every
   engine run; the flow reconnects them and stops if one stays open;
