@@ -418,10 +418,11 @@ project's flat-timing check (``checks/flat_timing.tcl``) times it: each
 frees ``scan_en`` after its other figures, takes away the bounds between
 ``core_clk`` and ``fab_clk`` (in test both come from the tester's one shift
 clock) and times every path from ``scan_en`` at the 10 ns shift period, setup
-and hold. The check fails on a negative slack or when no path is found. On
-full5's layout the engine alone read setup +7,262.7 ps at SS and hold +17.8 ps at
-FF (to ``u_ahb_regs/u_config_handshake.dst_data[57]``), and the tile +7,342.6
-and +18.1 ps. With the bounds between the clocks left in, the paths from
+and hold. The check fails on a negative slack or when no path is found. In
+the release build full7 (commit 8e9c5a3) flat timing read setup +5,587.8 ps
+at SS (to a clock gate's enable in tile 7) and hold +31.9 ps at FF (to
+``u_ahb_regs/u_config_handshake.dst_data[57]``), and the tile alone +7,342.6
+and +18.1 ps. On full5's layout, with the bounds between the clocks left in, the paths from
 ``scan_en`` into the fabric domain read -234.1 ps at SS against the 888 ps
 crossing bound, which is made for the functional crossings and not for a
 pin that the tester drives with both clocks.
@@ -470,8 +471,8 @@ has all of these, each with its reason in the file:
        have no input delay. The flat-timing check proves the reach on each
        build: in the engine alone (``func``, SS) every load of each raw
        reset, through buffers and inverters, must be the clear or set pin of
-       an asynchronous flop inside its synchronizer (two for each reset on
-       full5). It was seen failing when given ``core_req0_valid``.
+       an asynchronous flop inside its synchronizer (two for each reset in
+       full7). It was seen failing when given ``core_req0_valid``.
    * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold``
        from ``fab_clk`` to ``core_clk`` and back
      - both

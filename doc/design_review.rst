@@ -55,7 +55,7 @@ First review
        middle of the spine (e07, 882 of 1,483 overflows there), so each
        column's stage is now a kept wire.
      - global route of the top, congestion of the spine on M4 and M6 (the
-       release build full5, commit caf300c: no overflow, detailed route to 0
+       release build full7, commit 8e9c5a3: no overflow, detailed route to 0
        markers, sign-off's routing, DRC and LVS checks pass)
    * - 4
      - The response ingress was first in, first out, so one busy tile held up
@@ -135,7 +135,7 @@ First review
        spare stage.
      - ``+test=latency`` (``response_latency_cycles``, fails above 8), repeated
        in gate simulation of the final netlist (sign-off's bench and gatesim
-       checks and ``make gatesim`` on full5's final netlists, commit caf300c:
+       checks and ``make gatesim`` on full7's final netlists, commit 8e9c5a3:
        24 of 24 gatesim items, 7 cycles)
    * - 11
      - One virus run loads only four tile placements, and the bump grid does
@@ -147,7 +147,7 @@ First review
        all eight against 3% at 1.25 times the power.
      - IR report over both virus runs (``+test=workload`` and
        ``+test=workload_high``), all eight placements, both rails (``make
-       ir-report`` on full5, commit caf300c: 36 of 36, worst sum 1.35%;
+       ir-report`` on full7, commit 8e9c5a3: 36 of 36, worst sum 1.35%;
        doc/ir_report.rst)
    * - 12
      - A balanced clock tree of 370 to 450 ps insertion delay seemed to leave
@@ -158,9 +158,11 @@ First review
        port registers, about 480 um apart, must lie within the port-skew limit
        of that mean (5% of the period or 30 ps on ASAP7), which the plan now
        states.
-     - sign-off timing, port skew at both corners (full5, commit caf300c:
-       engine 26.8 ps, tile 20.3 ps), and the own clock report's 30 ps check
-       (``make clock-report`` on full5: 26.8 ps at FF)
+     - sign-off timing, port skew at both corners (full7, commit 8e9c5a3:
+       engine 40.6 ps, tile 20.3 ps), and the own clock report's 30 ps check
+       (``make clock-report`` on full7: fails, nine engine port registers up
+       to +40.6 ps at FF; open, runs/full7-clean-build.rst; full5 read
+       26.8 ps)
    * - 13
      - The append's link write landed a cycle after the bank cycle, but the
        walk reads the head waiter and its link in the cycle after the close. A
@@ -236,12 +238,12 @@ Second review
        dispatch, which makes 8.
      - ``+test=latency`` (latency and 8 waiters on 8 consecutive cycles),
        sign-off setup timing of the top at SS (full5, commit caf300c: +5.6
-       ps). Flat timing of full5 reads -5.3 ps at SS on the dispatch from the
+       ps; full7, commit 8e9c5a3: +3.3 ps). Flat timing of full5 reads -5.3 ps at SS on the dispatch from the
        response ingress into tile 7, which the tile's views read about 15 ps
        too well (runs/full5-clean-build.rst). With the tile's views measured
-       from its own timing (run v03, 6fd6caf), the engine rebuilt in full6
+       from its own timing (run v03, 6fd6caf), the engine rebuilt in full7
        passes flat timing: setup +4.7 ps at SS, the dispatch into the tiles
-       +14.8 ps (runs/full6-clean-build.rst)
+       +14.8 ps (runs/full7-clean-build.rst)
    * - S5
      - The reserved M6 tracks were kept free only over the tiles. A
        chip-level router bus crossing the engine met the top's own M6 wires
@@ -254,7 +256,7 @@ Second review
        levels, and the abstracts show them open.
      - floorplan check of both levels, and the engine's abstract step
        (``engine_abstract.tcl``, FLW-1250 to 1260, seen failing on bad
-       inputs): on the routed full5 (commit caf300c, ``make views``) both
+       inputs): on the routed full7 (commit 8e9c5a3, ``make views``) both
        bands open from the west edge to the east edge, at y = 2.700 to
        28.492 um and 181.568 to 207.360 um
 

@@ -8,40 +8,37 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run full5](runs/engine_full5_routed.png)
+![The routed engine, run full7](runs/engine_full7_routed.png)
 
-*The routed engine of release 1.0 (run full5, commit caf300c): two rows of
+*The routed engine of run full7 (commit 8e9c5a3): two rows of
 four tile copies (in red, the top's M6 blockages over the reserved bands), the
 spine's wires between them with the response ingress in its middle, the core
 ports at the west end of the spine and the AHB-Lite registers in the west
 strip below it, and the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: release 1.0, not fully closed; a second release build is under
-way.** One `make signoff` on a clean clone of commit caf300c (run full5,
-`runs/full5-clean-build.rst`) rebuilt both levels to GDS in 2 h 43 min and
-ended `14 passed, 1 failed` after 4 h 38 min. Both levels pass sign-off from
-that build, with the plain run and with `--release`: `SIGNOFF PASS rce_tile:
-28 passed` and `SIGNOFF PASS rce_engine: 30 passed`. Its one miss was flat
-timing, -5.3 ps at SS into tile 7, because the tile's Liberty views read the
-paths into and out of the tiles up to 18 ps wrong against flat timing.
+**Status: not fully closed.** One `make signoff` on a clean clone of commit
+8e9c5a3 (run full7, `runs/full7-clean-build.rst`) rebuilt both levels to GDS
+and ended `14 passed, 1 failed` after 3 h 11 min. Both levels pass sign-off from that
+build: `SIGNOFF PASS rce_tile: 28 passed` and `SIGNOFF PASS rce_engine: 30
+passed`. Every own check passes except the clock report: nine of the engine's
+1,233 `core_clk` port registers, control registers of core ports 2 and 3, lie
+up to 40.6 ps after their mean clock arrival at FF, against the 30 ps that the
+port budgets assume (sign-off's own limit, 44.4 ps, holds). The tree's
+latency balance put delay buffers on a long net whose slew makes each take
+about twice the delay that the balance planned.
 
-Since then the tile's views take their clock-to-output arcs from the tile's
-own timing, and their input checks carry the tile's on-chip variation (run
-v03, `runs/v03-measured-tile-views.rst`): on full5's layout the engine alone
-now reads within -5.9 to +2.9 ps of flat timing at every tile pin below 60 ps
-of slack. The engine rebuilt on these views (runs full6 and full7, the same
-engine byte for byte, `runs/full6-clean-build.rst`) passes flat timing
-(setup +4.7 ps at SS, hold +3.7 ps at FF), but nine of its port registers
-now lie up to 40.6 ps after their mean clock arrival at FF, against the 30 ps
-that the port budgets assume, so the own clock report fails there. full7,
-`make signoff` on a clean clone of 8e9c5a3, was still running when this page
-was written; the table below is full5's.
+Flat timing of the engine with its tile copies now passes (setup +4.7 ps at
+SS, hold +3.7 ps at FF). Release 1.0 (run full5, commit caf300c) missed it by
+5.3 ps, because the tile's Liberty views read the paths into and out of the
+tiles up to 18 ps wrong. The views now take their clock-to-output arcs from
+the tile's own timing, and their input checks carry the tile's on-chip
+variation (run v03, `runs/v03-measured-tile-views.rst`).
 
 ## Targets and the release build
 
-Every figure below is from run full5, one `make signoff` on a clean clone of
-commit caf300c with an empty build folder (`runs/full5-clean-build.rst`),
+Every figure below is from run full7, one `make signoff` on a clean clone of
+commit 8e9c5a3 with an empty build folder (`runs/full7-clean-build.rst`),
 unless the row names another run.
 
 | target (specification) | limit | measured | check |
@@ -54,51 +51,57 @@ unless the row names another run.
 | RTL line and branch coverage | at least 90% | engine 99.6% lines, 99.4% branches; tile 100%, 100% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30; engine 29 of 30 (the survivor, `fab_rst_n` stuck at 1 in the AHB-Lite registers, no pin can show); 20 of 20 control at both | sign-off mutants |
 | tile size | about 25,000 instances | 29,954 cells synthesized, 35,009 placed (fill and taps aside) | sign-off, `make utilization` |
-| engine size | about 214,000 instances | 314,196 placed (8 tiles and the top of 34,124, fill and taps aside); 241,082 cells in sign-off's count of all levels | `make utilization`, sign-off |
+| engine size | about 214,000 instances | 314,493 placed (8 tiles and the top of 34,421, fill and taps aside); 241,082 cells in sign-off's count of all levels | `make utilization`, sign-off |
 | die area goals | tile at most 9,000 um2, engine at most 118,000 um2 | tile 8,806.8 um2, engine 112,706.4 um2 (536.544 x 210.060 um) | sign-off goals |
-| setup slack at SS, 888 ps, both modes | at least 0 | tile +7.4 ps; engine +5.6 ps (before the engine's ECO -24.5 ps at 18 endpoints) | sign-off slack |
-| hold slack, every corner, both modes | at least 0 | tile +3.7 ps, engine +3.3 ps (FF) | sign-off slack |
-| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | **setup -5.3 ps at SS at 3 endpoints (open)**; hold +3.3 ps at FF, every copy equal to the tile alone; shift passes | `make flat-timing` |
-| port-register skew | 5% of the period (44.4 ps) | tile 20.3 ps, engine 26.8 ps | sign-off clocks |
-| port registers within 30 ps of their mean (own check) | 30 ps | engine 26.8 ps at FF, 14.7 ps at SS, `fab_clk` 4.5 ps; tile 20.3 ps | `make clock-report` |
-| clock slew at every register clock pin, TT | at most 60 ps | tile 36.3 ps, engine 45.7 ps; tile clock pins 16.5 ps at SS | sign-off clocks, `make clock-report` |
+| setup slack at SS, 888 ps, both modes | at least 0 | tile +7.4 ps; engine +3.3 ps (before the engine's ECO -21.1 ps at 8 endpoints) | sign-off slack |
+| hold slack, every corner, both modes | at least 0 | tile +3.7 ps, engine +4.0 ps (FF) | sign-off slack |
+| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | setup +4.7 ps at SS (into the tiles +14.8 ps, out of them +7.8 ps), hold +3.7 ps at FF, every copy equal to the tile alone; shift passes; `scan_en` at the 10 ns shift clock +5,587.8 ps setup, +31.9 ps hold; each raw reset reaches only its synchronizer's two clear pins | `make flat-timing` |
+| port-register skew | 5% of the period (44.4 ps) | tile 20.3 ps, engine 40.6 ps | sign-off clocks |
+| port registers within 30 ps of their mean (own check) | 30 ps | **engine: 9 of 1,233 `core_clk` port registers beyond it at FF, worst +40.6 ps (`g_port[3].u_port/req_ready`), 2 at SS (+34.7 ps) (open)**; `fab_clk` 6.3 ps; tile 20.3 ps | `make clock-report` |
+| clock slew at every register clock pin, TT | at most 60 ps | tile 36.3 ps, engine 44.2 ps; tile clock pins 16.5 ps at SS | sign-off clocks, `make clock-report` |
 | global route overflow | none | 0 at both levels | flow logs |
 | DRC and LVS, routed | clean | router 0 markers at both levels; the deck passes; no short or open | sign-off drc, routing, lvs |
 | static drop, sign-off's own run on the workload | tile 0.8%, engine 1.6% | 0.72%, 1.01% | sign-off ir |
 | static drop at 1.25 times the virus power, every placement and the top (own check) | 3% per rail | 36 of 36 within budget; worst sum 1.35% (tile 0, VSS: tile 0.83% and the top 0.52% under it); the top's own cells 0.84% | `make ir-report`, `doc/ir_report.rst` |
-| SLVT share of cells | at most 32% | tile 15.8%, top 19.4%, engine 16.2% | `make slvt-share` |
+| SLVT share of cells | at most 32% | tile 15.8%, top 19.1%, engine 16.2% | `make slvt-share` |
 | scan shift through every chain, final netlists (own check) | every scan flop | 17 engine chains and 4 tile chains, every scan flop shifted through | `make scan-shift` |
 | four-state reset check (own check) | no control output unknown after reset | pass | `make xcheck` |
-| engine timing model against flat timing (own check) | within 5 ps | 3,732 port figures at SS and FF, largest -2.1 ps | `make engine-model-check` |
+| engine timing model against flat timing (own check) | within 5 ps | 3,732 port figures at SS and FF, largest +0.9 ps | `make engine-model-check` |
 | engine abstract, reserved M6 bands | open from the west edge to the east edge | open at y = 2.700 to 28.492 um and 181.568 to 207.360 um | `make views` |
-| power on the workload, TT | (reported) | engine 82.6 mW, of which the eight tiles 56.1 mW; tile alone 7.01 mW | sign-off power |
+| power on the workload, TT | (reported) | engine 82.9 mW, of which the eight tiles 56.1 mW; tile alone 7.01 mW | sign-off power |
 
 ## Closed and open
 
-Closed in release 1.0:
+Closed since release 1.0 (full5), in full7:
 
-- both levels signed off (`SIGNOFF PASS`, plain and `--release`) from one
-  `make signoff` of one commit on a clean checkout, in 4 h 38 min;
-- hold across the hierarchy: a buffer beside each tile's clock pin gives all
-  eight pins 16.5 ps of transition, and flat hold in every copy now equals
-  the tile alone (b02: -5.1 ps at FF; `runs/c27-tile-pin-buffers.rst`);
-- the scan lockup latches' allow row follows the layout: the flow writes the
-  list that it inserted, and the tree stage stops if it differs from
-  `signoff/rce_engine.lockups.toml` (0 latches in this tree);
+- flat timing of the engine with its tile copies: the tile's views now take
+  their output arcs from the tile's own timing, with the input checks'
+  on-chip variation (v03); flat setup +4.7 ps at SS, hold +3.7 ps at FF;
+- `scan_en` is timed at the shift clock, and the raw resets' reach is proven,
+  by the flat-timing check;
+- both levels signed off (`SIGNOFF PASS`) from one `make signoff` of one
+  commit on a clean checkout, in 3 h 11 min;
+- the scan lockup latches' allow row follows the layout (one latch in this
+  tree), and the tree stage now deletes its database when the list differs;
 - the hand-off views, the engine's abstract with both reserved M6 bands open,
-  and the engine's timing model within 2.1 ps of flat timing, all on the
-  routed engine;
-- the IR report at 1.25 times the virus power in every placement and the top
-  (`doc/ir_report.rst`), and the integration notes (`doc/integration.rst`).
+  and the engine's timing model within 0.9 ps of flat timing, all on the
+  routed engine.
+
+Closed in release 1.0 and still so: hold across the hierarchy (a buffer
+beside each tile's clock pin, `runs/c27-tile-pin-buffers.rst`), the IR report
+at 1.25 times the virus power in every placement and the top
+(`doc/ir_report.rst`), and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- the engine rebuilt on the new views puts nine `core_clk` port registers
-  (control registers of core ports 2 and 3) up to 40.6 ps after the mean
-  clock arrival at FF, below a delay buffer of the tree's balance
-  (`clk_delay_81`, 61.5 ps at FF against the 25 ps planned); sign-off's
-  port-skew limit of 44.4 ps holds, the project's 30 ps does not
-  (`runs/full6-clean-build.rst`);
+- the own clock report: nine `core_clk` port registers (control registers
+  of core ports 2 and 3) lie up to 40.6 ps after the mean clock arrival at
+  FF. They hang below delay buffers of the tree's balance (`clk_delay_79` to
+  `81`) on a long net whose loads see 72 to 102 ps of slew, so each buffer
+  takes 27 to 29 ps at FF and 46 to 49 ps at SS against the 25 ps a buffer
+  planned. Sign-off's port-skew limit of 44.4 ps holds; the project's 30 ps
+  does not (`runs/full7-clean-build.rst`);
+- `signoff run --release` was not run on full7;
 - `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
   sign-off holds the pin constant in both modes. It is set before a test
   session and held through it (`doc/constraints.rst`, Test pins). Since
@@ -138,10 +141,10 @@ Open:
 The make flow runs eight threads, and fourteen for each level's detailed
 route, which runs alone in `make signoff` (the router wrote the same tile
 database at 8 and 14 threads, run d14); the own checks run four. The runs in
-`runs/runs.csv` name their own thread counts. `make signoff` took 4 h 38 min
-on a clean clone of caf300c (run full5). `.ci/run` took 25 minutes on a clean
-clone of 80950ff with an empty home folder (`9 passed, 0 failed`), beside the
-layout of full5, most of it in sign-off's mutants and the tile's placement.
+`runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min
+on a clean clone of 8e9c5a3 (run full7). `.ci/run` took 21 minutes on a clean
+clone of f8ead8c with an empty home folder (`9 passed, 0 failed`), at the
+lowest priority beside the layout of full6.
 
 ## Tools the project needs
 
