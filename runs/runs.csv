@@ -61,4 +61,4 @@ o01-tile-model-views,3c1ffcc with the tile's abstract step writing the corrected
 v03-measured-tile-views,6fd6caf timing_model.tcl as the tile view writer on full5 routed tile and engine (sta sessions; no layout),both,views judged pin by pin against flat timing,not recorded,not recorded,SS into tiles: full5 views +14.3 to +18.3 optimistic; v03 +1.1 to +1.8; out of tiles full5 -23.6 to +0.9; v03 -5.9 to +2.9,not run,FF: out of tiles full5 +14.0 to +19.2 optimistic; v03 +1.1 to +1.6,not run,not run,not recorded,adopted: writer arcs leave out the output wire and OpenSTA does not retime a port after set_load once its net has parasitics; views take measured clock-to-output arcs at 16.4/10.1/12.1 ps clock transition; record runs/v03-measured-tile-views.rst
 t01-scan-enable-and-reset-reach,14bd018 checks/flat_timing.tcl on full5's routed layouts (make flat-timing REPORT_MODES=shift; top func slow session alone),engine and tile,own check sessions only,not recorded,not recorded,scan_en at the 10 ns shift clock: engine alone setup +7262.7 (SS) and tile +7342.6; with the clock-crossing bounds left in -234.1 into the fabric domain; test_mode freed as well -330.4,not run,scan_en hold engine alone +17.8 (FF) and tile +18.1,not run,not run,not recorded,adopted into the flat-timing check: scan_en timed at the shift clock with the crossing bounds taken away; raw resets each reach only their synchronizer's two clear pins (seen failing on core_req0_valid); test_mode stays untimed (listed open); doc/constraints.rst Test pins
 full6-clean-build,6fd6caf clean clone and empty build folder; make signoff; the engine finished by the views step at the lowest priority beside full7,both,make signoff to the end (3 h 13 min; engine_layout stopped at the tree stage by the lockup check),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4 (sign-off); engine flow +5.4 after the ECO from -21.1; flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7 (sign-off); flat +3.7 at FF,0 at both levels,not run at the engine (no sign-off),not recorded,12 passed 3 failed: engine_layout (one scan lockup latch not in signoff/rce_engine.lockups.toml) and signoff_engine (no database) and clock-report (9 core_clk port registers up to +40.6 ps from the mean at FF against 30); flat-timing PASS; engine 6_final.odb byte-identical to full7's; record runs/full6-clean-build.rst
-full7-clean-build,8e9c5a3 clean clone and empty build folder; make signoff untouched (eight threads and fourteen for detailed routes) beside full6's last stages at the lowest priority,both,make signoff to the end (3 h 11 min; layout of both levels 1 h 44 min),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4; engine +3.3 (sign-off SS; engine ECO from -21.1); flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7; engine +4.0 (FF sign-off); flat +3.7,0 at both levels,0 router markers at both; deck passes at both,tile 5090.4; top 5762.6,both SIGNOFF PASS (tile 28 engine 30); make signoff 14 passed 1 failed: clock-report (9 engine core_clk port registers up to +40.6 ps from the mean at FF against 30; sign-off port skew 40.6 against 44.4); flat-timing PASS including scan_en at the shift clock and the raw resets' reach; record runs/full7-clean-build.rst
+full7-clean-build,8e9c5a3 clean clone and empty build folder; make signoff untouched (eight threads and fourteen for detailed routes) beside full6's last stages at the lowest priority,both,make signoff to the end (3 h 11 min; layout of both levels 1 h 42 min),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4; engine +3.3 (sign-off SS; engine ECO from -21.1); flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7; engine +4.0 (FF sign-off); flat +3.7,0 at both levels,0 router markers at both; deck passes at both,tile 5090.4; top 5762.6,both SIGNOFF PASS (tile 28 engine 30); make signoff 14 passed 1 failed: clock-report (9 engine core_clk port registers up to +40.6 ps from the mean at FF against 30; sign-off port skew 40.6 against 44.4); flat-timing PASS including scan_en at the shift clock and the raw resets' reach; record runs/full7-clean-build.rst
