@@ -146,11 +146,15 @@ set branch_cell [[ord::get_db] findMaster $::env(RCE_BRANCH_BUFFER)]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Long leaf wires
-# The tree builder leaves a few leaf nets with a sink 70 um or more from its driver. Their slew is set by
-# the wire, so it is nearly as large at the typical corner as at the slow one, and routing on M2 and M3
-# raises it further. On a leaf of any clock with a sink over RCE_CLOCK_SLEW_PS, the sinks beyond
-# RCE_CLOCK_WIRE_UM from the driver get a buffer of their own.
+# Long clock wires
+# The tree builder leaves a few nets with a load 70 um or more from its driver. Their slew is set by the
+# wire, so it is nearly as large at the typical corner as at the slow one, and routing on M2 and M3 raises
+# it further. On a net of any clock's tree with a load over RCE_CLOCK_SLEW_PS, the loads beyond
+# RCE_CLOCK_WIRE_UM from the driver get a buffer of their own. Leaves and inner nets alike: on full7 an
+# inner net of the west register tree (clknet_2_3__leaf_clk_register_west_0_out_regs) fed leaf and delay
+# buffers at 62 to 72 ps here and 80 to 102 ps once routed, at SS; the delay buffers on it took 46 to 49 ps
+# against the 25 ps a buffer that the balance plans with, and nine port registers below them arrived up to
+# 40.6 ps after the mean at FF. The trunk's nets, which carry the clock rule, are left alone.
 set limit [ord::microns_to_dbu $::env(RCE_CLOCK_WIRE_UM)]
 set split 0
 set clock_nets {}
@@ -161,11 +165,12 @@ foreach clock [all_clocks] {
 }
 foreach net $clock_nets {
   lassign [clock_tree_of $net] nodes sinks
-  if {[llength $nodes] || ![llength $sinks]} {
+  set loads [concat $sinks [lmap node $nodes {lindex $node 1}]]
+  if {![llength $loads] || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
   set worst 0
-  foreach iterm $sinks {
+  foreach iterm $loads {
     set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
   }
   if {$worst <= $::env(RCE_CLOCK_SLEW_PS)} {
@@ -173,7 +178,7 @@ foreach net $clock_nets {
   }
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
   set far {}
-  foreach iterm $sinks {
+  foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       lappend far $iterm
