@@ -135,7 +135,10 @@ Sign-off
      - 100%, 100%; 100%, 100%
      - 99.6%, 99.4%; 96.7%, 100%
 
-``signoff run --release`` was not run on this build.
+``signoff run signoff/rce_tile.toml --release`` on this build, after it, at
+five threads with its own output folder (``build/signoff_release/``):
+``SIGNOFF PASS rce_tile: 28 passed``. The engine's release run was started
+and stopped, to give the cores to trial k01; it was not run.
 
 Picture: runs/engine_full7_routed.png, made by ``flow/scripts/layout_png.tcl``
 from full7's final engine database.

@@ -100,8 +100,13 @@ Open:
   `81`) on a long net whose loads see 72 to 102 ps of slew, so each buffer
   takes 27 to 29 ps at FF and 46 to 49 ps at SS against the 25 ps a buffer
   planned. Sign-off's port-skew limit of 44.4 ps holds; the project's 30 ps
-  does not (`runs/full7-clean-build.rst`);
-- `signoff run --release` was not run on full7;
+  does not (`runs/full7-clean-build.rst`). Since 7cd6794 the balance splits
+  every slow net of the register trees, not only leaves: on full7's
+  placement (trial k01, `runs/k01-clock-inner-nets.rst`) every port register
+  lies within 21.7 ps of the mean after global routing. No clean build has
+  run on it yet;
+- `signoff run --release` passes for the tile on full7; the engine's was not
+  run;
 - `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
   sign-off holds the pin constant in both modes. It is set before a test
   session and held through it (`doc/constraints.rst`, Test pins). Since
