@@ -147,9 +147,9 @@ The make flow runs eight threads, and fourteen for each level's detailed
 route, which runs alone in `make signoff` (the router wrote the same tile
 database at 8 and 14 threads, run d14); the own checks run four. The runs in
 `runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min
-on a clean clone of 8e9c5a3 (run full7). `.ci/run` took 21 minutes on a clean
-clone of f8ead8c with an empty home folder (`9 passed, 0 failed`), at the
-lowest priority beside the layout of full6.
+on a clean clone of 8e9c5a3 (run full7). `.ci/run` took 24 minutes on a clean
+clone of cfce184 with an empty home folder (`9 passed, 0 failed`), at the
+lowest priority beside trial k01's detailed route.
 
 ## Tools the project needs
 
