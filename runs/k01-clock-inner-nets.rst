@@ -41,11 +41,28 @@ databases (``estimate_parasitics -global_routing`` after global routing):
    * - after global routing, SS
      - +32.6 ps (2)
      - -21.7 ps (0)
-   * - routed and extracted, FF (the own clock report)
-     - +40.6 ps (9)
-     - not measured (below)
+   * - routed and extracted, SS; FF (the own clock report)
+     - +34.7 ps (2); +40.6 ps (9)
+     - 23.9 ps (0); 20.1 ps (0)
    * - global route: overflow; repair's worst setup at SS
      - 0; -2.9 ps
      - 0; -3.4 ps
 
-Adopted (7cd6794). The detailed route of k01 was started after these figures; its routed port skew is recorded below if it finished in this session. The next clean build takes the change.
+Adopted (7cd6794).
+
+k01 then went on through the detailed route (seven passes, 21,374 markers
+after the first, 0 at the end, 2,435 s at 14 threads beside CI), the
+threshold-voltage ECO (setup -19.1 ps at 12 endpoints to +5.4 ps, hold
++3.6 ps, in the flow's timing with the tile's views) and the final stage.
+``make clock-report REPORT_LEVELS=engine`` on its final database and SPEF
+passes: the port registers lie within 23.9 ps of their mean at SS and
+20.1 ps at FF, ``fab_clk`` within 5.8 ps; the largest register clock slew is
+58.7 ps at SS (full7: 60.3 ps), and the clock latency at the registers
+431.8 to 477.6 ps at SS (full7: 436.3 to 486.6 ps). Flat timing in the functional mode only
+(``make flat-timing REPORT_MODES=func``) passes: setup +5.1 ps at SS (into
+the tiles +18.2 ps, out of them +7.6 ps), hold +3.6 ps at FF. The shift mode,
+sign-off and the other own checks were not run on k01.
+
+The trial's scripts are 7cd6794's code with the comment above the split as
+it stood before that commit. k01 is not a release build: the next clean
+``make signoff`` on main takes the change.

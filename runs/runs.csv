@@ -62,4 +62,4 @@ v03-measured-tile-views,6fd6caf timing_model.tcl as the tile view writer on full
 t01-scan-enable-and-reset-reach,14bd018 checks/flat_timing.tcl on full5's routed layouts (make flat-timing REPORT_MODES=shift; top func slow session alone),engine and tile,own check sessions only,not recorded,not recorded,scan_en at the 10 ns shift clock: engine alone setup +7262.7 (SS) and tile +7342.6; with the clock-crossing bounds left in -234.1 into the fabric domain; test_mode freed as well -330.4,not run,scan_en hold engine alone +17.8 (FF) and tile +18.1,not run,not run,not recorded,adopted into the flat-timing check: scan_en timed at the shift clock with the crossing bounds taken away; raw resets each reach only their synchronizer's two clear pins (seen failing on core_req0_valid); test_mode stays untimed (listed open); doc/constraints.rst Test pins
 full6-clean-build,6fd6caf clean clone and empty build folder; make signoff; the engine finished by the views step at the lowest priority beside full7,both,make signoff to the end (3 h 13 min; engine_layout stopped at the tree stage by the lockup check),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4 (sign-off); engine flow +5.4 after the ECO from -21.1; flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7 (sign-off); flat +3.7 at FF,0 at both levels,not run at the engine (no sign-off),not recorded,12 passed 3 failed: engine_layout (one scan lockup latch not in signoff/rce_engine.lockups.toml) and signoff_engine (no database) and clock-report (9 core_clk port registers up to +40.6 ps from the mean at FF against 30); flat-timing PASS; engine 6_final.odb byte-identical to full7's; record runs/full6-clean-build.rst
 full7-clean-build,8e9c5a3 clean clone and empty build folder; make signoff untouched (eight threads and fourteen for detailed routes) beside full6's last stages at the lowest priority,both,make signoff to the end (3 h 11 min; layout of both levels 1 h 42 min),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4; engine +3.3 (sign-off SS; engine ECO from -21.1); flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7; engine +4.0 (FF sign-off); flat +3.7,0 at both levels,0 router markers at both; deck passes at both,tile 5090.4; top 5762.6,both SIGNOFF PASS (tile 28 engine 30); make signoff 14 passed 1 failed: clock-report (9 engine core_clk port registers up to +40.6 ps from the mean at FF against 30; sign-off port skew 40.6 against 44.4); flat-timing PASS including scan_en at the shift clock and the raw resets' reach; record runs/full7-clean-build.rst
-k01-clock-inner-nets,7cd6794's engine_cts_balance.tcl code on a copy of full7's build folder (tree and global route again; ORFS steps at 8 threads),engine,global route (detailed route started),not recorded,not recorded,global route repair -3.4 (full7 -2.9),not recorded,not recorded,0,not run,not recorded,adopted: the slew split takes inner nets of the register trees too (7 nets split; full7 5); port registers within 21.7 ps of the mean at SS and FF after global route against full7's +36.4 ps with 9 beyond 30; same one lockup latch; record runs/k01-clock-inner-nets.rst
+k01-clock-inner-nets,7cd6794's engine_cts_balance.tcl code on a copy of full7's build folder (tree onward again; ORFS steps at 8 threads and 14 for the detailed route),engine,final database; own clock report and flat timing (func) only,not recorded,not recorded,flow +5.4 after the ECO from -19.1; flat +5.1 at SS (into tiles +18.2; out of tiles +7.6),0,flat +3.6 at FF,0,0 router markers (7 passes),not recorded,adopted: the slew split takes inner nets of the register trees too (7 nets split; full7 5); port registers within 23.9 ps (SS) and 20.1 ps (FF) of the mean routed against full7's +40.6 ps with 9 beyond 30; same one lockup latch; record runs/k01-clock-inner-nets.rst

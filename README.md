@@ -102,9 +102,10 @@ Open:
   planned. Sign-off's port-skew limit of 44.4 ps holds; the project's 30 ps
   does not (`runs/full7-clean-build.rst`). Since 7cd6794 the balance splits
   every slow net of the register trees, not only leaves: on full7's
-  placement (trial k01, `runs/k01-clock-inner-nets.rst`) every port register
-  lies within 21.7 ps of the mean after global routing. No clean build has
-  run on it yet;
+  placement, routed again (trial k01, `runs/k01-clock-inner-nets.rst`),
+  every port register lies within 23.9 ps of the mean and the engine's clock
+  report passes, with flat timing +5.1 ps setup and +3.6 ps hold. No clean
+  build has run on it yet;
 - `signoff run --release` passes for the tile on full7; the engine's was not
   run;
 - `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
