@@ -26,8 +26,8 @@ set broadcast [get_ports {req_valid* req_bank_valid* req_bank* req_addr* req_id*
 set_input_delay {*}$outside -max 600 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
-# Response dispatch, from the east
-set dispatch [get_ports {dsp_valid dsp_tag* dsp_echo* dsp_data*}]
+# Response dispatch and arrival notices, from the response ingress
+set dispatch [get_ports {dsp_valid dsp_tag* dsp_echo* dsp_data* arv_valid arv_tag*}]
 set_input_delay {*}$outside -max 600 $dispatch
 set_input_delay {*}$outside -min 0 $dispatch
 

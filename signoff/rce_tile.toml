@@ -31,7 +31,7 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["req_*", "dsp_valid", "dsp_tag", "dsp_echo", "dsp_data", "rst_n", "scan_in"]
+name = ["req_*", "dsp_valid", "dsp_tag", "dsp_echo", "dsp_data", "arv_valid", "arv_tag", "rst_n", "scan_in"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 

@@ -9,3 +9,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/rce_engine.sv" -match "*scan_out*
 // the enable latch of the clock gate model (sim/asap7_icg.v). The latch is level sensitive, which Verilator
 // reports as an asynchronous use; no register has rtr_rsp_valid as a set or reset.
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rce_engine.sv" -match "*rtr_rsp_valid*"
+// SYNCASYNCNET: edge_valid_q is the enable of the arrival notice's clock gate as well as a register input, for
+// the same reason.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/rce_rsp_ingress.sv" -match "*edge_valid_q*"

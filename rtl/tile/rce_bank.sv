@@ -4,7 +4,9 @@
 // waiter store for its link, a miss allocates the first free entry. The entry
 // registers themselves are the forward between back-to-back requests. A close
 // checks generation and echo, returns head and the tail after any append in the
-// same cycle, and frees the entry from the next cycle on.
+// same cycle, and frees the entry from the next cycle on. An entry whose read
+// is out counts period ends until its response arrives, and its read is sent
+// again at the third.
 module rce_bank #(
     parameter int ENTRIES = 12,
     parameter int SLOT_BITS = 6
@@ -26,6 +28,11 @@ module rce_bank #(
     output logic                             close_match,
     output logic [SLOT_BITS-1:0]             close_head,
     output logic [SLOT_BITS-1:0]             close_tail,
+
+    input  logic                             arrive_valid,
+    input  logic [3:0]                       arrive_entry,
+    input  logic [2:0]                       arrive_generation,
+    input  logic                             period_end,
 
     input  logic [ENTRIES-1:0]               read_clear,
     output logic [ENTRIES-1:0]               read_pending,
@@ -108,6 +115,8 @@ module rce_bank #(
     logic [ENTRIES-1:0] entry_allocate;
     logic [ENTRIES-1:0] entry_append;
     logic [ENTRIES-1:0] entry_close;
+    logic [ENTRIES-1:0] entry_arrive;
+    logic [ENTRIES-1:0] entry_resend;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic                 key_clk;
@@ -157,6 +166,30 @@ module rce_bank #(
 
         assign tail[e] = tail_q;
 
+        // resend timer
+        logic       answered_q;
+        logic [1:0] age_q;
+        logic       waiting;
+
+        assign entry_arrive[e] = arrive_valid && (arrive_entry == 4'(e)) && valid[e]
+                               && (generation_q == arrive_generation);
+        assign waiting = valid[e] && !pending[e] && !answered_q && !entry_arrive[e];
+        assign entry_resend[e] = period_end && waiting && (age_q == 2'd2);
+
+        always_ff @(posedge core_clk) begin
+            if (reset || entry_allocate[e] || read_clear[e]) begin
+                answered_q <= 1'b0;
+                age_q <= '0;
+            end else begin
+                if (entry_arrive[e]) begin
+                    answered_q <= 1'b1;
+                end
+                if (period_end && waiting) begin
+                    age_q <= age_q + 2'd1;
+                end
+            end
+        end
+
         // valid and read pending
         always_ff @(posedge core_clk) begin
             if (reset) begin
@@ -170,6 +203,8 @@ module rce_bank #(
                 pending[e] <= 1'b0;
             end else if (read_clear[e]) begin
                 pending[e] <= 1'b0;
+            end else if (entry_resend[e]) begin
+                pending[e] <= 1'b1;
             end
         end
     end

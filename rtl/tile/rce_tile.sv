@@ -4,6 +4,8 @@
 // and a miss marking its entry for a read to the router. A returning response
 // closes its entry and the drain walks the entry's waiter list, one waiter a
 // cycle, into per-port queues that the top drains through its response buses.
+// A read whose response has not reached the engine after the router's
+// lifetime is offered again.
 module rce_tile #(
     parameter int ENTRIES_PER_BANK = 8
 ) (
@@ -36,6 +38,8 @@ module rce_tile #(
     input  logic [27:0]    dsp_echo,
     input  logic [63:0]    dsp_data,
     output logic           dsp_credit,
+    input  logic           arv_valid,
+    input  logic [8:0]     arv_tag,
     output logic           ev_drop,
 
     output logic [3:0]     wq_push,
@@ -98,6 +102,33 @@ module rce_tile #(
         .lane_tag         (lane_tag)
     );
 
+    // Response arrivals and resend period
+    // The top reports each response as it reaches the router pins. An entry
+    // whose read is out and unanswered at the third period boundary after it
+    // left is offered again: by then the router has discarded that response.
+    localparam int PERIOD_BITS = 9;
+
+    logic                   arrive_valid_q;
+    logic [8:0]             arrive_tag_q;
+    logic [PERIOD_BITS-1:0] period_q;
+    logic                   period_end;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            arrive_valid_q <= 1'b0;
+            period_q <= '0;
+        end else begin
+            arrive_valid_q <= arv_valid;
+            period_q <= period_q + 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        arrive_tag_q <= arv_tag;
+    end
+
+    assign period_end = (period_q == '1);
+
     // bank signals
     logic [BANKS-1:0][SLOT_BITS-1:0]       bank_slot;
     logic [BANKS-1:0]                      bank_hit;
@@ -136,6 +167,10 @@ module rce_tile #(
             .close_match      (close_match[b]),
             .close_head       (close_head[b]),
             .close_tail       (close_tail[b]),
+            .arrive_valid     (arrive_valid_q && (arrive_tag_q[5:4] == 2'(b))),
+            .arrive_entry     (arrive_tag_q[3:0]),
+            .arrive_generation(arrive_tag_q[8:6]),
+            .period_end       (period_end),
             .read_clear       (read_clear[b]),
             .read_pending     (read_pending[b]),
             .entry_addr       (entry_addr[b]),

@@ -134,24 +134,33 @@ module rce_engine (
     assign pin_req_tag = {core_req3_tag, core_req2_tag, core_req1_tag, core_req0_tag};
     assign pin_rsp_ready = {core_rsp3_ready, core_rsp2_ready, core_rsp1_ready, core_rsp0_ready};
 
-    assign core_req0_ready = pin_req_ready[0];
-    assign core_req1_ready = pin_req_ready[1];
-    assign core_req2_ready = pin_req_ready[2];
-    assign core_req3_ready = pin_req_ready[3];
+    // Handshake outputs
+    // The synchronizer's output falls with core_rst_n, while the registers
+    // behind these outputs clear only at the edges after it. Gating them with
+    // it keeps every ready, valid and credit low at each edge of a core reset.
+    logic arb_req_valid;
+    logic ingress_credit;
 
-    assign core_rsp0_valid = pin_rsp_valid[0];
+    assign core_req0_ready = pin_req_ready[0] & core_rst_sync_n;
+    assign core_req1_ready = pin_req_ready[1] & core_rst_sync_n;
+    assign core_req2_ready = pin_req_ready[2] & core_rst_sync_n;
+    assign core_req3_ready = pin_req_ready[3] & core_rst_sync_n;
+    assign core_rsp0_valid = pin_rsp_valid[0] & core_rst_sync_n;
+    assign core_rsp1_valid = pin_rsp_valid[1] & core_rst_sync_n;
+    assign core_rsp2_valid = pin_rsp_valid[2] & core_rst_sync_n;
+    assign core_rsp3_valid = pin_rsp_valid[3] & core_rst_sync_n;
+    assign rtr_req_valid = arb_req_valid & core_rst_sync_n;
+    assign rtr_rsp_credit = ingress_credit & core_rst_sync_n;
+
     assign core_rsp0_id = pin_rsp_id[7:0];
     assign core_rsp0_tag = pin_rsp_tag[11:0];
     assign core_rsp0_data = pin_rsp_data[63:0];
-    assign core_rsp1_valid = pin_rsp_valid[1];
     assign core_rsp1_id = pin_rsp_id[15:8];
     assign core_rsp1_tag = pin_rsp_tag[23:12];
     assign core_rsp1_data = pin_rsp_data[127:64];
-    assign core_rsp2_valid = pin_rsp_valid[2];
     assign core_rsp2_id = pin_rsp_id[23:16];
     assign core_rsp2_tag = pin_rsp_tag[35:24];
     assign core_rsp2_data = pin_rsp_data[191:128];
-    assign core_rsp3_valid = pin_rsp_valid[3];
     assign core_rsp3_id = pin_rsp_id[31:24];
     assign core_rsp3_tag = pin_rsp_tag[47:36];
     assign core_rsp3_data = pin_rsp_data[255:192];
@@ -322,7 +331,7 @@ module rce_engine (
         .rd_tag         (rd_tag),
         .rd_grant       (rd_grant),
         .rtr_req_credit (rtr_req_credit),
-        .rtr_req_valid  (rtr_req_valid),
+        .rtr_req_valid  (arb_req_valid),
         .rtr_req_addr   (rtr_req_addr),
         .rtr_req_tag    (rtr_req_tag),
         .ev_read        (ev_read)
@@ -334,6 +343,8 @@ module rce_engine (
     logic [27:0] dsp_echo;
     logic [63:0] dsp_data;
     logic [7:0]  dsp_credit;
+    logic [7:0]  arv_valid;
+    logic [8:0]  arv_tag;
     logic        ev_response;
     logic        ev_ingress_drop;
 
@@ -345,12 +356,14 @@ module rce_engine (
         .rtr_rsp_tag    (rtr_rsp_tag),
         .rtr_rsp_echo   (rtr_rsp_echo),
         .rtr_rsp_data   (rtr_rsp_data),
-        .rtr_rsp_credit (rtr_rsp_credit),
+        .rtr_rsp_credit (ingress_credit),
         .dsp_valid      (dsp_valid),
         .dsp_tag        (dsp_tag),
         .dsp_echo       (dsp_echo),
         .dsp_data       (dsp_data),
         .dsp_credit     (dsp_credit),
+        .arv_valid      (arv_valid),
+        .arv_tag        (arv_tag),
         .quiet          (quiet),
         .ev_response    (ev_response),
         .ev_drop        (ev_ingress_drop)
@@ -388,6 +401,8 @@ module rce_engine (
             .dsp_echo       (dsp_echo),
             .dsp_data       (dsp_data),
             .dsp_credit     (dsp_credit[t]),
+            .arv_valid      (arv_valid[t]),
+            .arv_tag        (arv_tag),
             .ev_drop        (ev_tile_drop[t]),
             .wq_push        (wq_push[4*t +: 4]),
             .wq_grant       (wq_grant[4*t +: 4]),

@@ -38,6 +38,7 @@ module rce_read_arb (
     logic [5:0] credit_up;
     logic [5:0] credit_down;
     logic       credit_held;
+    logic       credit_allow;
     logic [7:0] grant_q;
     logic [7:0] grant_now;
     logic       grant_any;
@@ -45,6 +46,10 @@ module rce_read_arb (
     assign credit_up = credit_q + 6'd1;
     assign credit_down = credit_q - 6'd1;
     assign credit_held = (credit_q != 6'd0);
+
+    // The registered pulse pays for a grant in its own cycle, so a read leaves
+    // two cycles after its credit.
+    assign credit_allow = credit_held | credit_in_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -71,7 +76,7 @@ module rce_read_arb (
         .clk       (clk),
         .rst_n     (rst_n),
         .request   (eligible),
-        .allow     (credit_held),
+        .allow     (credit_allow),
         .grant     (grant_now),
         .grant_any (grant_any)
     );

@@ -28,6 +28,9 @@ module rce_rsp_ingress #(
     output logic [63:0] dsp_data,
     input  logic [7:0]  dsp_credit,
 
+    output logic [7:0]  arv_valid,
+    output logic [8:0]  arv_tag,
+
     output logic        quiet,
     output logic        ev_response,
     output logic        ev_drop
@@ -293,6 +296,35 @@ module rce_rsp_ingress #(
     assign dsp_tag = dispatch_word[103:92];
     assign dsp_echo = dispatch_word[91:64];
     assign dsp_data = dispatch_word[63:0];
+
+    // Arrival notice
+    // Each response that reaches the edge register tells its tile, which then
+    // stops the resend timer of the entry that the tag names.
+    logic [7:0] arv_valid_q;
+    logic [8:0] arv_tag_q;
+    logic       arv_gated_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            arv_valid_q <= '0;
+        end else begin
+            arv_valid_q <= edge_tile & {8{edge_valid_q}};
+        end
+    end
+
+    rce_clock_gate u_arv_gate (
+        .clk         (clk),
+        .enable      (edge_valid_q),
+        .test_enable (scan_en),
+        .gated_clk   (arv_gated_clk)
+    );
+
+    always_ff @(posedge arv_gated_clk) begin
+        arv_tag_q <= {edge_word_q[103:101], edge_word_q[97:92]};
+    end
+
+    assign arv_valid = arv_valid_q;
+    assign arv_tag = arv_tag_q;
 
     // Router credits
     // Credits owed start at RSP_BUFFER, the initial grant, and every response
