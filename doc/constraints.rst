@@ -266,8 +266,8 @@ they are what the RTL on each side must stay within.
      - 261 ps
      - 115 ps
      - 120, 146 ps
-   * - ``dsp_*`` (dispatch)
-     - east strip
+   * - ``dsp_*`` (dispatch), ``arv_*`` (arrival reports)
+     - response ingress
      - 480 ps
      - 600 ps
      - 261 ps

@@ -45,8 +45,9 @@ engine. They count from the mean clock arrival at the engine's port
 registers, and sign-off holds those registers within the port-skew limit of
 that mean (5% of the period or 30 ps on ASAP7) at every corner, so the chip
 can budget against the mean alone. The engine's hold checks assume a minimum
-outside delay of 0 at these ports. Every output comes straight from a
-register, and no input reaches an output in the same cycle.
+outside delay of 0 at these ports. Every output comes from a register, the ten
+handshake outputs through an AND gate with the core reset synchronizer's
+output, and no input reaches an output in the same cycle.
 
 Rules for the cores
 -------------------
@@ -55,10 +56,13 @@ The engine can deadlock if a core breaks either rule.
 
 * A core accepts responses whether or not its own requests are being
   accepted.
-* A core raises ``core_rspN_ready`` within a bounded time. A core that is
-  halted or in reset must first be fenced off by software through
-  ``PORT_ENABLE``. Setting the enable again takes effect only once the port
-  has no undelivered requests left, which ``CORE_STATUS`` shows.
+* A core may hold ``core_rspN_ready`` low for any time but must raise it
+  again. While it is low the other ports may slow or stop, and once it is high
+  again every accepted request is answered, because the engine sends again
+  each read whose response the router discarded. A core that is halted or in
+  reset must first be fenced off by software through ``PORT_ENABLE``. Setting
+  the enable again takes effect only once the port has no undelivered requests
+  left, which ``CORE_STATUS`` shows.
 
 Rules for the router endpoint
 -----------------------------
@@ -74,10 +78,14 @@ Rules for the router endpoint
        release before its first credit pulse
      - 32 cycles
    * - largest skew between the engine's and the router endpoint's release of
-       the shared ``core_rst_n``
+       the shared ``core_rst_n`` (the engine's release cycle is given in the
+       interface, Router link)
      - 16 cycles
    * - longest time from a read to its response
-     - 1,000 cycles
+     - 1,000 cycles, after which the response is discarded
+   * - responses
+     - exactly one for each read. A read that the engine sends again with the
+       same tag, at least 1,025 cycles after the earlier one, is a new read
    * - read credits granted by the router
      - at most 63, and at least its credit return time plus 2 for one read a
        cycle

@@ -12,9 +12,12 @@ Ports
 -----
 
 All core and router ports are synchronous to ``core_clk`` and sampled on its
-rising edge. Every core and router output is driven straight from a register,
-and every input is registered at the edge, so no input reaches an output in the
-same cycle. The AHB read data is selected from registers by the registered
+rising edge. Every core and router output is driven from a register, and every
+input is registered at the edge, so no input reaches an output in the same
+cycle. The ten handshake outputs (``core_reqN_ready``, ``core_rspN_valid``,
+``rtr_req_valid`` and ``rtr_rsp_credit``) also pass an AND gate with the core
+reset synchronizer's output, which holds them low through a core reset (see
+`Resets`_). The AHB read data is selected from registers by the registered
 address of the data phase.
 
 .. list-table:: Core request ports (N = 0 to 3)
@@ -170,7 +173,8 @@ Core request and response handshake
 
 A transfer happens on a rising edge of ``core_clk`` where valid and ready are
 both high. The core may raise valid at any time and must hold the payload
-stable while valid is high and ready is low. ``core_reqN_ready`` does not
+stable while valid is high and ready is low. Valid may fall before the request
+is taken; the request is then not taken. ``core_reqN_ready`` does not
 depend on ``core_reqN_valid`` in the same cycle. The engine holds
 ``core_rspN_valid`` and its payload until the core takes it, except when the
 port is fenced (below).
@@ -179,10 +183,18 @@ Two rules bind the cores, and the engine can deadlock if they are broken.
 
 * A core accepts responses whether or not its own requests are being
   accepted.
-* A core raises ``core_rspN_ready`` within a bounded time. All ports share one
-  waiter list per address, so a port that stops for good eventually stops every
-  list that holds one of its waiters, and with them the other ports. Software
-  fences off a core that is halted or in reset (see `Port fence`_).
+* A core may hold ``core_rspN_ready`` low for any number of cycles, but must
+  raise it again. A core that is halted or in reset is fenced off by software
+  first (see `Port fence`_).
+
+All ports share one waiter list per address. While a port holds its ready low,
+every list that holds one of its waiters stops, and with them the response
+store of each such tile, the response buffer, the response credits and the
+other ports. The router then discards the responses that it cannot deliver
+within its lifetime, and the engine sends those reads again (see `Router
+link`_). Once the core takes responses again, every accepted request is
+answered. A port that never raises its ready and is not fenced stops the
+engine for good.
 
 Every accepted request receives exactly one response on the response port of
 the same number, carrying the request's ID and tag and the data of its address,
@@ -250,12 +262,18 @@ stated here.
        also those that are still waiting in their port.
        For a while one address can then be pending in two banks at once, each
        with its own read. Every request is still answered once with its
-       address's data; how many reads are sent is free.
+       address's data; how many reads are sent is free. The router answers the
+       two reads in its own order, so one port's responses for that address
+       need not come back in request order.
    * - A response that matches nothing
      - Dropped and counted, and its response credit is returned (below).
    * - A second response for one read
-     - The entry is already closed or reallocated under another generation, so
-       the response is dropped.
+     - Not allowed: the router sends exactly one response for each read. A
+       second one is dropped while its entry has been allocated fewer than
+       eight times since the read. At the eighth allocation the 3-bit
+       generation has wrapped, and the response would close the new entry.
+   * - A read whose response never arrives
+     - Sent again with the same tag (see `Router link`_).
 
 Router link
 -----------
@@ -269,6 +287,10 @@ it holds a response credit.
 
    * - rule
      - value
+   * - engine's reset release, from which ``CREDIT_DELAY``, the quiet time
+       and the link skew count
+     - cycle 3, where cycle 0 has the first ``core_clk`` edge that samples
+       ``core_rst_n`` high
    * - credits held by each sender when it leaves reset
      - 0
    * - wait of each receiver after its own reset release before its first
@@ -287,6 +309,9 @@ it holds a response credit.
    * - router's maximum response lifetime (the link's limit; the router
        discards a response that it cannot deliver within it)
      - 1,000 cycles from the read
+   * - a read whose response has not arrived is sent again with its tag
+     - 1,025 to 1,536 cycles after the earlier read, plus the wait for a
+       credit
    * - quiet time after core reset (``QUIET_CYCLES``)
      - 1,024 cycles
    * - engine's share of the response credit loop (``rtr_rsp_valid`` on the
@@ -305,13 +330,24 @@ that is advanced at every allocation of an entry, and a response must match the
 entry's generation and the low 28 bits of its address (``rtr_rsp_echo``);
 otherwise it is dropped.
 
+A read whose response never reaches the pins is sent again. Each tile notes a
+read as answered when its response is on the ``rtr_rsp`` pins, and counts
+``core_clk`` cycles in periods of 512 from its reset release. An entry whose
+read is still unanswered at the third period end after the read was on the
+pins is offered again with the same address and tag. By then the router has
+discarded the earlier response, so it never holds two reads with one tag, and
+each read still gets at most one response. A response that the engine has
+taken is never followed by a second read, however long it then waits behind a
+stalled port. Resent reads count in ``READS``.
+
 The response buffer holds 8 responses, so at most 8 response credits are
 outstanding. A response is taken in every cycle in which one arrives.
 
 The router latency is counted from the cycle in which ``rtr_req_valid`` is high
-on the pins to the cycle in which its response's ``rtr_rsp_valid`` is high. To
-send one read a cycle, the router must grant at least as many read credits as
-its latency plus its own credit return time.
+on the pins to the cycle in which its response's ``rtr_rsp_valid`` is high. A
+read credit pulse on ``rtr_req_credit`` in cycle c lets a read onto the pins in
+cycle c+2 at the earliest. The read credits that one read a cycle needs are
+given in the integration notes (Rules for the router endpoint).
 
 Fixed latencies
 ---------------
@@ -338,9 +374,13 @@ Throughput
 
 The engine takes four requests a cycle when they go to four distinct banks
 and no tile receives more than one a cycle on average, with at most one miss a
-cycle. It sends one read and takes one response a cycle, and each tile delivers
-one waiter a cycle. A tile offers a new read at most every second cycle, so
-reads reach one a cycle when misses spread over at least two tiles. A burst of
+cycle. It sends one read a cycle, and each tile delivers one waiter a cycle. A
+tile offers a new read at most every second cycle, so reads reach one a cycle
+when misses spread over at least two tiles. Likewise the engine takes one
+response a cycle when the responses spread over at least two tiles. One tile
+alone takes at most two one-waiter responses every three cycles, because each
+of its four response store entries is held for at least six cycles from its
+dispatch. A burst of
 four requests a cycle into one tile is taken at full rate until its waiter
 slots reach their reserve, and then at the rate at which that tile delivers.
 
@@ -355,7 +395,9 @@ receives a request every cycle grants only while four of its entries are free
 latency plus about 6 cycles, and the power-virus pattern allocates in a hot
 bank once every 4 cycles, so full throughput holds for a router latency up to
 ``4 * ENTRIES_PER_BANK - 22`` cycles: 10 cycles at the smallest setting of 8, 26
-at 12. The engine is built with 8.
+at 12. The engine is built with 8, so at a router latency of 26 cycles, where
+the throughput goals are measured, the power-virus pattern runs below four
+requests a cycle.
 
 Port fence
 ----------
@@ -381,8 +423,10 @@ Registers
 The AHB-Lite slave is in the fabric domain. It supports 32-bit transfers only.
 A transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` not zero
 ends with an ERROR response (two cycles, the first with ``ahb_hreadyout`` low).
-Addresses that no register uses read as 0 and ignore writes, with an OKAY
-response. Fabric-domain registers answer without wait states. Core-domain
+Offsets below 0x100 that no register uses read as 0 and ignore writes, with an
+OKAY response. Bits that the tables do not name read as 0 and ignore writes.
+Offsets from 0x100 up that no register uses are served as core-domain
+registers: they read as 0 through the handshake below. Fabric-domain registers answer without wait states. Core-domain
 registers (offset 0x100 and up) are read through a handshake between the
 clocks, which inserts wait states, and are read only; writes to them are
 ignored. While the core domain is in reset, every access to offset 0x100 and
@@ -460,7 +504,8 @@ seeds in use always equal the committed seeds that software reads, once
      - meaning
    * - 0x100
      - ``CORE_STATUS``
-     - bits 3 to 0 effective port enables; bits 7 to 4 fence in progress
+     - bits 3 to 0 effective port enables, which the quiet time does not
+       clear; bits 7 to 4 fence in progress
        (enable written 1 but ``OUTSTANDING`` not yet zero); bit 8 quiet time
        running; bit 9 a configuration has arrived since the core reset
    * - 0x110 + 4N
@@ -478,7 +523,7 @@ seeds in use always equal the committed seeds that software reads, once
      - requests that allocated an entry (snapshot)
    * - 0x12C
      - ``READS``
-     - reads sent to the router (snapshot)
+     - reads sent to the router, resent reads included (snapshot)
    * - 0x130
      - ``RESPONSES``
      - responses taken from the router, dropped ones included (snapshot)
@@ -491,7 +536,10 @@ seeds in use always equal the committed seeds that software reads, once
        (snapshot)
    * - 0x13C
      - ``DROPPED_RESPONSES``
-     - responses dropped, in the quiet time or for want of a match (snapshot)
+     - responses dropped, in the quiet time or for want of a match
+       (snapshot). A response that matches nothing is counted when its tile
+       drops it, after any wait in the response buffer, so a snapshot can hold
+       it in ``RESPONSES`` and not yet here
    * - 0x140
      - ``DISCARDED_WAITERS``
      - waiters discarded at fenced ports (snapshot)
@@ -535,7 +583,9 @@ it is held.
        configuration (seeds to their reset value, every port disabled until
        the configuration arrives). While it is held, request ports are not
        ready, no response is offered, no read is sent and no credit is
-       granted. In the fabric domain, ``CORE_DOWN`` rises, a waiting core-domain
+       granted, at every ``core_clk`` edge from the first, because the
+       synchronizer's output gates those outputs and falls with
+       ``core_rst_n``. In the fabric domain, ``CORE_DOWN`` rises, a waiting core-domain
        read ends with ERROR, a configuration transfer in flight is abandoned,
        and accesses to core-domain registers end with ERROR. After release the
        fabric sends the configuration again (``COMMIT_BUSY`` is set until it is

@@ -289,6 +289,14 @@ the first free slot and bank 3 the second.
      - out
      - 1
      - one response-store entry was freed
+   * - ``arv_valid``
+     - in
+     - 1
+     - a response for this tile was on the router pins three cycles ago
+   * - ``arv_tag``
+     - in
+     - 9
+     - generation, bank and entry of that response's tag, shared by all tiles
    * - ``ev_drop``
      - out
      - 1
@@ -323,8 +331,9 @@ Tile units
      - for each bank, the one valid lane addressed to it (the top sends at
        most one)
    * - ``rce_bank`` (x4)
-     - ``ENTRIES_PER_BANK`` entries of valid, generation, address, head, tail
-       and read-pending; lookup and insert in one cycle, close by index
+     - ``ENTRIES_PER_BANK`` entries of valid, generation, address, head, tail,
+       read-pending and a resend timer; lookup and insert in one cycle, close
+       by index
    * - ``rce_waiter_store``
      - 48 slots of ID, tag, port and link; four appends and one walk read a
        cycle; the free list, four takes and one return a cycle
@@ -406,4 +415,21 @@ the read arbiter and the response ingress. The two
 registers always hold the same value, so both carry a keep attribute.
 Without it synthesis merges them into one, and one strip's reset then crosses
 the whole spine. The tiles register the synchronizer's output themselves and
-leave reset on the same edge.
+leave reset on the same edge. Those registered copies clear the port and link
+registers only from the second edge of a reset, so the ten handshake outputs
+are ANDed with the synchronizer's output itself, which falls with
+``core_rst_n``.
+
+Resend timer
+------------
+
+The response ingress reports every response on the router pins to its tile
+(``arv_valid``, ``arv_tag``), and the tile registers the report at its input.
+Each bank entry keeps an answered bit and a two-bit age. The age clears when
+the entry's read is granted and steps at each end of the tile's 512-cycle
+period while the read is out and unanswered. At the third step the entry's
+read-pending bit is set again, so the read select offers the same address and
+tag once more, 1,025 to 1,536 cycles after the earlier read was on the pins.
+The router discards a response after 1,000 cycles, and the report reaches the
+bank 3 cycles after the response was on the pins, so a resent read never has
+an earlier response still on its way.

@@ -235,6 +235,9 @@ top's units.
    * - store credits (``dsp_credit``)
      - each tile to the east strip
      - 1 per tile
+   * - arrival reports (``arv_valid``, ``arv_tag``)
+     - east strip to every tile, the tag shared
+     - 1 per tile + 9
    * - push pulses and grants (``wq_push``, ``wq_grant``)
      - each tile to and from the west strip
      - 4 + 4 per tile
@@ -331,13 +334,16 @@ Response store credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ingress holds ``STORE_DEPTH`` = 4 credits for each tile. A response with
-one waiter takes a credit when it is dispatched in response cycle 1. It is
-stored in the bank cycle (2), its waiter is read and the store entry freed in
-cycle 3, ``dsp_credit`` is on the tile's output in cycle 4, and the ingress can
-spend that credit again in cycle 5. Four credits cover those four cycles, so a
-tile can take a one-waiter response every cycle. Responses with more waiters
-hold their entry longer, but then the tile's walk of one waiter a cycle is the
-limit, not the store.
+one waiter takes a credit when it is dispatched in response cycle 1. Its store
+entry is released, with its ``dsp_credit``, only once its walk is done and none
+of its waiters is still queued, because the response crossbar reads the data
+from the store at its grant. For one waiter the ingress can spend that credit
+again 6 cycles after the dispatch at the earliest, later while the port queue
+waits, so four credits carry at most four responses every six cycles, and one
+tile alone takes at most two one-waiter responses every three cycles. Since a tile offers a read at most every second cycle anyway, the
+engine takes one response a cycle once the responses spread over at least two
+tiles. Responses with more waiters hold their entry longer, and then the
+tile's walk of one waiter a cycle is the limit.
 
 Port queues and output stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +409,9 @@ cycle after). By Little's law:
    slots     36 / (L + 10) >= 1 waiter a cycle       ->  L <= 26 cycles
 
 At the chosen setting of 8, full throughput holds for a router latency of up
-to 10 cycles; beyond it, the power-virus rate falls as entries run out. At the planned 12 both limits give 26 cycles, and above 12 the
+to 10 cycles; beyond it, the power-virus rate falls as entries run out. The
+throughput goals are measured at a router latency of 26 cycles, where 8
+entries fall short of four requests a cycle. At the planned 12 both limits give 26 cycles, and above 12 the
 waiter store sets the limit at 26.
 
 Resets, quiet time and credit delay

@@ -400,8 +400,11 @@ the plan.
        zero, so a pending re-enable takes effect after the reset (the model
        takes it at once, which the quiet period makes equivalent)
    * - free slot
-     - lowest free slot; a slot freed by the walk can be taken from the next
-       cycle on, with no bypass
+     - the model takes the lowest free slot, and a slot freed by the walk from
+       the next cycle on, with no bypass. The design takes slots from a free
+       list in the order freed, and a slot that the walk reads returns to the
+       list one cycle later, so it can be taken from the second cycle after the
+       walk reads it
    * - port queue
      - held as a count; a grant fires between bank cycles, which covers a
        push into the word popped in the same cycle

@@ -97,8 +97,8 @@ The following hold in every run, in every cycle where they apply.
        holds all 8 again. A credit audit shows that the engine sends exactly as
        many reads as it was granted credits, and no more.
    * - resets
-     - From the second edge of a core reset on: no ready, no response, no
-       read, no credit. No request taken for ``QUIET_CYCLES`` after the
+     - At every edge of a core reset, the first included: no ready, no
+       response, no read, no credit. No request taken for ``QUIET_CYCLES`` after the
        release. During a fabric reset ``ahb_hreadyout`` is high and
        ``ahb_hresp`` OKAY. No response for a request from before a core
        reset.
@@ -108,9 +108,10 @@ The following hold in every run, in every cycle where they apply.
        after it comes back.
    * - AHB-Lite
      - Fabric registers answer without wait states. ERROR takes exactly two
-       cycles, the first with ``ahb_hreadyout`` low, for any size but word,
-       any unaligned address, and any core-domain access while the core
-       domain is in reset. The slave shows ready and OKAY when it has no
+       cycles, the first with ``ahb_hreadyout`` low, for any size but word and
+       any unaligned address. A core-domain access while the core domain is
+       in reset ends with the same two-cycle ERROR after up to four wait
+       states. The slave shows ready and OKAY when it has no
        transfer of its own. Every read of a fabric register matches the
        mirror. Counters read under traffic lie between the bench's counts at
        the start and the end of the read, and the snapshot is consistent

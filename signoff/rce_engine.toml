@@ -98,8 +98,8 @@ reason = "held words, captured with an enable that follows from the handshake's 
 
 [[crossing]]
 scheme = "other"
-from = ["g_tile[*].u_tile.rd_tag"]
-to = ["u_read_arb.rtr_req_tag"]
+from = ["g_tile[*].u_tile.rd_tag[3]"]
+to = ["u_read_arb.rtr_req_tag[3]"]
 reason = "bit 3 of the tag's entry index is tied low inside the tile (eight entries a bank), so the tile's timing view gives that output no clock"
 
 # Register arrays that synthesis maps as memories
