@@ -96,7 +96,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_4_constraints.ok \
 	$(call orfs,tile) do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
-    $(call content,tile_3_3_place_gp,$(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/tile_pins.tcl)
+    $(call content,tile_3_3_place_gp,$(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/tile_pins.tcl $(FLOW_SCRIPTS)/tile_edge_keepout.tcl)
 	$(call orfs,tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb \

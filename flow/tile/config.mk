@@ -51,6 +51,7 @@ export RCE_PIN_ORDER = room_entry room_slot wq_push wq_grant ev_alloc ev_merge e
                        core_clk \
                        dsp_valid wtr_valid wtr_id wtr_tag wtr_data rst_n tile_id scan_en scan_in scan_out \
                        dsp_tag dsp_echo dsp_data dsp_credit arv_valid arv_tag rd_grant rd_valid rd_addr rd_tag
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCE_SCRIPTS)/tile_edge_keepout.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCE_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(RCE_SCRIPTS)/placed_checks.tcl
 export POST_RESIZE_TCL               = $(RCE_SCRIPTS)/place_repair.tcl
