@@ -176,8 +176,10 @@ module rce_bank #(
         assign waiting = valid[e] && !pending[e] && !answered_q && !entry_arrive[e];
         assign entry_resend[e] = period_end && waiting && (age_q == 2'd2);
 
+        // The timer clears when the read is queued rather than when it is
+        // granted, which keeps rd_grant's fan-out to the pending bits alone.
         always_ff @(posedge core_clk) begin
-            if (reset || entry_allocate[e] || read_clear[e]) begin
+            if (reset || entry_allocate[e] || entry_resend[e]) begin
                 answered_q <= 1'b0;
                 age_q <= '0;
             end else begin
