@@ -116,14 +116,19 @@ module rce_read_select #(
     end
 
     // offer register
-    // The offer registers are clocked on the grant pin, or on any pending read
-    // while no offer stands, and hold their value in the data path when there
-    // is nothing to pick. That keeps the select logic out of the gate enable.
-    logic offer_open;
+    // The offer registers are clocked while an offer stands or a read is
+    // pending, and load on the grant or while no offer stands. rd_grant comes
+    // late from the top, so it selects in the data path: in the gate's enable
+    // it met the gate's clock, which runs well ahead of the registers. The
+    // registers hold their value in the data path when there is nothing to
+    // pick, which keeps the select logic out of the gate enable.
+    logic offer_active;
+    logic offer_step;
     logic offer_load;
     logic offer_clk;
 
-    assign offer_open = rd_grant || (!rd_valid && (read_pending != '0));
+    assign offer_active = rd_valid || (read_pending != '0);
+    assign offer_step = rd_grant || !rd_valid;
     assign offer_load = bank_has != '0;
 
     always_ff @(posedge core_clk) begin
@@ -136,19 +141,19 @@ module rce_read_select #(
 
     rce_clock_gate u_offer_gate (
         .clk         (core_clk),
-        .enable      (offer_open || reset),
+        .enable      (offer_active || reset),
         .test_enable (scan_en),
         .gated_clk   (offer_clk)
     );
 
     always_ff @(posedge offer_clk) begin
-        if (reset || offer_load) begin
+        if (reset || (offer_step && offer_load)) begin
             rd_addr <= pick_addr;
         end
         if (reset) begin
             rd_tag <= '0;
             bank_after <= '0;
-        end else if (offer_load) begin
+        end else if (offer_step && offer_load) begin
             rd_tag <= {pick_generation, tile_id, pick_bank, pick_entry};
             bank_after <= bank_reach << 1;
         end
@@ -160,7 +165,7 @@ module rce_read_select #(
         for (int b = 0; b < BANKS; b++) begin
             if (reset) begin
                 offered[b] <= '0;
-            end else begin
+            end else if (offer_step) begin
                 offered[b] <= {ENTRIES{bank_pick[b]}} & entry_pick[b];
             end
         end
@@ -173,7 +178,7 @@ module rce_read_select #(
         always_ff @(posedge offer_clk) begin
             if (reset) begin
                 after_q <= '0;
-            end else if (bank_pick[b]) begin
+            end else if (offer_step && bank_pick[b]) begin
                 after_q <= entry_reach[b] << 1;
             end
         end
