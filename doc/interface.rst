@@ -338,7 +338,10 @@ pins is offered again with the same address and tag. By then the router has
 discarded the earlier response, so it never holds two reads with one tag, and
 each read still gets at most one response. A response that the engine has
 taken is never followed by a second read, however long it then waits behind a
-stalled port. Resent reads count in ``READS``.
+stalled port. Resent reads count in ``READS``. The arrival is judged on the
+tag alone, so a response with the right tag and a wrong echo, which the
+router's rules exclude, is dropped and still stops its read from being sent
+again.
 
 The response buffer holds 8 responses, so at most 8 response credits are
 outstanding. A response is taken in every cycle in which one arrives.

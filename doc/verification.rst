@@ -95,10 +95,22 @@ The following hold in every run, in every cycle where they apply.
        reset the first response credit comes 32 to 40 cycles after the
        release, and the first eight come one a cycle. After a drain the router
        holds all 8 again. A credit audit shows that the engine sends exactly as
-       many reads as it was granted credits, and no more.
+       many reads as it was granted credits, and no more, and that with no
+       credit held a read for a waiting miss is on the pins exactly 2 cycles
+       after its credit pulse.
+   * - lost responses
+     - The router model discards a response that it cannot deliver within
+       1,000 cycles of its read, and takes a read sent again with the same
+       tag as a new read. A discard fails every run except in the cases built
+       to cause one. A read sent again fails if it comes within 1,000 cycles
+       of the earlier read, after the router answered the earlier read, or
+       with another address. ``READS`` counts the reads sent again, and
+       ``ALLOCATIONS`` and ``MERGES`` are checked with them taken out.
    * - resets
      - At every edge of a core reset, the first included: no ready, no
-       response, no read, no credit. No request taken for ``QUIET_CYCLES`` after the
+       response, no read, no credit. Where the reset falls after the bench's
+       falling-edge sample, the outputs are also read 2 ps before the first
+       rising edge. No request taken for ``QUIET_CYCLES`` after the
        release. During a fabric reset ``ahb_hreadyout`` is high and
        ``ahb_hresp`` OKAY. No response for a request from before a core
        reset.
@@ -143,14 +155,20 @@ those of the design review.
      - The power-virus vector. In cycle n port p sends to tile (p + n) mod 4
        in one hot bank; port 0 brings a new address and the other three merge
        onto the addresses of the three previous cycles, so each cycle has one
-       allocation and three merges and each tile one request. Router latency
-       8 cycles, credits granted freely, every port ready. Steady for 2,260
-       cycles, measured over 2,100 cycles after 150 of warm-up.
+       allocation and three merges and each tile one request. Credits granted
+       freely, every port ready. Each router response carries the inverse of
+       the previous response's data, so all 64 data bits toggle from one
+       response to the next. Measured over 500 cycles after 150 of warm-up,
+       first at a router latency of 26 cycles (the throughput goals), then at
+       8, where it must reach 4,000, 1,000 and 1,000.
      - 9, 11
      - ``requests_per_kcycle``, ``reads_per_kcycle``,
-       ``responses_per_kcycle``, ``workload_start_ns``, ``workload_end_ns``
+       ``responses_per_kcycle`` and ``workload_latency_cycles`` (latency 26),
+       the same with ``full_`` (latency 8), ``workload_start_ns``,
+       ``workload_end_ns``
    * - ``+test=workload_high``
-     - The same with the hot banks in tiles 4 to 7. Then one-waiter misses,
+     - The same at router latency 8 with the hot banks in tiles 4 to 7, whose
+       measurement window gives sign-off's power. Then one-waiter misses,
        one a cycle, into tile 0 and one other tile in turn, from the four
        ports two at a time and into each tile's banks in turn, with router
        latency 8 and every port ready. Each tile offers a read every second
@@ -159,17 +177,21 @@ those of the design review.
        400 cycles, from 60 cycles after the first request, each count must
        reach 380, which leaves 5% of that rate for start-up.
      - 11
-     - as above, and ``two_tile_requests_per_kcycle``,
+     - the three rates with ``high_``, ``workload_start_ns``,
+       ``workload_end_ns``, and ``two_tile_requests_per_kcycle``,
        ``two_tile_reads_per_kcycle``, ``two_tile_responses_per_kcycle``
    * - ``+test=latency``
      - One miss at a time on an idle engine (each port), back-to-back hits
        from one port to one address, a response with 8 waiters for one port.
        Fails above 8 cycles of latency, above an interval of 1 between hits,
        and above 6 cycles from a miss to its read, and unless the 8 and 24
-       waiters of one response arrive on consecutive cycles.
+       waiters of one response arrive on consecutive cycles. Then misses over
+       every tile at four a cycle with router latency 8 and six read
+       credits, each returned 4 cycles after its read: the engine must send
+       1,000 reads a kilocycle.
      - 2, 10, S4
      - ``response_latency_cycles``, ``hit_interval_cycles``,
-       ``read_latency_cycles``
+       ``read_latency_cycles``, ``credit_loop_reads_per_kcycle``
    * - ``+test=collide``
      - Two and four ports on one address in one cycle (one read, all served
        by it); two and four ports on one bank with different addresses; a
@@ -177,7 +199,12 @@ those of the design review.
        the pins, on a one-waiter entry from another port and from the same
        port and on a three-waiter entry: it must merge up to the close cycle
        and allocate a new entry from the cycle after; four ports on one
-       address and on four addresses of one bank every cycle.
+       address and on four addresses of one bank every cycle. Then a slow
+       port: every port sends every cycle, four in five requests to one hot
+       address in each bank, the router answers in 2 to 30 cycles, and core 0
+       raises its ready in 6% of cycles, until the router has discarded a
+       response and 100 cycles more; every accepted request must then be
+       answered once.
      - 13
      -
    * - ``+test=core_reset``
@@ -241,7 +268,13 @@ those of the design review.
        with traffic on the others sharing its lists, then fenced: the others
        drain, the discards are counted, ``OUTSTANDING`` falls to the four
        waiters whose reads are held, a re-enable waits for zero, and the port
-       then works without seeing an old response.
+       then works without seeing an old response. A stalled port: each port
+       sends in about half the cycles, half to a pool of 16 addresses, the
+       router answers in 2 to 20 cycles with 63 read credits, and core 1
+       holds its ready low for 1,100 cycles from cycle 300. The router must
+       discard responses, and every accepted request must be answered once
+       after the stall. Answered responses held in the response buffer for
+       longer than the resend time must not be followed by a second read.
      - 1, 7, 9, S3
      -
    * - ``+test=nomatch``
@@ -266,6 +299,13 @@ those of the design review.
      -
      -
 
+Eight runs (``latency``, ``collide``, ``limits``, ``core_reset``,
+``fab_reset``, ``both_reset``, ``ahb`` and ``nomatch``) end with a minimum
+core reset in full traffic, every port sending every cycle and every core
+ready, each at its own eighth of the core cycle. Requests, reads, deliveries
+and credits must all have been seen in the 16 cycles before it, and the reset
+check above holds at its every edge.
+
 Every run also prints ``FIGURE cycles``, the core cycles it simulated.
 
 Running
@@ -288,7 +328,7 @@ mutants with ``--only coverage,mutants``.
 
 The RTL simulates at about 1,100 core cycles a second in a Verilator build at
 ``-Os``, and about twice that at ``-O1`` as the sign-off builds it. The twelve
-runs simulate 49,000 core cycles together, of which 13,000 are the quiet time
+runs simulate about 54,500 core cycles together, of which 13,000 are the quiet time
 after each run's power-on reset, so the reset sweeps are held to a few points
 each and the runs share their waits for the quiet time with the work that
 needs no traffic.

@@ -28,7 +28,9 @@ stage = "layout"
 reason = "scan flops are swapped in and the seventeen chains stitched by location after synthesis; the tiles' scan inputs, tied low in the RTL, then join the chains, and the tiles read them only with scan_en high"
 
 [power]
-workload = "test=workload"
+workload = "test=workload_high"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Drivers and loads of the engine's ports, and the scan ports' budgets
 [[timing.port]]

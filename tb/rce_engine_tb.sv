@@ -190,6 +190,7 @@ module rce_engine_tb;
         rsp_kind_e   kind;
         int          epoch;
         int          read;
+        logic [63:0] data;
         int          waiters;
         longint      first_delivery;
         longint      last_delivery;
@@ -205,6 +206,8 @@ module rce_engine_tb;
         longint      answered_at;
         int          response;
         bit          late;
+        bit          discarded;
+        bit          resend;
     } read_rec_t;
 
     localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -221,11 +224,14 @@ module rce_engine_tb;
     int        rtr_queue [$];
     int        answered_recent [$];
     int        gen_last [512];
+    int        entry_read [512];
+    int        addr_responses [longint][$];
 
     // Counts since the last core reset, as the bench sees them at the pins
     typedef struct {
         longint taken;
         longint reads;
+        longint resends;
         longint responses;
         longint delivered;
         longint stall_lo;
@@ -406,12 +412,24 @@ module rce_engine_tb;
     int     rtr_granted     = 0;
     int     rd_cap          = 32;
     bit     rd_hold         = 1'b0;
+    int     rd_return       = 0;
+    longint rd_return_due [$];
+    longint rd_pulse_at     = -1;
     int     lat_min         = 8;
     int     lat_max         = 8;
     bit     hold_addr [longint];
     int     bad_pct         = 0;
     bit     rsp_junk        = 1'b0;
     bit     req_junk        = 1'b0;
+
+    // Reads the router discards at the end of their lifetime. Only runs that
+    // stall a response port on purpose allow it; elsewhere it is an error.
+    bit     discard_allowed = 1'b0;
+    int     discarded_reads = 0;
+
+    // Power-virus data: each response the inverse of the one before
+    bit          toggle_data   = 1'b0;
+    logic [63:0] last_rsp_data = '0;
 
     typedef enum int { BAD_GENERATION, BAD_ECHO, BAD_DUPLICATE, BAD_RANDOM } bad_kind_e;
     bad_kind_e bad_queue [$];
@@ -427,6 +445,7 @@ module rce_engine_tb;
 
     // Credits as the engine holds them
     int     eng_credits   = 0;
+    longint last_read_cyc = -1;
     longint last_rsp_cyc  = 0;
     longint credit_first  = -1;
     longint credit_last   = -1;
@@ -512,6 +531,19 @@ module rce_engine_tb;
     longint      m_reads = 0;
     longint      m_responses = 0;
     bit          log_takes = 1'b0;
+
+    // Data bits that change between consecutive responses in the window, on
+    // the router port and between consecutive deliveries of each core port
+    int          rtr_toggle_min  = 64;
+    longint      rtr_toggle_sum  = 0;
+    longint      rtr_toggle_n    = 0;
+    bit          rtr_data_seen   = 1'b0;
+    logic [63:0] rtr_data_prev   = '0;
+    int          port_toggle_min = 64;
+    longint      port_toggle_sum = 0;
+    longint      port_toggle_n   = 0;
+    bit          port_data_seen [4];
+    logic [63:0] port_data_prev [4];
     longint      take_log [4][$];
 
     function automatic logic [19:0] next_key(int p);
@@ -620,8 +652,10 @@ module rce_engine_tb;
         key_index.delete();
         addr_waiting.delete();
         last_delivered.delete();
-        for (int e = 0; e < 512; e++)
-            gen_last[e] = -1;
+        for (int e = 0; e < 512; e++) begin
+            gen_last[e]   = -1;
+            entry_read[e] = -1;
+        end
         counts = '{default: 0};
         counts.epoch = core_epoch;
         discarded     = 0;
@@ -694,6 +728,39 @@ module rce_engine_tb;
         cur_valid[p] = 1'b0;
     endfunction
 
+    // The response that served request n on port p. With toggling data every
+    // response carries one of two words, so the bench takes the earliest
+    // response for the address with that word that the order on the port
+    // still allows.
+    function automatic bit serving_response(int p, int n, output int unsigned k);
+        req_rec_t r = reqs[n];
+        longint   a = r.addr;
+        longint   order_index = {p, r.addr};
+        int       floor = -1;
+        int       fallback = -1;
+        int       candidates [$];
+        if (!toggle_data)
+            return response_number(rsp_data[p], r.addr, k) && rsps.exists(int'(k));
+        if (!addr_responses.exists(a))
+            return 1'b0;
+        candidates = addr_responses[a];
+        if (last_delivered.exists(order_index) && last_delivered[order_index] < n)
+            floor = reqs[last_delivered[order_index]].served;
+        foreach (candidates[i]) begin
+            int m = candidates[i];
+            if (rsps[m].data != rsp_data[p])
+                continue;
+            if (fallback < 0)
+                fallback = m;
+            if (rsps[m].kind == RSP_GOOD && rsps[m].epoch == r.epoch && cyc >= rsps[m].pin + RESPONSE_LATENCY && m >= floor) begin
+                k = m;
+                return 1'b1;
+            end
+        end
+        k = fallback;
+        return fallback >= 0;
+    endfunction
+
     function automatic void deliver(int p);
         longint      index = {p, rsp_id[p], rsp_tag[p]};
         int          n;
@@ -707,7 +774,7 @@ module rce_engine_tb;
         end
         n = key_index[index];
         r = reqs[n];
-        if (!response_number(rsp_data[p], r.addr, k) || !rsps.exists(int'(k))) begin
+        if (!serving_response(p, n, k)) begin
             fail($sformatf("port %0d request %0d (address %013h) got data %016h, which no router response for that address carried", p, n, r.addr, rsp_data[p]));
         end else begin
             rsp_rec_t s = rsps[int'(k)];
@@ -763,12 +830,28 @@ module rce_engine_tb;
         logic [11:0] t = rtr_req_tag;
         longint      la = a;
         read_rec_t   rd;
-        int          e;
+        int          e = tag_entry(t);
+        bit          resend = 1'b0;
         if (eng_credits <= 0)
             fail($sformatf("read of %013h sent without a read credit", a));
         else
             eng_credits--;
         counts.reads++;
+        last_read_cyc = cyc;
+
+        // Same tag as the entry's last read: a read sent again, which is legal
+        // only once the router can no longer answer the earlier one
+        if (gen_last[e] >= 0 && tag_generation(t) == 3'(gen_last[e]) && entry_read[e] >= 0) begin
+            int prior = entry_read[e];
+            resend = 1'b1;
+            if (reads[prior].addr != a)
+                fail($sformatf("read tag %03h of %013h repeats the tag of the entry's read of %013h", t, a, reads[prior].addr));
+            else if (reads[prior].answered)
+                fail($sformatf("read of %013h sent again with tag %03h after the router answered it in cycle %0d", a, t, reads[prior].answered_at));
+            else if (cyc - reads[prior].sent <= RSP_LIFETIME)
+                fail($sformatf("read of %013h sent again with tag %03h only %0d cycles after the earlier read, within its lifetime", a, t, cyc - reads[prior].sent));
+            counts.resends++;
+        end
         if (measure_from >= 0 && cyc >= measure_from && cyc < measure_to)
             m_reads++;
         if (!addr_waiting.exists(la)) begin
@@ -817,10 +900,10 @@ module rce_engine_tb;
             entries_seen = int'(t[3:0]) + 1;
         if (fairness_on)
             entries_used[t[8:4]][t[3:0]] = 1'b1;
-        e = tag_entry(t);
-        if (gen_last[e] >= 0 && tag_generation(t) != 3'(gen_last[e] + 1))
+        if (!resend && gen_last[e] >= 0 && tag_generation(t) != 3'(gen_last[e] + 1))
             fail($sformatf("entry %03h allocated with generation %0d after %0d", e, tag_generation(t), gen_last[e]));
-        gen_last[e] = tag_generation(t);
+        gen_last[e]   = tag_generation(t);
+        entry_read[e] = read_count;
         rd.addr        = a;
         rd.tag         = t;
         rd.sent        = cyc;
@@ -830,10 +913,14 @@ module rce_engine_tb;
         rd.answered_at = -1;
         rd.response    = -1;
         rd.late        = 1'b0;
+        rd.discarded   = 1'b0;
+        rd.resend      = resend;
         reads[read_count] = rd;
         if (rtr_up) begin
             rtr_queue.push_back(read_count);
             rtr_granted--;
+            if (rd_return > 0)
+                rd_return_due.push_back(cyc + rd_return);
         end
         read_count++;
     endfunction
@@ -860,6 +947,18 @@ module rce_engine_tb;
         credit_last = cyc;
     endfunction
 
+    function automatic bit measuring();
+        return measure_from >= 0 && cyc >= measure_from && cyc < measure_to;
+    endfunction
+
+    function automatic void count_toggles(logic [63:0] changed, inout int least, inout longint sum, inout longint pairs);
+        int bits = $countones(changed);
+        if (bits < least)
+            least = bits;
+        sum += bits;
+        pairs++;
+    endfunction
+
     longint last_sample_ps  = 0;
     longint last_sample_cyc = 0;
 
@@ -884,6 +983,22 @@ module rce_engine_tb;
         return phase < 3 || phase > core_period_ps - 3 || (phase > core_low_ps - 3 && phase < core_low_ps + 3);
     endfunction
 
+    // Rising edges of core_clk from the assertion of core_rst_n up to the one at t_ps
+    function automatic longint reset_edge_number(longint t_ps);
+        return (t_ps - longint'(core_rst_change * 1000.0)) / core_period_ps + 1;
+    endfunction
+
+    function automatic void check_reset_outputs(string at);
+        if (req_ready != 4'h0)
+            fail($sformatf("request ready %b at %s", req_ready, at));
+        if (rsp_valid != 4'h0)
+            fail($sformatf("response valid %b at %s", rsp_valid, at));
+        if (rtr_req_valid)
+            fail($sformatf("read sent at %s", at));
+        if (rtr_rsp_credit)
+            fail($sformatf("response credit granted at %s", at));
+    endfunction
+
     function automatic void sample_core();
         bit up = core_rst_n;
         bit judge_reset;
@@ -898,20 +1013,13 @@ module rce_engine_tb;
         end
         if (!judging && !up && cyc >= core_assert_cyc + 3)
             judging = 1'b1;
-        judge_reset = judging && !up && cyc >= core_assert_cyc + 2;
+        judge_reset = judging && !up;
         since = cyc - core_release_cyc;
 
-        // Outputs held quiet in reset
-        if (judge_reset) begin
-            if (req_ready != 4'h0)
-                fail($sformatf("request ready %b during core reset", req_ready));
-            if (rsp_valid != 4'h0)
-                fail($sformatf("response valid %b during core reset", rsp_valid));
-            if (rtr_req_valid)
-                fail("read sent during core reset");
-            if (rtr_rsp_credit)
-                fail("response credit granted during core reset");
-        end
+        // Outputs held quiet in reset, from the first edge on. The values
+        // sampled here are those that the next rising edge takes.
+        if (judge_reset)
+            check_reset_outputs($sformatf("core_clk edge %0d of a core reset", reset_edge_number(now_ps() + core_low_ps)));
 
         if (up && judging) begin
             for (int p = 0; p < 4; p++) begin
@@ -938,8 +1046,13 @@ module rce_engine_tb;
                 end
                 if (rsp_valid[p] && fence_settled[p] && !port_enable[p])
                     fail($sformatf("port %0d offers a response while fenced", p));
-                if (rsp_valid[p] && rsp_ready[p])
+                if (rsp_valid[p] && rsp_ready[p]) begin
+                    if (port_data_seen[p] && measuring())
+                        count_toggles(rsp_data[p] ^ port_data_prev[p], port_toggle_min, port_toggle_sum, port_toggle_n);
+                    port_data_seen[p] = 1'b1;
+                    port_data_prev[p] = rsp_data[p];
                     deliver(p);
+                end
                 rsp_hold_prev[p] = rsp_valid[p] && !rsp_ready[p];
                 rsp_prev[p] = payload;
             end
@@ -954,6 +1067,10 @@ module rce_engine_tb;
             end
             if (rtr_rsp_valid) begin
                 counts.responses++;
+                if (rtr_data_seen && measuring())
+                    count_toggles(rtr_rsp_data ^ rtr_data_prev, rtr_toggle_min, rtr_toggle_sum, rtr_toggle_n);
+                rtr_data_seen = 1'b1;
+                rtr_data_prev = rtr_rsp_data;
                 if (measure_from >= 0 && cyc >= measure_from && cyc < measure_to)
                     m_responses++;
                 if (nxt_rsp_number >= 0 && rsps[nxt_rsp_number].kind != RSP_GOOD)
@@ -1031,14 +1148,17 @@ module rce_engine_tb;
         s.kind           = kind;
         s.epoch          = core_epoch;
         s.read           = read;
+        s.data           = toggle_data && k > 0 ? ~last_rsp_data : response_data(addr, k);
         s.waiters        = 0;
         s.first_delivery = -1;
         s.last_delivery  = -1;
         rsps[k] = s;
+        addr_responses[longint'(addr)].push_back(k);
+        last_rsp_data  = s.data;
         nxt_rsp_valid  = 1'b1;
         nxt_rsp_tag    = tag;
         nxt_rsp_echo   = echo;
-        nxt_rsp_data   = response_data(addr, k);
+        nxt_rsp_data   = s.data;
         nxt_rsp_number = k;
         last_rsp_cyc   = cyc;
         rtr_rsp_credits--;
@@ -1053,6 +1173,7 @@ module rce_engine_tb;
             rtr_assert_cyc  = cyc;
             rtr_rsp_credits = 0;
             rtr_granted     = 0;
+            rd_return_due   = {};
             rtr_down_at     = -1;
         end
         if (rtr_up_at >= 0 && cyc >= rtr_up_at && rtr_down_at < 0) begin
@@ -1061,7 +1182,12 @@ module rce_engine_tb;
             rtr_up_at       = -1;
         end
 
-        nxt_rd_credit = rtr_up && !rd_hold && (cyc - rtr_release_cyc >= CREDIT_DELAY) && rtr_granted < rd_cap;
+        // Read credits: those used come back rd_return cycles after their read
+        while (rd_return_due.size() > 0 && rd_return_due[0] <= cyc)
+            void'(rd_return_due.pop_front());
+        nxt_rd_credit = rtr_up && !rd_hold && (cyc - rtr_release_cyc >= CREDIT_DELAY) && rtr_granted + rd_return_due.size() < rd_cap;
+        if (rtr_up && rd_pulse_at == cyc)
+            nxt_rd_credit = 1'b1;
         if (nxt_rd_credit)
             rtr_granted++;
 
@@ -1070,12 +1196,16 @@ module rce_engine_tb;
         if (!rtr_up)
             return;
 
-        // Reads past the router's lifetime
+        // Reads past the router's lifetime are discarded unanswered
         for (int i = rtr_queue.size() - 1; i >= 0; i--) begin
             read_rec_t q = reads[rtr_queue[i]];
             if (cyc - q.sent >= RSP_LIFETIME && !q.late) begin
-                if (q.epoch == core_epoch)
-                    fail($sformatf("router model held read %013h past its lifetime", q.addr));
+                if (q.epoch == core_epoch) begin
+                    if (!discard_allowed)
+                        fail($sformatf("read of %013h (tag %03h) reached the router's lifetime unanswered", q.addr, q.tag));
+                    reads[rtr_queue[i]].discarded = 1'b1;
+                    discarded_reads++;
+                end
                 rtr_queue.delete(i);
             end
         end
@@ -1331,7 +1461,7 @@ module rce_engine_tb;
             case (op.addr)
                 REG_REQUESTS:    check_range("REQUESTS", v, lo_c.taken, hi_c.taken);
                 REG_MERGES:      check_range("MERGES", v, 0, hi_c.taken);
-                REG_ALLOCATIONS: check_range("ALLOCATIONS", v, lo_c.reads, hi_c.taken);
+                REG_ALLOCATIONS: check_range("ALLOCATIONS", v, lo_c.reads - lo_c.resends, hi_c.taken);
                 REG_READS:       check_range("READS", v, lo_c.reads, hi_c.reads);
                 REG_RESPONSES:   check_range("RESPONSES", v, lo_c.responses, hi_c.responses);
                 REG_WAITERS:     check_range("WAITERS_DELIVERED", v, lo_c.delivered, hi_c.delivered);
@@ -1599,8 +1729,8 @@ module rce_engine_tb;
                 fail($sformatf("MERGES %0d and ALLOCATIONS %0d exceed REQUESTS %0d in one snapshot", value[1], value[2], value[0]));
             if (value[0] - (value[1] + value[2]) > 16)
                 fail($sformatf("REQUESTS %0d runs %0d ahead of MERGES and ALLOCATIONS in one snapshot", value[0], value[0] - value[1] - value[2]));
-            if (value[3] > value[2])
-                fail($sformatf("READS %0d exceed ALLOCATIONS %0d in one snapshot", value[3], value[2]));
+            if (value[3] > value[2] + 32'(counts.resends))
+                fail($sformatf("READS %0d exceed ALLOCATIONS %0d and %0d reads sent again in one snapshot", value[3], value[2], counts.resends));
             if (value[5] + value[8] > value[0])
                 fail("WAITERS_DELIVERED and DISCARDED_WAITERS exceed REQUESTS in one snapshot");
             if (value[7] > value[4])
@@ -1658,15 +1788,17 @@ module rce_engine_tb;
     // Core reset with the router endpoint's reset skewed by skew cycles
     // (positive: the router follows the engine). Unless now is set, the
     // assertion lands at a random point of a later core cycle, early enough
-    // for a router that leads. with_fab asserts the fabric reset too.
+    // for a router that leads, or at phase eighths of the cycle after its
+    // rising edge, plus a sixteenth. with_fab asserts the fabric reset too.
     longint core_release_planned_ps = 0;
 
-    task automatic core_reset_body(real length_ns, int skew, bit with_fab, bit now);
+    task automatic core_reset_body(real length_ns, int skew, bit with_fab, bit now, int phase);
         longint assert_ps;
         longint release_ps;
         longint length_ps = longint'(length_ns * 1000.0);
         longint first_low;
         longint first_high;
+        longint first_edge_ps;
         if (now) begin
             assert_ps = now_ps();
         end else begin
@@ -1674,7 +1806,10 @@ module rce_engine_tb;
             @(cyc_ev);
             if (skew < 0)
                 lead = 2 - skew;
-            assert_ps = now_ps() + lead * core_period_ps + 50 + longint'($urandom) % (core_period_ps - 100);
+            if (phase >= 0)
+                assert_ps = now_ps() + (lead - 1) * core_period_ps + core_low_ps + (2 * phase + 1) * core_period_ps / 16;
+            else
+                assert_ps = now_ps() + lead * core_period_ps + 50 + longint'($urandom) % (core_period_ps - 100);
         end
         // Keep both edges of the reset off the clock edges
         if (near_clock_edge(assert_ps))
@@ -1699,6 +1834,14 @@ module rce_engine_tb;
             set_fab_reset(1'b0);
             model_fab_reset();
         end
+
+        // An assertion after the last sample reaches the next rising edge
+        // unseen, so the outputs are read just before that edge
+        first_edge_ps = ((assert_ps - core_low_ps) / core_period_ps + 1) * core_period_ps + core_low_ps;
+        #((first_edge_ps - 2 - now_ps()) / 1000.0);
+        if (judging && !core_rst_n && last_sample_ps < assert_ps)
+            check_reset_outputs("core_clk edge 1 of a core reset");
+
         #((release_ps - now_ps()) / 1000.0);
         set_core_reset(1'b1);
         if (with_fab)
@@ -1737,9 +1880,13 @@ module rce_engine_tb;
             stage_seed[k]  = reset_seeds()[k];
             commit_seed[k] = reset_seeds()[k];
         end
-        for (int e = 0; e < 512; e++)
-            gen_last[e] = -1;
+        for (int e = 0; e < 512; e++) begin
+            gen_last[e]   = -1;
+            entry_read[e] = -1;
+        end
         for (int p = 0; p < 4; p++) begin
+            port_data_seen[p] = 1'b0;
+            port_data_prev[p] = '0;
             fence_marked[p]  = 1'b0;
             fence_settled[p] = 1'b0;
             relaxed_rsp[p]   = 1'b0;
@@ -1792,12 +1939,14 @@ module rce_engine_tb;
             @(cyc_ev);
         end
         if (cyc >= limit) begin
-            fail($sformatf("engine did not drain: %0d requests outstanding, %0d reads unanswered", pending_count, current_reads_pending()));
+            int shown = 0;
+            fail($sformatf("engine did not drain: %0d accepted requests unanswered after %0d cycles, %0d reads unanswered by the router, %0d reads discarded at their lifetime",
+                           pending_count, drain_timeout, current_reads_pending(), discarded_reads));
             foreach (key_index[index]) begin
                 int n = key_index[index];
-                if (reqs[n].state == REQ_PENDING) begin
+                if (reqs[n].state == REQ_PENDING && shown < 3) begin
                     note($sformatf("outstanding: request %0d port %0d address %013h taken %0d", n, reqs[n].port, reqs[n].addr, reqs[n].take));
-                    break;
+                    shown++;
                 end
             end
         end
@@ -1813,10 +1962,10 @@ module rce_engine_tb;
         read_counters(value);
         if (value[0] != 32'(counts.taken))
             fail($sformatf("REQUESTS %0d, bench took %0d", value[0], counts.taken));
-        if (value[2] != 32'(counts.reads))
-            fail($sformatf("ALLOCATIONS %0d, bench saw %0d reads", value[2], counts.reads));
-        if (value[1] != 32'(counts.taken - counts.reads))
-            fail($sformatf("MERGES %0d, expected %0d", value[1], counts.taken - counts.reads));
+        if (value[2] != 32'(counts.reads - counts.resends))
+            fail($sformatf("ALLOCATIONS %0d, bench saw %0d reads, %0d of them sent again", value[2], counts.reads, counts.resends));
+        if (value[1] != 32'(counts.taken - counts.reads + counts.resends))
+            fail($sformatf("MERGES %0d, expected %0d", value[1], counts.taken - counts.reads + counts.resends));
         if (value[3] != 32'(counts.reads))
             fail($sformatf("READS %0d, bench saw %0d", value[3], counts.reads));
         if (value[4] != 32'(counts.responses))
@@ -1848,7 +1997,8 @@ module rce_engine_tb;
     endtask
 
     // Misses that use up the engine's read credits: exactly as many reads
-    // leave as the bench granted, and one more waits for a new credit
+    // leave as the bench granted, and the four more that wait then leave one
+    // for each single credit pulse, CREDIT_TO_READ cycles after it
     task automatic audit_read_credits_body();
         int     held;
         longint reads_before;
@@ -1856,11 +2006,26 @@ module rce_engine_tb;
         wait_cycles(8);
         held = eng_credits;
         reads_before = counts.reads;
-        for (int i = 0; i <= held; i++)
+        for (int i = 0; i < held + 4; i++)
             plan_q[i % 4].push_back('{addr: addr_for(5'(i), seeds_now()), at: 0});
         wait_cycles(80);
         if (counts.reads - reads_before != held)
             fail($sformatf("credit audit: %0d reads left for %0d credits held", counts.reads - reads_before, held));
+        for (int i = 0; i < 4; i++) begin
+            longint pulse = cyc + 2;
+            if (eng_credits != 0)
+                fail($sformatf("credit audit: the engine holds %0d read credits before a single pulse", eng_credits));
+            reads_before = counts.reads;
+            rd_pulse_at  = pulse;
+            while (cyc < pulse + CREDIT_TO_READ + 4)
+                @(cyc_ev);
+            if (counts.reads - reads_before != 1)
+                fail($sformatf("credit audit: %0d reads left for the single credit pulse of cycle %0d", counts.reads - reads_before, pulse));
+            else if (last_read_cyc != pulse + CREDIT_TO_READ)
+                fail($sformatf("credit audit: read on the pins %0d cycles after the credit pulse of cycle %0d, not %0d",
+                               last_read_cyc - pulse, pulse, CREDIT_TO_READ));
+        end
+        rd_pulse_at = -1;
         rd_hold = 1'b0;
         drain();
     endtask
@@ -1948,6 +2113,7 @@ module rce_engine_tb;
     int     reset_skew;
     bit     reset_with_fab;
     bit     reset_now;
+    int     reset_phase;
 
     initial forever begin
         wait (drain_go);
@@ -1975,7 +2141,7 @@ module rce_engine_tb;
 
     initial forever begin
         wait (reset_go);
-        core_reset_body(reset_length, reset_skew, reset_with_fab, reset_now);
+        core_reset_body(reset_length, reset_skew, reset_with_fab, reset_now, reset_phase);
         reset_go = 1'b0;
     end
 
@@ -2018,7 +2184,7 @@ module rce_engine_tb;
         counters_lock = 1'b0;
     endtask
 
-    task automatic core_reset(real length_ns, int skew, bit with_fab = 1'b0, bit now = 1'b0);
+    task automatic core_reset(real length_ns, int skew, bit with_fab = 1'b0, bit now = 1'b0, int phase = -1);
         while (reset_lock)
             @(cyc_ev);
         reset_lock     = 1'b1;
@@ -2026,6 +2192,7 @@ module rce_engine_tb;
         reset_skew     = skew;
         reset_with_fab = with_fab;
         reset_now      = now;
+        reset_phase    = phase;
         reset_go       = 1'b1;
         wait (!reset_go);
         reset_lock = 1'b0;
@@ -2090,44 +2257,120 @@ module rce_engine_tb;
 
     // Power-virus pattern: in cycle n port p sends to tile base + (p + n) % 4
     // in one hot bank; port 0 brings a new address and the others merge onto
-    // the addresses of the three previous cycles
-    task automatic run_workload(int base);
-        realtime     from_time;
-        realtime     to_time;
+    // the addresses of the three previous cycles. A phase that follows
+    // another keeps the pattern going and changes only the router latency.
+    localparam int VIRUS_WARMUP = 150;
+    localparam int VIRUS_WINDOW = 500;
+
+    typedef struct {
+        longint  requests;
+        longint  reads;
+        longint  responses;
+        int      response_toggles;
+        int      port_toggles;
+        realtime from_time;
+        realtime to_time;
+    } virus_figures_t;
+
+    task automatic virus_phase(int base, int latency, output virus_figures_t figures);
         logic [31:0] value [9];
-        longint      window;
         rd_cap  = MAX_READ_CREDITS;
-        lat_min = 8;
-        lat_max = 8;
+        lat_min = latency;
+        lat_max = latency;
         all_ready();
-        wait_quiet_end();
-        wl_tile_base = base;
-        wl_bank      = 2'($urandom);
-        for (int t = 0; t < 4; t++) begin
-            wl_current[t] = addr_for({3'(base + t), wl_bank}, seeds_now());
-            wl_count[t]   = 0;
+        if (gen_mode[0] != GEN_WORKLOAD) begin
+            wl_tile_base = base;
+            wl_bank      = 2'($urandom);
+            for (int t = 0; t < 4; t++) begin
+                wl_current[t] = addr_for({3'(base + t), wl_bank}, seeds_now());
+                wl_count[t]   = 0;
+            end
         end
         @(cyc_ev);
-        measure_from = cyc + 150;
-        measure_to   = cyc + 150 + 2100;
-        window       = measure_to - measure_from;
+        m_taken         = 0;
+        m_reads         = 0;
+        m_responses     = 0;
+        rtr_toggle_min  = 64;
+        rtr_toggle_sum  = 0;
+        rtr_toggle_n    = 0;
+        port_toggle_min = 64;
+        port_toggle_sum = 0;
+        port_toggle_n   = 0;
+        measure_from    = cyc + VIRUS_WARMUP;
+        measure_to      = measure_from + VIRUS_WINDOW;
         for (int p = 0; p < 4; p++)
             gen_mode[p] = GEN_WORKLOAD;
         while (cyc < measure_from)
             @(cyc_ev);
-        from_time = $realtime;
-        wait_cycles(1000);
+        figures.from_time = $realtime;
+        wait_cycles(VIRUS_WINDOW / 2);
         read_counters(value);
         while (cyc < measure_to)
             @(cyc_ev);
-        to_time = $realtime;
+        figures.to_time          = $realtime;
+        figures.requests         = m_taken * 1000 / VIRUS_WINDOW;
+        figures.reads            = m_reads * 1000 / VIRUS_WINDOW;
+        figures.responses        = m_responses * 1000 / VIRUS_WINDOW;
+        figures.response_toggles = rtr_toggle_min;
+        figures.port_toggles     = port_toggle_min;
+        note($sformatf("virus at router latency %0d: %0d data bits changed over %0d pairs of consecutive responses, %0d over %0d pairs of consecutive deliveries on the core ports",
+                       latency, rtr_toggle_sum, rtr_toggle_n, port_toggle_sum, port_toggle_n));
+    endtask
+
+    // Full rate holds up to a router latency of 4 * ENTRIES_PER_BANK - 22
+    function automatic void check_full_rate(string name, virus_figures_t figures);
+        if (figures.requests < 4000 || figures.reads < 1000 || figures.responses < 1000)
+            fail($sformatf("%s: %0d requests, %0d reads and %0d responses a kilocycle at router latency 8, below 4000, 1000 and 1000",
+                           name, figures.requests, figures.reads, figures.responses));
+    endfunction
+
+    function automatic void print_virus(string prefix, virus_figures_t figures);
+        $display("FIGURE %srequests_per_kcycle %0d", prefix, figures.requests);
+        $display("FIGURE %sreads_per_kcycle %0d", prefix, figures.reads);
+        $display("FIGURE %sresponses_per_kcycle %0d", prefix, figures.responses);
+        $display("FIGURE %sresponse_toggle_bits %0d", prefix, figures.response_toggles);
+        $display("FIGURE %sport_toggle_bits %0d", prefix, figures.port_toggles);
+    endfunction
+
+    function automatic void print_window(virus_figures_t figures);
+        $display("FIGURE workload_start_ns %0d", longint'(figures.from_time));
+        $display("FIGURE workload_end_ns %0d", longint'(figures.to_time));
+    endfunction
+
+    // The virus figures at router latency 26, beyond what eight entries a
+    // bank sustain, then the full-rate virus at latency 8 in the same tiles,
+    // whose window gives their activity for the IR analysis
+    localparam int VIRUS_LATENCY = 26;
+
+    task automatic run_workload();
+        virus_figures_t figures;
+        wait_quiet_end();
+        virus_phase(0, VIRUS_LATENCY, figures);
+        $display("FIGURE workload_latency_cycles %0d", VIRUS_LATENCY);
+        print_virus("", figures);
+        virus_phase(0, 8, figures);
+        print_virus("full_", figures);
+        print_window(figures);
+        check_full_rate("full-rate virus in tiles 0 to 3", figures);
         wait_cycles(60);
         stop_traffic();
-        $display("FIGURE requests_per_kcycle %0d", m_taken * 1000 / window);
-        $display("FIGURE reads_per_kcycle %0d", m_reads * 1000 / window);
-        $display("FIGURE responses_per_kcycle %0d", m_responses * 1000 / window);
-        $display("FIGURE workload_start_ns %0d", longint'(from_time));
-        $display("FIGURE workload_end_ns %0d", longint'(to_time));
+        measure_from = -1;
+        drain();
+        check_counters(1'b1);
+    endtask
+
+    // The full-rate virus in tiles 4 to 7, whose window gives the activity for
+    // the sign-off power
+    task automatic run_workload_high();
+        virus_figures_t figures;
+        wait_quiet_end();
+        virus_phase(4, 8, figures);
+        print_virus("high_", figures);
+        print_window(figures);
+        check_full_rate("full-rate virus in tiles 4 to 7", figures);
+        wait_cycles(60);
+        stop_traffic();
+        measure_from = -1;
         drain();
         check_counters(1'b1);
     endtask
@@ -2176,6 +2419,189 @@ module rce_engine_tb;
         wait_delivered();
         drain();
         check_counters(1'b1);
+    endtask
+
+    // Misses over every tile at four a cycle, with a router that grants six
+    // read credits and returns each one 4 cycles after its read. With the
+    // engine's 2 cycles from a credit to its read the loop is 6 cycles, so
+    // the engine must send one read every cycle. Port p sends its misses to
+    // tiles 2p and 2p + 1 in turn, so two misses taken one after the other
+    // never go to one tile, whose reads could then leave only every second
+    // cycle.
+    localparam int LOOP_CREDITS = 6;
+    localparam int LOOP_RETURN  = 4;
+    localparam int LOOP_WARMUP  = 100;
+    localparam int LOOP_WINDOW  = 400;
+
+    task automatic credit_loop_case();
+        longint rate;
+        lat_min   = 8;
+        lat_max   = 8;
+        rd_cap    = LOOP_CREDITS;
+        rd_return = LOOP_RETURN;
+        all_ready();
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < LOOP_WARMUP + LOOP_WINDOW; i++)
+                plan_at(p, addr_for({3'(2 * p + i % 2), 2'($urandom)}, seeds_now()), 0);
+        @(cyc_ev);
+        m_taken      = 0;
+        m_reads      = 0;
+        m_responses  = 0;
+        measure_from = cyc + LOOP_WARMUP;
+        measure_to   = measure_from + LOOP_WINDOW;
+        while (cyc < measure_to)
+            @(cyc_ev);
+        measure_from = -1;
+        for (int p = 0; p < 4; p++)
+            plan_q[p] = {};
+        rate = m_reads * 1000 / LOOP_WINDOW;
+        $display("FIGURE credit_loop_reads_per_kcycle %0d", rate);
+        if (rate < 1000)
+            fail($sformatf("%0d read credits returned %0d cycles after each read carry %0d reads a kilocycle, not 1000",
+                           LOOP_CREDITS, LOOP_RETURN, rate));
+        drain();
+        rd_return = 0;
+        rd_cap    = 32;
+        check_counters(1'b1);
+    endtask
+
+    // A response port held not ready for longer than the router's response
+    // lifetime, with every port sending. The router discards the responses
+    // that it cannot deliver in time, and once the port takes responses
+    // again every request must be answered exactly once.
+    localparam int STALL_FROM   = 300;
+    localparam int STALL_CYCLES = 1100;
+
+    task automatic stalled_port_case();
+        int     discarded_before = discarded_reads;
+        longint resends_before   = counts.resends;
+        longint start;
+        new_pool(16);
+        rnd_issue_pct   = 50;
+        rnd_pool_pct    = 50;
+        rnd_repeat_pct  = 0;
+        lat_min         = 2;
+        lat_max         = 20;
+        rd_cap          = MAX_READ_CREDITS;
+        discard_allowed = 1'b1;
+        all_ready();
+        random_traffic_on();
+        start = cyc;
+        while (cyc < start + STALL_FROM)
+            @(cyc_ev);
+        ready_mode[1] = READY_LOW;
+        while (cyc < start + STALL_FROM + STALL_CYCLES)
+            @(cyc_ev);
+        ready_mode[1] = READY_ALWAYS;
+        wait_cycles(200);
+        drain();
+        note($sformatf("stalled port: %0d reads discarded by the router, %0d sent again", discarded_reads - discarded_before, counts.resends - resends_before));
+        if (discarded_reads == discarded_before)
+            fail("stalled port: the router discarded no read, so the case shows nothing");
+        discard_allowed = 1'b0;
+        check_counters(1'b1);
+    endtask
+
+    // Misses from a port that takes no response, into one tile, fill the
+    // tile's response store and then the response buffer, whose responses the
+    // engine has taken but cannot dispatch. They wait there past the resend
+    // time, and the engine must not send their reads again.
+    localparam int HOLD_MISSES = 24;
+    localparam int HOLD_CYCLES = 1600;
+
+    task automatic answered_hold_case();
+        int     tile = $urandom % 8;
+        int     discarded_before = discarded_reads;
+        longint resends_before   = counts.resends;
+        lat_min         = 4;
+        lat_max         = 4;
+        rd_cap          = MAX_READ_CREDITS;
+        discard_allowed = 1'b1;
+        all_ready();
+        ready_mode[1] = READY_LOW;
+        for (int i = 0; i < HOLD_MISSES; i++)
+            plan_at(1, addr_for({3'(tile), 2'(i % 4)}, seeds_now()), 0);
+        wait_until_idle(1);
+        wait_cycles(HOLD_CYCLES);
+        if (rtr_rsp_credits != 0)
+            fail($sformatf("answered hold: the router holds %0d response credits, so the response buffer is not full and the case shows nothing", rtr_rsp_credits));
+        ready_mode[1] = READY_ALWAYS;
+        drain();
+        note($sformatf("answered hold in tile %0d: %0d reads discarded by the router, %0d sent again", tile, discarded_reads - discarded_before, counts.resends - resends_before));
+        discard_allowed = 1'b0;
+        check_counters(1'b1);
+    endtask
+
+    // Port 0 takes responses in 6% of cycles while every port sends every
+    // cycle, four in five requests to one hot address in each bank. How soon
+    // the router first discards a read varies with the random ready, so the
+    // traffic runs until it has, and a little longer. Port 0 is the slow one,
+    // because with port 1 slow the engine can settle into a state in which no
+    // read waits out its lifetime.
+    localparam int SLOW_PORT   = 0;
+    localparam int SLOW_LIMIT  = 4000;
+    localparam int SLOW_AFTER  = 100;
+    localparam int SLOW_READY  = 6;
+
+    task automatic slow_port_case();
+        int     discarded_before = discarded_reads;
+        longint resends_before   = counts.resends;
+        longint start;
+        rnd_pool = {};
+        for (int b = 0; b < 32; b++)
+            rnd_pool.push_back(addr_for(5'(b), seeds_now()));
+        rnd_issue_pct   = 100;
+        rnd_pool_pct    = 80;
+        rnd_repeat_pct  = 0;
+        lat_min         = 2;
+        lat_max         = 30;
+        rd_cap          = MAX_READ_CREDITS;
+        discard_allowed = 1'b1;
+        all_ready();
+        ready_mode[SLOW_PORT] = READY_RANDOM;
+        ready_pct[SLOW_PORT]  = SLOW_READY;
+        random_traffic_on();
+        start = cyc;
+        while (discarded_reads == discarded_before && cyc < start + SLOW_LIMIT)
+            @(cyc_ev);
+        note($sformatf("slow port %0d: first read discarded by the router %0d cycles into the traffic", SLOW_PORT, cyc - start));
+        wait_cycles(SLOW_AFTER);
+        drain();
+        note($sformatf("slow port %0d: %0d reads discarded by the router, %0d sent again", SLOW_PORT, discarded_reads - discarded_before, counts.resends - resends_before));
+        if (discarded_reads == discarded_before)
+            fail("slow port: the router discarded no read, so the case shows nothing");
+        discard_allowed = 1'b0;
+        check_counters(1'b1);
+    endtask
+
+    // Every port sending every cycle and ready, reads and responses in
+    // flight, then a minimum core reset at the given eighth of the cycle. It
+    // needs open ports, which only come a quiet time after the last reset, so
+    // it ends the runs that take one.
+    task automatic reset_in_traffic(int phase);
+        counts_t previous;
+        int      pulses;
+        new_pool(32);
+        rnd_issue_pct  = 100;
+        rnd_pool_pct   = 25;
+        rnd_repeat_pct = 0;
+        lat_min = 4;
+        lat_max = 12;
+        rd_cap  = MAX_READ_CREDITS;
+        bad_pct = 0;
+        all_ready();
+        random_traffic_on();
+        wait_cycles(24);
+        previous = counts;
+        pulses = credit_pulses;
+        wait_cycles(16);
+        if (counts.taken == previous.taken || counts.reads == previous.reads || counts.delivered == previous.delivered || credit_pulses == pulses)
+            fail($sformatf("reset in traffic: in 16 cycles %0d requests taken, %0d reads, %0d responses delivered and %0d response credits, so the reset shows nothing",
+                           counts.taken - previous.taken, counts.reads - previous.reads, counts.delivered - previous.delivered, credit_pulses - pulses));
+        core_reset(min_reset_ns(), 0, 1'b0, 1'b0, phase);
+        wait_cycles(4);
+        stop_traffic();
+        note($sformatf("core reset in traffic at eighth %0d of the cycle", phase));
     endtask
 
     task automatic run_latency();
@@ -2418,6 +2844,7 @@ module rce_engine_tb;
         int          skews [1] = '{16};
         logic [51:0] late_addr;
         int          late_read;
+        longint      late_limit;
         bit          seen_okay = 1'b0;
         all_ready();
 
@@ -2499,7 +2926,12 @@ module rce_engine_tb;
         late_addr = random_addr();
         hold_addr[longint'(late_addr)] = 1'b1;
         plan_at(0, late_addr, 0);
+
+        // A slow random phase can keep the request waiting in its port for a while
         wait_cycles(60);
+        late_limit = cyc + 600;
+        while (read_of(late_addr) < 0 && cyc < late_limit)
+            @(cyc_ev);
         late_read = read_of(late_addr);
         if (late_read < 0)
             fail("no read of the address held across the reset");
@@ -2617,6 +3049,7 @@ module rce_engine_tb;
         ahb_res_t    r;
         logic [31:0] v;
         longint      earlier;
+        longint      limit;
         all_ready();
 
         // Across a counter read, during the quiet time
@@ -2678,7 +3111,13 @@ module rce_engine_tb;
         wait_fab_edges_after_release(3);
         ahb_read(REG_PORT_ENABLE, v);
         wait_settled();
+
+        // The enable takes effect once the port's fenced requests are gone,
+        // which a slow random phase can delay by a few hundred cycles
         wait_cycles(120);
+        limit = cyc + 1000;
+        while (taken_port[3] == earlier && cyc < limit)
+            @(cyc_ev);
         if (taken_port[3] == earlier)
             fail("port 3 still fenced after the fabric reset");
 
@@ -3516,7 +3955,7 @@ module rce_engine_tb;
     initial begin
         wait (run_go);
         if (test_name == "workload") begin
-            run_workload(0);
+            run_workload();
             run_done = 1'b1;
         end
     end
@@ -3524,7 +3963,7 @@ module rce_engine_tb;
     initial begin
         wait (run_go);
         if (test_name == "workload_high") begin
-            run_workload(4);
+            run_workload_high();
             two_tile_case();
             run_done = 1'b1;
         end
@@ -3534,6 +3973,9 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "latency") begin
             run_latency();
+            credit_loop_case();
+            audit_read_credits();
+            reset_in_traffic(0);
             run_done = 1'b1;
         end
     end
@@ -3542,6 +3984,8 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "collide") begin
             run_collide();
+            slow_port_case();
+            reset_in_traffic(1);
             run_done = 1'b1;
         end
     end
@@ -3550,6 +3994,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "core_reset") begin
             run_core_reset();
+            reset_in_traffic(3);
             run_done = 1'b1;
         end
     end
@@ -3558,6 +4003,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "fab_reset") begin
             run_fab_reset();
+            reset_in_traffic(4);
             run_done = 1'b1;
         end
     end
@@ -3566,6 +4012,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "both_reset") begin
             run_both_reset();
+            reset_in_traffic(5);
             run_done = 1'b1;
         end
     end
@@ -3574,6 +4021,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "ahb") begin
             run_ahb();
+            reset_in_traffic(6);
             run_done = 1'b1;
         end
     end
@@ -3582,6 +4030,9 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "limits") begin
             run_limits();
+            stalled_port_case();
+            answered_hold_case();
+            reset_in_traffic(2);
             run_done = 1'b1;
         end
     end
@@ -3590,6 +4041,7 @@ module rce_engine_tb;
         wait (run_go);
         if (test_name == "nomatch") begin
             run_nomatch();
+            reset_in_traffic(7);
             run_done = 1'b1;
         end
     end
@@ -3612,13 +4064,13 @@ module rce_engine_tb;
         case (test_name)
             "workload": run_limit = 9000;
             "workload_high": run_limit = 9000;
-            "latency": run_limit = 5000;
-            "collide": run_limit = 8000;
+            "latency": run_limit = 10000;
+            "collide": run_limit = 14000;
             "core_reset": run_limit = 30000;
             "fab_reset": run_limit = 15000;
             "both_reset": run_limit = 12000;
             "ahb": run_limit = 10000;
-            "limits": run_limit = 14000;
+            "limits": run_limit = 24000;
             "nomatch": run_limit = 10000;
             "random": run_limit = 12000;
             default: begin
@@ -3629,6 +4081,7 @@ module rce_engine_tb;
         endcase
         if (test_name == "limits")
             rd_cap = 0;
+        toggle_data = test_name == "workload" || test_name == "workload_high";
         power_on();
         run_go = 1'b1;
         wait (run_done);

@@ -9,6 +9,9 @@ package rce_model_pkg;
     localparam int LINK_SKEW        = 16;
     localparam int RSP_LIFETIME     = 1000;
 
+    // Read credit pulse on the pins to the read it pays for, with a read waiting
+    localparam int CREDIT_TO_READ   = 2;
+
     // Pending-read entries in each bank, as the engine is built
     localparam int ENTRIES_PER_BANK = 8;
 
@@ -79,8 +82,8 @@ package rce_model_pkg;
     endfunction
 
     // Router data: a word fixed by the address, XORed with a pattern unique to
-    // each response. Odd responses invert the pattern so that every data bit
-    // toggles from one response to the next.
+    // each response. Odd responses invert the pattern. The power-virus runs
+    // send the inverse of the previous response instead.
     function automatic logic [63:0] address_word(logic [51:0] addr);
         return {addr[31:0], addr[51:20]} ^ 64'h9E37_79B9_7F4A_7C15;
     endfunction
