@@ -62,8 +62,9 @@ module rce_drain #(
     logic [STORE_DEPTH-1:0][SLOT_BITS-1:0]  store_tail;
 
     // dispatch take
-    // The first free store entry is kept in a register, so every gate enable
-    // fed by dsp_valid is the pin, one AND and the reset.
+    // dsp_valid arrives late from the top, so it selects in the data path of
+    // the store registers. A gate's clock pin runs ahead of its registers, and
+    // as the gates' enable it missed setup.
     logic                   take;
     logic [STORE_DEPTH-1:0] store_free;
 
@@ -76,13 +77,15 @@ module rce_drain #(
 
         rce_clock_gate u_gate (
             .clk         (core_clk),
-            .enable      ((take && store_free[i]) || reset),
+            .enable      (store_free[i] || reset),
             .test_enable (scan_en),
             .gated_clk   (data_clk)
         );
 
         always_ff @(posedge data_clk) begin
-            data_q <= dsp_data;
+            if (take || reset) begin
+                data_q <= dsp_data;
+            end
         end
 
         assign store_data[i] = data_q;
@@ -91,7 +94,6 @@ module rce_drain #(
     // close register
     logic                   close_take;
     logic [STORE_DEPTH-1:0] close_store;
-    logic                   dispatch_clk;
 
     // An entry number past the last entry selects nothing and the response is
     // dropped.
@@ -109,17 +111,12 @@ module rce_drain #(
         end
     end
 
-    rce_clock_gate u_dispatch_gate (
-        .clk         (core_clk),
-        .enable      (take || reset),
-        .test_enable (scan_en),
-        .gated_clk   (dispatch_clk)
-    );
-
-    always_ff @(posedge dispatch_clk) begin
-        close_generation <= dsp_tag[11:9];
-        close_echo <= dsp_echo;
-        close_store <= store_free;
+    always_ff @(posedge core_clk) begin
+        if (take || reset) begin
+            close_generation <= dsp_tag[11:9];
+            close_echo <= dsp_echo;
+            close_store <= store_free;
+        end
     end
 
     // close result
