@@ -63,3 +63,5 @@ t01-scan-enable-and-reset-reach,14bd018 checks/flat_timing.tcl on full5's routed
 full6-clean-build,6fd6caf clean clone and empty build folder; make signoff; the engine finished by the views step at the lowest priority beside full7,both,make signoff to the end (3 h 13 min; engine_layout stopped at the tree stage by the lockup check),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4 (sign-off); engine flow +5.4 after the ECO from -21.1; flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7 (sign-off); flat +3.7 at FF,0 at both levels,not run at the engine (no sign-off),not recorded,12 passed 3 failed: engine_layout (one scan lockup latch not in signoff/rce_engine.lockups.toml) and signoff_engine (no database) and clock-report (9 core_clk port registers up to +40.6 ps from the mean at FF against 30); flat-timing PASS; engine 6_final.odb byte-identical to full7's; record runs/full6-clean-build.rst
 full7-clean-build,8e9c5a3 clean clone and empty build folder; make signoff untouched (eight threads and fourteen for detailed routes) beside full6's last stages at the lowest priority,both,make signoff to the end (3 h 11 min; layout of both levels 1 h 42 min),tile 35009; top 34421; engine 314493 (fill and taps aside),tile 59.5; SLVT engine 16.2,tile +7.4; engine +3.3 (sign-off SS; engine ECO from -21.1); flat +4.7 at SS (into tiles +14.8; out of tiles +7.8),0,tile +3.7; engine +4.0 (FF sign-off); flat +3.7,0 at both levels,0 router markers at both; deck passes at both,tile 5090.4; top 5762.6,both SIGNOFF PASS (tile 28 engine 30); make signoff 14 passed 1 failed: clock-report (9 engine core_clk port registers up to +40.6 ps from the mean at FF against 30; sign-off port skew 40.6 against 44.4); flat-timing PASS including scan_en at the shift clock and the raw resets' reach; record runs/full7-clean-build.rst
 k01-clock-inner-nets,7cd6794's engine_cts_balance.tcl code on a copy of full7's build folder (tree onward again; ORFS steps at 8 threads and 14 for the detailed route),engine,final database; own clock report and flat timing (func) only,not recorded,not recorded,flow +5.4 after the ECO from -19.1; flat +5.1 at SS (into tiles +18.2; out of tiles +7.6),0,flat +3.6 at FF,0,0 router markers (7 passes),not recorded,adopted: the slew split takes inner nets of the register trees too (7 nets split; full7 5); port registers within 23.9 ps (SS) and 20.1 ps (FF) of the mean routed against full7's +40.6 ps with 9 beyond 30; same one lockup latch; record runs/k01-clock-inner-nets.rst
+full12-clean-build,479cf1c clean clone; restarted at the engine on 999b35f and ec9b51b (bumps and lockup list),both,make signoff: layouts and both sign-offs; views failed (engine model FLW-1240); own checks partly run,tile 36058 placed,tile 59 (flow),tile -15.0 (sign-off SS; ECO from -32.6); engine -10.9 (sign-off; reset gate to rtr_req_valid); flat -10.4 at SS,0,tile +1.8 (TT); flat +3.3 at FF,0 at both levels,0 router markers at both; deck and LVS pass,tile 5225.3,both SIGNOFF FAIL; record runs/full12-clean-build.rst
+t03-store-gate-enable,999b35f worktree with the drain change (107a63e),tile,global route,not recorded,not recorded,+5.0 (global route; full12 -21.5),not recorded,not run,0,not run,4645.9 synthesized,adopted on main; record runs/t03-store-gate-enable.rst

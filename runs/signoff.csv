@@ -24,27 +24,41 @@ rce_engine,setup_slack_ns,0.00327
 rce_engine,synth_cells,24759
 rce_engine,timed_endpoints,30729
 rce_engine,wire_length_um,879749
-rce_tile,bench_cycles,3743
+rce_tile,bench_credit_loop_reads_per_kcycle,1000
+rce_tile,bench_cycles,2797
+rce_tile,bench_full_port_toggle_bits,64
+rce_tile,bench_full_reads_per_kcycle,1000
+rce_tile,bench_full_requests_per_kcycle,4000
+rce_tile,bench_full_response_toggle_bits,64
+rce_tile,bench_full_responses_per_kcycle,1000
+rce_tile,bench_high_port_toggle_bits,64
+rce_tile,bench_high_reads_per_kcycle,1000
+rce_tile,bench_high_requests_per_kcycle,4000
+rce_tile,bench_high_response_toggle_bits,64
+rce_tile,bench_high_responses_per_kcycle,1000
 rce_tile,bench_hit_interval_cycles,1
+rce_tile,bench_port_toggle_bits,64
 rce_tile,bench_read_latency_cycles,6
-rce_tile,bench_reads_per_kcycle,1000
-rce_tile,bench_requests_per_kcycle,4000
+rce_tile,bench_reads_per_kcycle,570
+rce_tile,bench_requests_per_kcycle,2284
 rce_tile,bench_response_latency_cycles,7
-rce_tile,bench_responses_per_kcycle,1000
+rce_tile,bench_response_toggle_bits,64
+rce_tile,bench_responses_per_kcycle,570
 rce_tile,bench_two_tile_reads_per_kcycle,1000
 rce_tile,bench_two_tile_requests_per_kcycle,1000
 rce_tile,bench_two_tile_responses_per_kcycle,1000
-rce_tile,bench_workload_end_ns,2935
-rce_tile,bench_workload_start_ns,1070
-rce_tile,cell_area_um2,5090.45
-rce_tile,core_area_um2,8617.83
-rce_tile,die_area_um2,8806.79
+rce_tile,bench_workload_end_ns,2092
+rce_tile,bench_workload_latency_cycles,26
+rce_tile,bench_workload_start_ns,1648
+rce_tile,cell_area_um2,5225.34
+rce_tile,core_area_um2,8840.15
+rce_tile,die_area_um2,9031.44
 rce_tile,excepted_endpoints,0
 rce_tile,exceptions,2
-rce_tile,hold_slack_ns,0.003695
+rce_tile,hold_slack_ns,0.001758
 rce_tile,period_ns,0.888
-rce_tile,power_mw,7.00683
-rce_tile,setup_slack_ns,0.007354
-rce_tile,synth_cells,29954
-rce_tile,timed_endpoints,23424
-rce_tile,wire_length_um,256038
+rce_tile,power_mw,6.35618
+rce_tile,setup_slack_ns,-0.014993
+rce_tile,synth_cells,30760
+rce_tile,timed_endpoints,23884
+rce_tile,wire_length_um,259285

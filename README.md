@@ -8,69 +8,82 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run full7](runs/engine_full7_routed.png)
+![The routed engine, run full12](runs/engine_full12_routed.png)
 
-*The routed engine of run full7 (commit 8e9c5a3): two rows of
-four tile copies (in red, the top's M6 blockages over the reserved bands), the
-spine's wires between them with the response ingress in its middle, the core
-ports at the west end of the spine and the AHB-Lite registers in the west
-strip below it, and the core clock pin at the south edge. Picture made by
+*The routed engine of run full12 (commit ec9b51b): two rows of four tile
+copies (in red, the top's M6 blockages over the reserved bands), the spine's
+wires between them with the response ingress in its middle, the core ports at
+the west end of the spine and the AHB-Lite registers in the west strip below
+it, and the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: not fully closed.** One `make signoff` on a clean clone of commit
-8e9c5a3 (run full7, `runs/full7-clean-build.rst`) rebuilt both levels to GDS
-and ended `14 passed, 1 failed` after 3 h 11 min. Both levels pass sign-off from that
-build: `SIGNOFF PASS rce_tile: 28 passed` and `SIGNOFF PASS rce_engine: 30
-passed`. Every own check passes except the clock report: nine of the engine's
-1,233 `core_clk` port registers, control registers of core ports 2 and 3, lie
-up to 40.6 ps after their mean clock arrival at FF, against the 30 ps that the
-port budgets assume (sign-off's own limit, 44.4 ps, holds). The tree's
-latency balance put delay buffers on a long net whose slew makes each take
-about twice the delay that the balance planned.
+**Status: not signed off.** The RTL now mends three defects: a slow response
+port no longer loses requests (a read whose response the router discarded is
+sent again), the ten handshake outputs are idle at every edge of a core
+reset, and a read leaves two cycles after its credit
+(`runs/lost-requests-reset-edges-read-credit.rst`). One `make signoff` of that
+RTL (run full12, `runs/full12-clean-build.rst`) started on a clean clone of
+479cf1c and was restarted twice at the engine, after committing the engine's
+moved bumps and its new (empty) list of scan lockup latches (ec9b51b). It
+ended with the layouts of both levels and both sign-off runs done; the views step failed (the engine's own timing model, FLW-1240), and of the own checks only scan-shift, flat-timing (fails), clock-report (passes) and the IR report had run when these records were written.
 
-Flat timing of the engine with its tile copies now passes (setup +4.7 ps at
-SS, hold +3.7 ps at FF). Release 1.0 (run full5, commit caf300c) missed it by
-5.3 ps, because the tile's Liberty views read the paths into and out of the
-tiles up to 18 ps wrong. The views now take their clock-to-output arcs from
-the tile's own timing, and their input checks carry the tile's on-chip
-variation (run v03, `runs/v03-measured-tile-views.rst`).
+- `rce_tile`: `SIGNOFF FAIL`. Setup misses by 15.0 ps at SS on three enables
+  of the response store's clock gates from `dsp_valid`, and the die is
+  9,031.4 um2 against the 9,000 um2 goal (both in `signoff/pending`); every
+  other check passes.
+- `rce_engine`: `SIGNOFF FAIL`: setup misses by 10.9 ps at SS on one output path, from the core reset synchronizer's second stage in the west strip to `rtr_req_valid` at the east edge (the new reset gate); the record and levels checks fail because the figures changed and the tile does not pass; every other check passes, the routed engine has 0 markers.
+- The throughput goals are now measured at a router latency of 26 cycles:
+  2,284 requests, 570 reads and 570 responses per 1,000 cycles against 4,000,
+  1,000 and 1,000. With 8 entries a bank the power-virus rate holds only to a
+  router latency of 10 cycles; at 8 the engine gives 4,000, 1,000 and 1,000.
+  The three misses are in `signoff/pending`.
+
+Main carries one more tile change, not yet built to GDS: `dsp_valid` selects
+the response store's data in the data path instead of enabling its clock
+gates (trial t03, `runs/t03-store-gate-enable.rst`). At the end of global
+routing it took the tile from -21.5 ps to +5.0 ps; it grows the die to
+9,133 um2.
 
 ## Targets and the release build
 
-Every figure below is from run full7, one `make signoff` on a clean clone of
-commit 8e9c5a3 with an empty build folder (`runs/full7-clean-build.rst`),
-unless the row names another run.
+Every figure below is from run full12 (`runs/full12-clean-build.rst`), unless
+the row names another run.
 
 | target (specification) | limit | measured | check |
 |---|---|---|---|
-| requests per 1,000 cycles, power-virus run | at least 4,000 | 4,000 | sign-off bench, both levels |
-| reads per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench |
-| responses per 1,000 cycles | at least 1,000 | 1,000 | sign-off bench |
-| router response to first waiter, no contention | at most 8 cycles | 7, on the RTL and on the final netlists of both levels | sign-off bench and gatesim (24 of 24); `make gatesim` |
-| back-to-back hits to one address | one a cycle | 1, on the RTL and the final netlists | sign-off bench and gatesim |
-| RTL line and branch coverage | at least 90% | engine 99.6% lines, 99.4% branches; tile 100%, 100% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30; engine 29 of 30 (the survivor, `fab_rst_n` stuck at 1 in the AHB-Lite registers, no pin can show); 20 of 20 control at both | sign-off mutants |
-| tile size | about 25,000 instances | 29,954 cells synthesized, 35,009 placed (fill and taps aside) | sign-off, `make utilization` |
-| engine size | about 214,000 instances | 314,493 placed (8 tiles and the top of 34,421, fill and taps aside); 241,082 cells in sign-off's count of all levels | `make utilization`, sign-off |
-| die area goals | tile at most 9,000 um2, engine at most 118,000 um2 | tile 8,806.8 um2, engine 112,706.4 um2 (536.544 x 210.060 um) | sign-off goals |
-| setup slack at SS, 888 ps, both modes | at least 0 | tile +7.4 ps; engine +3.3 ps (before the engine's ECO -21.1 ps at 8 endpoints) | sign-off slack |
-| hold slack, every corner, both modes | at least 0 | tile +3.7 ps, engine +4.0 ps (FF) | sign-off slack |
-| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | setup +4.7 ps at SS (into the tiles +14.8 ps, out of them +7.8 ps), hold +3.7 ps at FF, every copy equal to the tile alone; shift passes; `scan_en` at the 10 ns shift clock +5,587.8 ps setup, +31.9 ps hold; each raw reset reaches only its synchronizer's two clear pins | `make flat-timing` |
-| port-register skew | 5% of the period (44.4 ps) | tile 20.3 ps, engine 40.6 ps | sign-off clocks |
-| port registers within 30 ps of their mean (own check) | 30 ps | **engine: 9 of 1,233 `core_clk` port registers beyond it at FF, worst +40.6 ps (`g_port[3].u_port/req_ready`), 2 at SS (+34.7 ps) (open)**; `fab_clk` 6.3 ps; tile 20.3 ps | `make clock-report` |
-| clock slew at every register clock pin, TT | at most 60 ps | tile 36.3 ps, engine 44.2 ps; tile clock pins 16.5 ps at SS | sign-off clocks, `make clock-report` |
+| requests per 1,000 cycles, power-virus run, router latency 26 | at least 4,000 | **2,284 (open)**; 4,000 at router latency 8 | sign-off bench, both levels |
+| reads per 1,000 cycles, router latency 26 | at least 1,000 | **570 (open)**; 1,000 at latency 8, and 1,000 with six credits returned in 4 cycles | sign-off bench |
+| responses per 1,000 cycles, router latency 26 | at least 1,000 | **570 (open)**; 1,000 at latency 8 | sign-off bench |
+| response data toggling in the power-virus runs | every data bit | all 64 bits between consecutive responses and deliveries | sign-off bench figures |
+| router response to first waiter, no contention | at most 8 cycles | 7, on the RTL and the final netlists | sign-off bench and gatesim |
+| back-to-back hits to one address | one a cycle | 1 | sign-off bench and gatesim |
+| every accepted request answered, a port stalled 1,100 cycles | all | all, after 38 discarded responses sent again | sign-off bench (limits run) |
+| handshake outputs idle at every edge of a core reset | all | all, at eight phases of the cycle | sign-off bench |
+| RTL line and branch coverage | at least 90% | tile 100%, 100%; engine passes (figures in runs/signoff.csv) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; engine passes | sign-off mutants |
+| tile size | about 25,000 instances | 30,760 cells synthesized | sign-off |
+| engine size | about 214,000 instances | see runs/full12-clean-build.rst | `make utilization`, sign-off |
+| die area goals | tile at most 9,000 um2, engine at most 118,000 um2 | **tile 9,031.4 um2 (open)**; engine 114,965.5 um2 (541.728 x 212.220 um) | sign-off goals |
+| setup slack at SS, 888 ps, both modes | at least 0 | **tile -15.0 ps at 3 endpoints (open)**; engine **-10.9 ps at one output (open)** | sign-off slack |
+| hold slack, every corner, both modes | at least 0 | tile +1.8 ps; engine passes | sign-off slack |
+| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | **fails (1 finding): the tile's own setup miss inside the copies** (setup -10.4 ps at SS inside the top alone, the reset gate path); hold +3.3 ps flat at FF | `make flat-timing` |
+| port-register skew | 5% of the period (44.4 ps) | tile 27.6 ps; engine passes | sign-off clocks |
+| port registers within 30 ps of their mean (own check) | 30 ps | passes at both levels | `make clock-report` |
+| clock slew at every register clock pin, TT | at most 60 ps | tile 45.4 ps; engine passes | sign-off clocks |
 | global route overflow | none | 0 at both levels | flow logs |
-| DRC and LVS, routed | clean | router 0 markers at both levels; the deck passes; no short or open | sign-off drc, routing, lvs |
-| static drop, sign-off's own run on the workload | tile 0.8%, engine 1.6% | 0.72%, 1.01% | sign-off ir |
-| static drop at 1.25 times the virus power, every placement and the top (own check) | 3% per rail | 36 of 36 within budget; worst sum 1.35% (tile 0, VSS: tile 0.83% and the top 0.52% under it); the top's own cells 0.84% | `make ir-report`, `doc/ir_report.rst` |
-| SLVT share of cells | at most 32% | tile 15.8%, top 19.1%, engine 16.2% | `make slvt-share` |
-| scan shift through every chain, final netlists (own check) | every scan flop | 17 engine chains and 4 tile chains, every scan flop shifted through | `make scan-shift` |
-| four-state reset check (own check) | no control output unknown after reset | pass | `make xcheck` |
-| engine timing model against flat timing (own check) | within 5 ps | 3,732 port figures at SS and FF, largest +0.9 ps | `make engine-model-check` |
-| engine abstract, reserved M6 bands | open from the west edge to the east edge | open at y = 2.700 to 28.492 um and 181.568 to 207.360 um | `make views` |
-| power on the workload, TT | (reported) | engine 82.9 mW, of which the eight tiles 56.1 mW; tile alone 7.01 mW | sign-off power |
+| DRC and LVS, routed | clean | router 0 markers at both levels; deck and LVS pass at both | sign-off drc, routing, lvs |
+| static drop, sign-off's own run on the workload | tile 0.8%, engine 1.6% | tile 0.63%; engine passes | sign-off ir |
+| static drop at 1.25 times the virus power (own check) | 3% per rail | running when these records were written (not judged) | `make ir-report` |
+| SLVT share of cells | at most 32% | not run in full12 | `make slvt-share` |
+| scan shift through every chain, final netlists (own check) | every scan flop | passes (17 engine and 4 tile chains) | `make scan-shift` |
+| four-state reset check (own check) | no control output unknown after reset | passes | `make xcheck` |
+| engine timing model against flat timing (own check) | within 5 ps | not run: the engine model step failed (FLW-1240) | `make engine-model-check` |
+| power on the workload, TT | (reported) | tile 6.36 mW | sign-off power |
 
 ## Closed and open
+
+The list below is from full7, before the mends, unless it names full12.
+
 
 Closed since release 1.0 (full5), in full7:
 
