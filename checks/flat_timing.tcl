@@ -217,13 +217,14 @@ dict for {owner values} $latencies {
 
 # Raw resets
 # The SDC bounds core_rst_n and fab_rst_n with set_max_delay -ignore_clock_latency and cuts their hold,
-# because each reaches only the asynchronous clear of its two-stage reset synchronizer, which re-times the
-# release. The functional session of the engine alone proves the reach: every timing endpoint in the fan-out
-# of each raw reset must be the clear or set pin of an asynchronous flop inside its synchronizer.
+# because each reaches only the asynchronous clears of its two-stage reset synchronizers (two of them for
+# core_rst_n), which re-time the release. The functional session of the engine alone proves the reach:
+# every timing endpoint in the fan-out of each raw reset must be the clear or set pin of an asynchronous
+# flop inside one of its synchronizers.
 if {$scope eq "top" && $mode eq "func"} {
   set reach {}
-  foreach {name owner} [expr {[info exists ::env(RCE_RAW_RESETS)] ? $::env(RCE_RAW_RESETS) : \
-      {core_rst_n u_core_reset_sync fab_rst_n u_fab_reset_sync}}] {
+  foreach {name owners} [expr {[info exists ::env(RCE_RAW_RESETS)] ? $::env(RCE_RAW_RESETS) : \
+      {core_rst_n {u_core_reset_sync u_core_reset_sync_east} fab_rst_n u_fab_reset_sync}}] {
     set port [get_ports -quiet $name]
     if {$port eq ""} {
       dict lappend reach $name "no port"
@@ -257,8 +258,13 @@ if {$scope eq "top" && $mode eq "func"} {
     foreach pin $endpoints {
       set pin_name [get_full_name $pin]
       set cell [get_cells -of_objects $pin]
-      set ok [expr {([string first $owner. $pin_name] == 0 || [string first $owner/ $pin_name] == 0) \
-        && [get_property $pin lib_pin_name] in {RESETN SETN} \
+      set inside 0
+      foreach owner $owners {
+        if {[string first $owner. $pin_name] == 0 || [string first $owner/ $pin_name] == 0} {
+          set inside 1
+        }
+      }
+      set ok [expr {$inside && [get_property $pin lib_pin_name] in {RESETN SETN} \
         && [regexp {^(DFFASR|ASYNC_DFF)} [get_property $cell ref_name]]}]
       dict lappend reach $name [list $pin_name [expr {$ok ? "clear" : "other"}]]
     }

@@ -471,8 +471,10 @@ has all of these, each with its reason in the file:
        have no input delay. The flat-timing check proves the reach on each
        build: in the engine alone (``func``, SS) every load of each raw
        reset, through buffers and inverters, must be the clear or set pin of
-       an asynchronous flop inside its synchronizer (two for each reset in
-       full7). It was seen failing when given ``core_req0_valid``.
+       an asynchronous flop inside one of its synchronizers (two flops of
+       ``u_core_reset_sync`` and two of ``u_core_reset_sync_east`` for
+       ``core_rst_n``, two of ``u_fab_reset_sync`` for ``fab_rst_n``). It
+       was seen failing when given ``core_req0_valid``.
    * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold``
        from ``fab_clk`` to ``core_clk`` and back
      - both

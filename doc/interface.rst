@@ -15,7 +15,7 @@ All core and router ports are synchronous to ``core_clk`` and sampled on its
 rising edge. Every core and router output is driven from a register, and every
 input is registered at the edge, so no input reaches an output in the same
 cycle. The ten handshake outputs (``core_reqN_ready``, ``core_rspN_valid``,
-``rtr_req_valid`` and ``rtr_rsp_credit``) also pass an AND gate with the core
+``rtr_req_valid`` and ``rtr_rsp_credit``) also pass an AND gate with a core
 reset synchronizer's output, which holds them low through a core reset (see
 `Resets`_). The AHB read data is selected from registers by the registered
 address of the data phase.
@@ -586,9 +586,10 @@ it is held.
        configuration (seeds to their reset value, every port disabled until
        the configuration arrives). While it is held, request ports are not
        ready, no response is offered, no read is sent and no credit is
-       granted, at every ``core_clk`` edge from the first, because the
+       granted, at every ``core_clk`` edge from the first, because a
        synchronizer's output gates those outputs and falls with
-       ``core_rst_n``. In the fabric domain, ``CORE_DOWN`` rises, a waiting core-domain
+       ``core_rst_n`` (one synchronizer for the core ports, a second beside
+       the router pins for the router link). In the fabric domain, ``CORE_DOWN`` rises, a waiting core-domain
        read ends with ERROR, a configuration transfer in flight is abandoned,
        and accesses to core-domain registers end with ERROR. After release the
        fabric sends the configuration again (``COMMIT_BUSY`` is set until it is

@@ -417,8 +417,15 @@ Without it synthesis merges them into one, and one strip's reset then crosses
 the whole spine. The tiles register the synchronizer's output themselves and
 leave reset on the same edge. Those registered copies clear the port and link
 registers only from the second edge of a reset, so the ten handshake outputs
-are ANDed with the synchronizer's output itself, which falls with
-``core_rst_n``.
+are ANDed with a synchronizer's output itself, which falls with
+``core_rst_n``. The eight core port outputs take ``u_core_reset_sync`` in the
+west strip. ``rtr_req_valid`` and ``rtr_rsp_credit`` take a second
+synchronizer of ``core_rst_n``, ``u_core_reset_sync_east``, placed beside the
+router pins, so that their gate does not cross the spine. It may release one
+edge before or after the first; either way it is released before the
+registers behind those two outputs, which leave reset one edge after the
+first synchronizer, can raise them. Both synchronizers carry a keep
+attribute, since synthesis would merge them.
 
 Resend timer
 ------------

@@ -103,3 +103,14 @@ place_region response_ingress [list \
   [list [expr {$ingress_centre - $ingress_half}] [expr {$spine_low + $halo}] \
     [expr {$ingress_centre + $ingress_half}] [expr {$spine_high - $halo}]]] \
   {u_rsp_ingress/*}
+
+# East: the core reset's second synchronizer, whose output gates rtr_req_valid and rtr_rsp_credit, beside
+# the router pins. Its flops' only other net is the raw reset from the west pin, which the placer would
+# otherwise weigh as much as the two gates: full12's output gate took the first synchronizer's output from
+# the west strip to the east edge and missed its output budget by 10.9 ps.
+set reset_east [ord::microns_to_dbu 4.0]
+set reset_rows [expr {4 * [ord::microns_to_dbu 0.27]}]
+place_region east_reset [list \
+  [list [expr {[$core xMax] - 2 * $reset_east}] [expr {$spine_centre - $reset_rows}] \
+    [expr {[$core xMax] - $reset_east}] [expr {$spine_centre + $reset_rows}]]] \
+  {u_core_reset_sync_east.* u_core_reset_sync_east/*}

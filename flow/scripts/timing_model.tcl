@@ -130,7 +130,7 @@ proc check_slack {port clocks clock check transition} {
 }
 
 foreach slew [view_slews $limit] {
-  set_input_transition $slew [all_inputs -no_clocks]
+  view_input_transition $slew $limit
   foreach derated {1 0} {
     if {$derated} {
       foreach derate $derates {

@@ -9,6 +9,8 @@ module rce_reset_sync (
     logic sync_stage1;
     logic sync_stage2;
 
+    // Keep: synthesis would merge two synchronizers of the same reset into one
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
             sync_stage1 <= 1'b0;

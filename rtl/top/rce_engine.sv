@@ -92,6 +92,21 @@ module rce_engine (
         .rst_n_out (core_rst_sync_n)
     );
 
+    // A second synchronizer of the core reset beside the router pins gates the
+    // two router outputs, so that their reset gate does not cross the spine.
+    // It is asserted with core_rst_n like the first. Its release may come one
+    // edge before or after the first's; either way it is released before the
+    // registers behind those outputs, which leave reset one edge after the
+    // first's release, can raise them.
+    logic core_rst_east_n;
+
+    rce_reset_sync u_core_reset_sync_east (
+        .clk       (core_clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_east_n)
+    );
+
     rce_reset_sync u_fab_reset_sync (
         .clk       (fab_clk),
         .rst_n_in  (fab_rst_n),
@@ -135,9 +150,11 @@ module rce_engine (
     assign pin_rsp_ready = {core_rsp3_ready, core_rsp2_ready, core_rsp1_ready, core_rsp0_ready};
 
     // Handshake outputs
-    // The synchronizer's output falls with core_rst_n, while the registers
+    // The synchronizers' outputs fall with core_rst_n, while the registers
     // behind these outputs clear only at the edges after it. Gating them with
-    // it keeps every ready, valid and credit low at each edge of a core reset.
+    // those outputs keeps every ready, valid and credit low at each edge of a
+    // core reset: the core ports' with the first synchronizer, the router
+    // link's with the one beside the router pins.
     logic arb_req_valid;
     logic ingress_credit;
 
@@ -149,8 +166,8 @@ module rce_engine (
     assign core_rsp1_valid = pin_rsp_valid[1] & core_rst_sync_n;
     assign core_rsp2_valid = pin_rsp_valid[2] & core_rst_sync_n;
     assign core_rsp3_valid = pin_rsp_valid[3] & core_rst_sync_n;
-    assign rtr_req_valid = arb_req_valid & core_rst_sync_n;
-    assign rtr_rsp_credit = ingress_credit & core_rst_sync_n;
+    assign rtr_req_valid = arb_req_valid & core_rst_east_n;
+    assign rtr_rsp_credit = ingress_credit & core_rst_east_n;
 
     assign core_rsp0_id = pin_rsp_id[7:0];
     assign core_rsp0_tag = pin_rsp_tag[11:0];
