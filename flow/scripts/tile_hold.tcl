@@ -15,6 +15,33 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Scan inputs that the repair leaves inside the margin
+# On full13 the repair inserted nothing at two scan inputs fed straight from the previous flop of the
+# chain, whose capture clock runs 46 ps later on another gated branch (-12.7 ps at FF here), and the
+# routed tile missed hold there by 0.54 ps at sign-off after the threshold-voltage ECO. A buffer at each
+# such scan input gives it a net of its own, with no functional load, and the repair is run once more.
+# insert_buffer legalizes each new buffer, and crashed in the detailed placer before it had been run in
+# the session.
+detailed_placement
+set isolated 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 0.5}]] {
+  set pin [get_property $path endpoint]
+  if {[catch {get_property $pin lib_pin_name} lib_pin] || $lib_pin ne "SI"} {
+    continue
+  }
+  set name [get_full_name $pin]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name scan_hold_buf -net_name scan_hold_net
+  incr isolated
+  utl::info FLW 1300 [format "Scan input %s at %.1f ps hold: buffered" $name [get_property $path slack]]
+}
+# The new nets are routed by the incremental global route: estimate_parasitics -placement here read the
+# whole tile from placement and the repair then put 1,568 buffers onto 1,022 endpoints in a trial.
+if {$isolated} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+utl::info FLW 1301 "Scan inputs buffered for hold: $isolated"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
