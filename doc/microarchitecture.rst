@@ -397,8 +397,9 @@ A gate's clock pin sits ahead of its registers in the clock tree, so its
 enable has less time than a data input. In the tile, an enable that starts at
 an input pin is therefore the pin, at most one AND or OR with a register or
 with logic of registers only, and the reset. The bank address gates use
-``req_bank_valid``, the lane gates ``req_valid``, the response store gates
-``dsp_valid`` and the registered free entry. The read offer registers are
+``req_bank_valid``, the lane gates ``req_valid``, and the response store
+gates the registered free entry alone: ``dsp_valid`` selects the store's and
+the dispatch registers' next value in the data path. The read offer registers are
 clocked on ``rd_grant``, or on a pending read while no offer stands, and hold
 their value in the data path when the select finds nothing.
 

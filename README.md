@@ -8,45 +8,52 @@ fanned out to every waiter. The engine is eight copies of one hardened
 combining tile (`rce_tile`) under a shared top (`rce_engine`), in ASAP7 with
 OpenROAD-flow-scripts, at a 1.125 GHz core clock.
 
-![The routed engine, run full12](runs/engine_full12_routed.png)
+![The routed engine, run full13](runs/engine_full13_routed.png)
 
-*The routed engine of run full12 (commit ec9b51b): two rows of four tile
+*The routed engine of run full13 (commit 0d8c761): two rows of four tile
 copies (in red, the top's M6 blockages over the reserved bands), the spine's
 wires between them with the response ingress in its middle, the core ports at
 the west end of the spine and the AHB-Lite registers in the west strip below
 it, and the core clock pin at the south edge. Picture made by
 `flow/scripts/layout_png.tcl`.*
 
-**Status: not signed off.** The RTL now mends three defects: a slow response
+**Status: not signed off.** The RTL mends three defects: a slow response
 port no longer loses requests (a read whose response the router discarded is
 sent again), the ten handshake outputs are idle at every edge of a core
 reset, and a read leaves two cycles after its credit
-(`runs/lost-requests-reset-edges-read-credit.rst`). One `make signoff` of that
-RTL (run full12, `runs/full12-clean-build.rst`) started on a clean clone of
-479cf1c and was restarted twice at the engine, after committing the engine's
-moved bumps and its new (empty) list of scan lockup latches (ec9b51b). It
-ended with the layouts of both levels and both sign-off runs done; the views step failed (the engine's own timing model, FLW-1240), and of the own checks only scan-shift, flat-timing (fails), clock-report (passes) and the IR report had run when these records were written.
+(`runs/lost-requests-reset-edges-read-credit.rst`). The layout of record is
+run full13 (`runs/full13-clean-build.rst`): one `make signoff` started on a
+clean clone of b508065 and restarted twice at the engine, after committing
+the engine's moved bumps (7785556) and its one scan lockup latch (0d8c761).
 
-- `rce_tile`: `SIGNOFF FAIL`. Setup misses by 15.0 ps at SS on three enables
-  of the response store's clock gates from `dsp_valid`, and the die is
-  9,031.4 um2 against the 9,000 um2 goal (both in `signoff/pending`); every
-  other check passes.
-- `rce_engine`: `SIGNOFF FAIL`: setup misses by 10.9 ps at SS on one output path, from the core reset synchronizer's second stage in the west strip to `rtr_req_valid` at the east edge (the new reset gate); the record and levels checks fail because the figures changed and the tile does not pass; every other check passes, the routed engine has 0 markers.
-- The throughput goals are now measured at a router latency of 26 cycles:
+- `rce_tile`: `SIGNOFF FAIL`. Setup passes (+0.7 ps at SS). Hold misses by
+  0.54 ps at FF, in both modes, at two scan inputs fed straight from the
+  previous flop of their chain, and the die is 9,132.9 um2 against the
+  9,000 um2 goal (all three in `signoff/pending`). The record check failed
+  on the changed figures, which were then recorded from this layout, and
+  the pending row of full12's setup miss, which no longer fails, has been
+  removed. Every other check passes.
+- `rce_engine`: `SIGNOFF FAIL`, from the levels check alone (the tile does
+  not pass), besides the record check (figures recorded since) and the
+  pending row of full12's output miss (removed). Slack passes: setup
+  +5.5 ps at SS, hold +5.5 ps at FF. The reset gate of `rtr_req_valid` and
+  `rtr_rsp_credit` now comes from a second synchronizer beside the router
+  pins. The routed engine has 0 markers, and the views, with the engine's
+  timing model, are written.
+- The throughput goals are measured at a router latency of 26 cycles:
   2,284 requests, 570 reads and 570 responses per 1,000 cycles against 4,000,
   1,000 and 1,000. With 8 entries a bank the power-virus rate holds only to a
   router latency of 10 cycles; at 8 the engine gives 4,000, 1,000 and 1,000.
   The three misses are in `signoff/pending`.
 
-Main carries one more tile change, not yet built to GDS: `dsp_valid` selects
-the response store's data in the data path instead of enabling its clock
-gates (trial t03, `runs/t03-store-gate-enable.rst`). At the end of global
-routing it took the tile from -21.5 ps to +5.0 ps; it grows the die to
-9,133 um2.
+Main carries one more tile change, not yet built into a `make signoff`:
+the hold repair after global routing gives each scan input still inside the
+hold margin a buffer of its own and repairs again (`flow/scripts/tile_hold.tcl`,
+trial t04 in `runs/full13-clean-build.rst`).
 
 ## Targets and the release build
 
-Every figure below is from run full12 (`runs/full12-clean-build.rst`), unless
+Every figure below is from run full13 (`runs/full13-clean-build.rst`), unless
 the row names another run.
 
 | target (specification) | limit | measured | check |
@@ -59,82 +66,76 @@ the row names another run.
 | back-to-back hits to one address | one a cycle | 1 | sign-off bench and gatesim |
 | every accepted request answered, a port stalled 1,100 cycles | all | all, after 38 discarded responses sent again | sign-off bench (limits run) |
 | handshake outputs idle at every edge of a core reset | all | all, at eight phases of the cycle | sign-off bench |
-| RTL line and branch coverage | at least 90% | tile 100%, 100%; engine passes (figures in runs/signoff.csv) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; engine passes | sign-off mutants |
-| tile size | about 25,000 instances | 30,760 cells synthesized | sign-off |
-| engine size | about 214,000 instances | see runs/full12-clean-build.rst | `make utilization`, sign-off |
-| die area goals | tile at most 9,000 um2, engine at most 118,000 um2 | **tile 9,031.4 um2 (open)**; engine 114,965.5 um2 (541.728 x 212.220 um) | sign-off goals |
-| setup slack at SS, 888 ps, both modes | at least 0 | **tile -15.0 ps at 3 endpoints (open)**; engine **-10.9 ps at one output (open)** | sign-off slack |
-| hold slack, every corner, both modes | at least 0 | tile +1.8 ps; engine passes | sign-off slack |
-| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | **fails (1 finding): the tile's own setup miss inside the copies** (setup -10.4 ps at SS inside the top alone, the reset gate path); hold +3.3 ps flat at FF | `make flat-timing` |
-| port-register skew | 5% of the period (44.4 ps) | tile 27.6 ps; engine passes | sign-off clocks |
+| RTL line and branch coverage | at least 90% | tile 100%, 100%; engine 99.6%, 99.4% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30, 15 of 20 control; engine 29 of 30, 17 of 20 | sign-off mutants |
+| tile size | about 25,000 instances | 31,336 cells synthesized, 35,837 placed | sign-off |
+| engine size | about 214,000 instances | 321,625 placed instances (fill and taps aside; 791,206 with them): the top 34,929 and eight tiles of 35,837 | `make utilization`, sign-off |
+| die area goals | tile at most 9,000 um2, engine at most 118,000 um2 | **tile 9,132.9 um2 (open)**; engine 116,065.7 um2 (546.912 x 212.220 um) | sign-off goals |
+| setup slack at SS, 888 ps, both modes | at least 0 | tile +0.7 ps; engine +5.5 ps | sign-off slack |
+| hold slack, every corner, both modes | at least 0 | **tile -0.54 ps at FF, two scan inputs (open)**; engine +5.5 ps | sign-off slack |
+| flat timing of the engine with its tile copies (own check) | setup and hold at least 0 | **fails (2 findings): hold -0.1 ps flat at FF in both modes, the tile's scan-input miss inside the copies**; setup +5.7 ps flat at SS | `make flat-timing` |
+| port-register skew | 5% of the period (44.4 ps) | tile 29.4 ps; engine 23.3 ps | sign-off clocks |
 | port registers within 30 ps of their mean (own check) | 30 ps | passes at both levels | `make clock-report` |
-| clock slew at every register clock pin, TT | at most 60 ps | tile 45.4 ps; engine passes | sign-off clocks |
+| clock slew at every register clock pin, TT | at most 60 ps | tile 39.1 ps; engine 34.7 ps | sign-off clocks |
 | global route overflow | none | 0 at both levels | flow logs |
 | DRC and LVS, routed | clean | router 0 markers at both levels; deck and LVS pass at both | sign-off drc, routing, lvs |
-| static drop, sign-off's own run on the workload | tile 0.8%, engine 1.6% | tile 0.63%; engine passes | sign-off ir |
-| static drop at 1.25 times the virus power (own check) | 3% per rail | running when these records were written (not judged) | `make ir-report` |
-| SLVT share of cells | at most 32% | not run in full12 | `make slvt-share` |
+| static drop, sign-off's own run on the workload | tile 0.8%, engine 1.6% | tile 0.59%; engine 1.10% | sign-off ir |
+| static drop at 1.25 times the virus power (own check) | 3% per rail | passes, 36 of 36; worst 1.37% (tile 0, `workload`), the top's own cells 0.92% (`doc/ir_report.rst`) | `make ir-report` |
+| SLVT share of cells | at most 32% | tile 21.6%, top 18.5%, engine 21.2% | `make slvt-share` |
 | scan shift through every chain, final netlists (own check) | every scan flop | passes (17 engine and 4 tile chains) | `make scan-shift` |
 | four-state reset check (own check) | no control output unknown after reset | passes | `make xcheck` |
-| engine timing model against flat timing (own check) | within 5 ps | not run: the engine model step failed (FLW-1240) | `make engine-model-check` |
-| power on the workload, TT | (reported) | tile 6.36 mW | sign-off power |
+| engine timing model against flat timing (own check) | within 5 ps | **fails: 25 of 3,732 figures, at the ports that the reset gating touched** (the ten handshake outputs' early arcs up to 20.7 ps early, the raw resets' setup up to 15.6 ps and `test_mode`'s hold up to 22.1 ps short; not traced) | `make engine-model-check` |
+| power on the workload, TT | (reported) | tile 6.68 mW; engine 100.1 mW | sign-off power |
 
 ## Closed and open
 
-The list below is from full7, before the mends, unless it names full12.
+Closed in full13 (`runs/full13-clean-build.rst`):
 
+- the engine's output setup miss of full12: a second core reset
+  synchronizer beside the router pins gates `rtr_req_valid` and
+  `rtr_rsp_credit`; the top alone +5.5 ps at SS, flat +5.7 ps;
+- the tile's setup miss of full12 on the store gates' enables: +0.7 ps at SS;
+- the views step: the engine's timing model holds the raw resets and
+  `test_mode` at one transition in each write, and its writes no longer
+  differ beyond their checks (FLW-1240 of full12);
+- the own clock report passes at both levels (since full12; the balance of
+  7cd6794 splits every slow net of the register trees);
+- the IR report at 1.25 times the virus power, with every response's data
+  inverted in both virus runs: 36 of 36 within budget.
 
-Closed since release 1.0 (full5), in full7:
-
-- flat timing of the engine with its tile copies: the tile's views now take
-  their output arcs from the tile's own timing, with the input checks'
-  on-chip variation (v03); flat setup +4.7 ps at SS, hold +3.7 ps at FF;
-- `scan_en` is timed at the shift clock, and the raw resets' reach is proven,
-  by the flat-timing check;
-- both levels signed off (`SIGNOFF PASS`) from one `make signoff` of one
-  commit on a clean checkout, in 3 h 11 min;
-- the scan lockup latches' allow row follows the layout (one latch in this
-  tree), and the tree stage now deletes its database when the list differs;
-- the hand-off views, the engine's abstract with both reserved M6 bands open,
-  and the engine's timing model within 0.9 ps of flat timing, all on the
-  routed engine.
-
-Closed in release 1.0 and still so: hold across the hierarchy (a buffer
-beside each tile's clock pin, `runs/c27-tile-pin-buffers.rst`), the IR report
-at 1.25 times the virus power in every placement and the top
-(`doc/ir_report.rst`), and the integration notes (`doc/integration.rst`).
+Closed earlier and still so: hold across the hierarchy (a buffer beside each
+tile's clock pin, `runs/c27-tile-pin-buffers.rst`), the engine's abstract
+with both reserved M6 bands open, and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- the own clock report: nine `core_clk` port registers (control registers
-  of core ports 2 and 3) lie up to 40.6 ps after the mean clock arrival at
-  FF. They hang below delay buffers of the tree's balance (`clk_delay_79` to
-  `81`) on a long net whose loads see 72 to 102 ps of slew, so each buffer
-  takes 27 to 29 ps at FF and 46 to 49 ps at SS against the 25 ps a buffer
-  planned. Sign-off's port-skew limit of 44.4 ps holds; the project's 30 ps
-  does not (`runs/full7-clean-build.rst`). Since 7cd6794 the balance splits
-  every slow net of the register trees, not only leaves: on full7's
-  placement, routed again (trial k01, `runs/k01-clock-inner-nets.rst`),
-  every port register lies within 23.9 ps of the mean and the engine's clock
-  report passes, with flat timing +5.1 ps setup and +3.6 ps hold. No clean
-  build has run on it yet;
-- `signoff run --release` passes for the tile on full7; the engine's was not
-  run;
+- the tile's hold at two scan inputs, -0.54 ps at FF in both modes, and the
+  flat timing's -0.1 ps from them inside the copies. The hold repair after
+  global routing inserted no buffer there; since 0893799 it buffers each scan
+  input still inside its margin and repairs again (trial t04). No
+  `make signoff` has run on it yet;
+- the tile's die area, 9,132.9 um2 against the 9,000 um2 goal set from the
+  frozen RTL's outline: the mends' logic at the outline's fixed 52%;
+- the throughput goals at a router latency of 26 cycles (8 entries a bank);
+- the engine's timing model against flat timing: 25 port figures beyond
+  5 ps at the ports that the reset gating touched (full13; not traced);
+- `signoff run --release` has not run on full13;
 - `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
   sign-off holds the pin constant in both modes. It is set before a test
-  session and held through it (`doc/constraints.rst`, Test pins). Since
-  14bd018 the flat-timing check times `scan_en` at the 10 ns shift clock
-  (engine +7,262.7 ps setup, +17.8 ps hold on full5) and proves that each raw
-  reset reaches only its synchronizer's clear pins, the reason for the reset
-  bounds' hold cut;
+  session and held through it (`doc/constraints.rst`, Test pins). The
+  flat-timing check times `scan_en` at the 10 ns shift clock and proves that
+  each raw reset reaches only its synchronizers' clear pins, the reason for
+  the reset bounds' hold cut;
 - the engine's timing model with the SDC's drivers differs from flat timing
-  by up to 20.9 ps at the long scan inputs (not judged; the chip must buffer
-  them near the pins);
+  by up to 20.9 ps at the long scan inputs (full7; not judged; the chip must
+  buffer them near the pins);
 - the stock tree builder drops two clock gate clones' clock pins on every
   engine run; the flow reconnects them and stops if one stays open;
-- the views' and own checks' make rules rebuild by date, not by content, and
-  some flow message numbers are used by more than one script.
+- the views' and own checks' make rules rebuild by date, not by content, as
+  do the fill stages with their ECO scripts (`finish_eco.tcl`,
+  `vt_eco.tcl`), and some flow message numbers are used by more than one
+  script.
 
 ## Using the repository
 
@@ -160,7 +161,7 @@ Open:
 The make flow runs eight threads, and fourteen for each level's detailed
 route, which runs alone in `make signoff` (the router wrote the same tile
 database at 8 and 14 threads, run d14); the own checks run four. The runs in
-`runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min on a clean clone of 8e9c5a3 (run full7); full12 was restarted twice and is not timed as one run. `.ci/run` took 20 minutes on a clean clone of 4b2adad with an empty home folder (`9 passed, 0 failed`).
+`runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min on a clean clone of 8e9c5a3 (run full7); full12 and full13 were restarted twice and are not timed as one run. `.ci/run` took 20 minutes on a clean clone of 4b2adad with an empty home folder (`9 passed, 0 failed`).
 
 ## Tools the project needs
 
