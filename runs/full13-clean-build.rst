@@ -133,4 +133,9 @@ after it left hold at +9.6 ps with setup unchanged at +6.3 ps. After detailed
 routing the threshold-voltage ECO took setup from -5.3 ps to +5.2 ps and
 hold ended at +3.2 ps in the flow's extraction, but the ECO's report counts
 11 pins over their slew limit before and after it, where full13's counted
-none. T04_SIGNOFF
+none. Sign-off's slack and electrical checks alone (``--only``, on t04's
+final database): setup +0.16 ps at SS and hold +3.2 ps, both modes, which
+pass; slew fails at 11 pins at SS (2 at TT, 6 at FF), up to 329.5 ps
+against 320 ps, on the net behind ``u_waiter_store/_10898_/A1`` and
+``_10982_/A1``. t04 is therefore not a layout that would pass, and the next
+build has to mend that slew as well; its cause is not traced.

@@ -49,7 +49,8 @@ the engine's moved bumps (7785556) and its one scan lockup latch (0d8c761).
 Main carries one more tile change, not yet built into a `make signoff`:
 the hold repair after global routing gives each scan input still inside the
 hold margin a buffer of its own and repairs again (`flow/scripts/tile_hold.tcl`,
-trial t04 in `runs/full13-clean-build.rst`).
+trial t04 in `runs/full13-clean-build.rst`: hold passes there, but 11 pins
+exceed the slew limit).
 
 ## Targets and the release build
 
@@ -113,7 +114,9 @@ Open:
 - the tile's hold at two scan inputs, -0.54 ps at FF in both modes, and the
   flat timing's -0.1 ps from them inside the copies. The hold repair after
   global routing inserted no buffer there; since 0893799 it buffers each scan
-  input still inside its margin and repairs again (trial t04). No
+  input still inside its margin and repairs again. On trial t04 sign-off's
+  slack then passes (hold +3.2 ps, setup +0.16 ps), but 11 pins in the
+  waiter store exceed the slew limit by up to 9.5 ps (not traced). No
   `make signoff` has run on it yet;
 - the tile's die area, 9,132.9 um2 against the 9,000 um2 goal set from the
   frozen RTL's outline: the mends' logic at the outline's fixed 52%;
