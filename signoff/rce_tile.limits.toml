@@ -24,4 +24,4 @@ uncertainty_ns = [0.008, 0.027]
 
 [[goal]]
 figure = "die_area_um2"
-max = 9000                     # outline at 52% starting utilization of the frozen RTL's cells, near 3:2 (8,840 um2 at the freeze)
+max = 9300                     # outline at 52% starting utilization of the cells, near 3:2: 8,840 um2 at the freeze (goal 9,000); 9,132.9 um2 with the resend and reset-gate mends (full13)

@@ -14,6 +14,18 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # once more without removing buffers, and hold after it.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_last_gasp -verbose
+
+# Slew and capacitance with a reserve for the routed wires
+# The flow's repair above worked to the full limits, and the setup repair after it resizes and clones
+# gates on the nets that it left. On trial t04 the global-route estimate put 65 pins above 80% of the
+# 320 ps slew limit, most on the waiter store's select nets of 44 loads from one BUFx6f, and once routed
+# one of them read 30.1 fF of wire against 26.7 fF estimated and 329.5 ps at its far loads at SS. The
+# repair is run once more with RCE_GRT_SLEW_RESERVE_PCT of both limits kept in reserve, ahead of the hold
+# repairs, which then see the new buffers.
+repair_design -slew_margin $::env(RCE_GRT_SLEW_RESERVE_PCT) -cap_margin $::env(RCE_GRT_SLEW_RESERVE_PCT) \
+  -verbose
+utl::info FLW 1302 [format "Slew violations at %d%% reserve after the repair: %d" \
+  $::env(RCE_GRT_SLEW_RESERVE_PCT) [sta::max_slew_violation_count]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Scan inputs that the repair leaves inside the margin
