@@ -381,9 +381,9 @@ cycle. It sends one read a cycle, and each tile delivers one waiter a cycle. A
 tile offers a new read at most every second cycle, so reads reach one a cycle
 when misses spread over at least two tiles. Likewise the engine takes one
 response a cycle when the responses spread over at least two tiles. One tile
-alone takes at most two one-waiter responses every three cycles, because each
-of its four response store entries is held for at least six cycles from its
-dispatch. A burst of
+alone takes one one-waiter response every second cycle, because each of its
+four response store entries is held for eight cycles from its dispatch. A
+burst of
 four requests a cycle into one tile is taken at full rate until its waiter
 slots reach their reserve, and then at the rate at which that tile delivers.
 

@@ -338,10 +338,10 @@ one waiter takes a credit when it is dispatched in response cycle 1. Its store
 entry is released, with its ``dsp_credit``, only once its walk is done and none
 of its waiters is still queued, because the response crossbar reads the data
 from the store at its grant. For one waiter the ingress can spend that credit
-again 6 cycles after the dispatch at the earliest, later while the port queue
-waits, so four credits carry at most four responses every six cycles, and one
-tile alone takes at most two one-waiter responses every three cycles. Since a tile offers a read at most every second cycle anyway, the
-engine takes one response a cycle once the responses spread over at least two
+again 8 cycles after the dispatch, later while the port queue waits, so four
+credits carry four responses every eight cycles, and one tile alone takes one
+one-waiter response every second cycle. Since a tile offers a read at most
+every second cycle anyway, the engine takes one response a cycle once the responses spread over at least two
 tiles. Responses with more waiters hold their entry longer, and then the
 tile's walk of one waiter a cycle is the limit.
 

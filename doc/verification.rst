@@ -405,7 +405,7 @@ entry tried, while the RTL passes.
   response-store entry 2, in tile 0). That entry is then never released, and
   the tile runs on three store entries. An entry is held from its dispatch
   until its waiter leaves on the port bus, and its credit is back at the
-  ingress about 8 cycles after the dispatch, so four entries carry one
+  ingress 8 cycles after the dispatch, so four entries carry one
   response every second cycle and three only 0.375. The power-virus pattern
   gives each tile one response every fourth cycle and cannot show it, but
   the two-tile case of ``workload_high`` falls to 755 responses a kilocycle
