@@ -14,12 +14,6 @@ set_global_routing_layer_adjustment M6 0.15
 # post_cts.tcl now prevents, and the margin stays for the rest. Placement keeps the margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 15
 
-# The flow's slew and capacitance repair after global routing keeps RCE_GRT_SLEW_RESERVE_PCT of both
-# limits in reserve for the routed wires, which read up to 13% more capacitance than the estimate on the
-# long nets (tile_hold.tcl repeats it after the setup repair).
-set ::env(SLEW_MARGIN) $::env(RCE_GRT_SLEW_RESERVE_PCT)
-set ::env(CAP_MARGIN) $::env(RCE_GRT_SLEW_RESERVE_PCT)
-
 # Clock nets at default spacing
 # The double-spacing rule that the tree builder puts on the root nets of every gated tree is taken off
 # before global routing. Those 486 nets hold 1% of the tile's pins, but with the rule the detailed route

@@ -22,8 +22,15 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -s
 # one of them read 30.1 fF of wire against 26.7 fF estimated and 329.5 ps at its far loads at SS. The
 # repair is run once more with RCE_GRT_SLEW_RESERVE_PCT of both limits kept in reserve, ahead of the hold
 # repairs, which then see the new buffers.
+# The clock gates are dont_touch since the tree was built (post_cts.tcl), and the repair stops when it
+# would buffer in front of a gate's enable or test enable (ODB-1211, RSZ-3006), as on the scan enable net
+# of the waiter store's free-list gates. They are open to this repair alone. The dont-use list keeps their masters, and their
+# outputs are clock nets, which the repair leaves alone.
+set clock_gates [get_cells -hierarchical * -filter "ref_name=~ICG*"]
+unset_dont_touch $clock_gates
 repair_design -slew_margin $::env(RCE_GRT_SLEW_RESERVE_PCT) -cap_margin $::env(RCE_GRT_SLEW_RESERVE_PCT) \
   -verbose
+set_dont_touch $clock_gates
 utl::info FLW 1302 [format "Slew violations at %d%% reserve after the repair: %d" \
   $::env(RCE_GRT_SLEW_RESERVE_PCT) [sta::max_slew_violation_count]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose

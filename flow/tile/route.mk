@@ -9,7 +9,7 @@ export POST_DETAIL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCE_SCRIPTS)/tile_hold.tcl
 export PRE_FINAL_REPORT_TCL  = $(RCE_SCRIPTS)/release_tree.tcl
 export HOLD_SLACK_MARGIN  = 10
-# Share of the slew and capacitance limits kept in reserve by the repairs after global routing
+# Share of the slew and capacitance limits kept in reserve by tile_hold.tcl's second slew repair
 export RCE_GRT_SLEW_RESERVE_PCT = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
