@@ -261,10 +261,13 @@ every arc, and with the budgets counted from the clock edge at the pins.
        40, 80, 160 and 320 ps, and a ``max_transition`` of 320 ps
    * - ``core_rst_n``, ``fab_rst_n``
      - one setup check against their clock, counted from the clock edge at
-       the pin (below)
+       the pin (below), as a table over the input's transition like the
+       data inputs' checks
    * - outputs
-     - clock to output from the latest arrival, and beside each an early arc
-       with ``min_delay_flag``
+     - clock to output from the latest arrival at the engine's registers,
+       and beside each an early arc with ``min_delay_flag``; from
+       ``test_mode`` to the ten handshake outputs an early combinational arc
+       over the input's transition and the output's load (below)
    * - ``core_clk``, ``fab_clk``
      - the least and greatest insertion delay of the engine's tree
    * - ``VDD``, ``VSS``
@@ -277,7 +280,7 @@ at the chip, while the engine's own timing takes the late input path against
 the early clock for setup and the other way round for hold. With 5% on a
 400 ps tree that is some 25 ps. The script therefore adds to each check the
 difference between its input's slack without and with the SDC's derates, at
-each transition of its table. It also mends four more things:
+each transition of its table. It also mends five more things:
 
 * The writer gives each clocked output arc as the arrival at the output's
   driving cell plus that cell's delay at the table's load, with the wire
@@ -299,6 +302,17 @@ each transition of its table. It also mends four more things:
   OpenSTA ignores the flag and keeps only one of two arcs of the same pins
   and type, so the early arc also carries a constant ``sdf_cond`` to set it
   apart. OpenSTA then takes the earlier arc for hold and the later for setup.
+* The writer folds a path from a data input to an output into the output's
+  clocked arc, at the input transition at which it was written.
+  ``test_mode`` reaches the ten handshake outputs through the reset gates,
+  and the SDC times that path for hold only. On full13 the early arcs of
+  those outputs were that path at a 10 ps edge, up to 20.7 ps earlier at SS
+  than at the 120 ps of the model check. The clocked arcs are therefore
+  measured from the engine's registers alone, and each timed path from a
+  data input to an output becomes a combinational arc from that input, with
+  tables over the input's transition and the output's load, counted from
+  the input pin; a path timed for hold only gives an early arc alone. The
+  chip adds the input's own arrival.
 * The SDC bounds each raw reset from its pin to its synchronizer with
   ``set_max_delay -ignore_clock_latency``, but the writer counts the check
   from the clock at the synchronizer. That would give the chip the whole tree

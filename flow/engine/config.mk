@@ -15,8 +15,6 @@ export SDC_FILE ?= $(WORK_HOME)/flow.sdc
 export RCE_MODE_SDC_FILES ?= $(RCE_ROOT)/constraints/rce_engine.sdc $(RCE_ROOT)/constraints/rce_engine_shift.sdc
 export RCE_SETUP_CHECK_SDC_FILES ?= $(RCE_ROOT)/constraints/rce_engine.sdc
 export RCE_ASYNC_INPUTS = core_rst_n fab_rst_n
-# Held in functional use; each write of the timing model keeps it at one transition (view_timing.tcl)
-export RCE_STATIC_INPUTS = test_mode
 
 # Tile views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rce_tile.lef

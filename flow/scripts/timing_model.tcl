@@ -130,7 +130,7 @@ proc check_slack {port clocks clock check transition} {
 }
 
 foreach slew [view_slews $limit] {
-  view_input_transition $slew $limit
+  view_input_transition $slew
   foreach derated {1 0} {
     if {$derated} {
       foreach derate $derates {
@@ -246,7 +246,7 @@ set outputs {}
 foreach port [all_outputs] {
   dict set outputs [get_full_name $port] $port
 }
-set table_pattern {(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}}
+set table_pattern $::view_arc_table_pattern
 set arcs [regexp -all -inline -indices {\n[ \t]*timing\(\)\s*\{(?:[^\{\}]|\{[^\{\}]*\})*\}} $text]
 set clocked {}
 set loads {}
@@ -281,27 +281,147 @@ set loads [lsort -real -unique $loads]
 if {![llength $clocked]} {
   utl::error FLW 1280 "$model: no clocked output arc."
 }
+# Arcs from data inputs
+# The writer folds a path from a data input to an output into the output's clocked arc, at the transition
+# that the input had when the model was written. On full13 the engine's early arcs to the ten handshake
+# outputs were test_mode's path through the reset gates, written at a 10 ps edge: 20 ps earlier at SS than
+# flat timing with the 120 ps of the model check. The clocked arcs are therefore measured from the level's
+# registers alone, and each timed path from a data input to an output becomes an arc of its own from that
+# input, with tables over the input's transition and the output's load (both from the clock edge at the
+# pins, as the SDC's budgets count, so that the chip adds the input's own arrival).
+set input_arcs {}
+dict for {input port} $inputs {
+  foreach side {max min} {
+    foreach path [find_timing_paths -from $port -to [all_outputs] -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      dict set input_arcs $input,$name,$side [list $input $name $side]
+    }
+  }
+}
+
+# The earliest or latest path to an output from a register clocked by the clock, or ""
+proc register_path {clock port transition side} {
+  foreach count {1 20} {
+    foreach path [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $side \
+        -group_path_count $count -endpoint_path_count $count] {
+      if {![get_property [get_property $path startpoint] is_port]} {
+        return $path
+      }
+    }
+  }
+  return ""
+}
+
+# The late clocked arcs are measured at the slowest input transition and the early ones at the sharpest,
+# for the slews that merge with theirs on the way.
+set input_slews [view_slews $limit]
 set measured {}
 foreach load $loads {
   set_load $load [all_outputs]
   read_level_parasitics
-  foreach record $clocked {
-    lassign $record - - name clock
-    set port [dict get $outputs $name]
-    foreach transition {rise fall} {
-      foreach side {max min} {
-        set paths [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $side \
-          -group_path_count 1]
-        if {![llength $paths]} {
-          utl::error FLW 956 "$model: no $side path from $clock to $name ($transition) at $load fF."
+  foreach side {max min} {
+    view_input_transition [expr {$side eq "max" ? $limit : [lindex $input_slews 0]}]
+    foreach record $clocked {
+      lassign $record - - name clock
+      set port [dict get $outputs $name]
+      foreach transition {rise fall} {
+        set path [register_path $clock $port $transition $side]
+        if {$path eq ""} {
+          utl::error FLW 956 "$model: no $side path from a register on $clock to $name ($transition) at $load fF."
         }
         dict set measured $name,$transition,$side,arrival,$load \
-          [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+          [get_property [lindex [get_property $path points] end] arrival]
         dict set measured $name,$transition,$side,slew,$load [get_property $port slew_${side}_$transition]
       }
     }
   }
+  # Only the transition at the arcs' own inputs changes, which keeps each new timing small.
+  foreach slew [expr {[dict size $input_arcs] ? $input_slews : {}}] {
+    set_input_transition $slew [lmap input [lsort -unique [lmap arc [dict values $input_arcs] {lindex $arc 0}]] {
+      dict get $inputs $input
+    }]
+    dict for {key arc} $input_arcs {
+      lassign $arc input name side
+      set port [dict get $outputs $name]
+      foreach transition {rise fall} {
+        foreach from {rise fall} {
+          set paths [find_timing_paths -${from}_from [dict get $inputs $input] -${transition}_to $port \
+            -path_delay $side -group_path_count 1]
+          if {[llength $paths]} {
+            set points [get_property [lindex $paths 0] points]
+            dict set measured $key,$transition,$from,$slew,$load \
+              [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+            dict set measured $key,$transition,slew,$slew,$load [get_property $port slew_${side}_$transition]
+          }
+        }
+      }
+    }
+  }
 }
+
+# The timing groups of the arcs from data inputs to one output, indented as the output's clocked arc
+proc input_arc_groups {name outer} {
+  global input_arcs measured input_slews loads model
+  set inner "$outer  "
+  set groups ""
+  dict for {key arc} $input_arcs {
+    lassign $arc input output side
+    if {$output ne $name} {
+      continue
+    }
+    # The sense follows the input transitions that reach each output transition.
+    set senses {}
+    set tables ""
+    foreach transition {rise fall} {
+      set froms {}
+      foreach from {rise fall} {
+        if {[dict exists $measured $key,$transition,$from,[lindex $input_slews 0],[lindex $loads 0]]} {
+          lappend froms $from
+        }
+      }
+      if {![llength $froms]} {
+        utl::error FLW 1303 "$model: no $side path from $input to $name ($transition)."
+      }
+      lappend senses [expr {[llength $froms] == 2 ? "non" : ($transition eq [lindex $froms 0] ? "positive" : "negative")}]
+      foreach quantity {delay slew} {
+        set rows {}
+        foreach slew $input_slews {
+          set row {}
+          foreach load $loads {
+            if {$quantity eq "slew"} {
+              lappend row [format %.5f [dict get $measured $key,$transition,slew,$slew,$load]]
+              continue
+            }
+            set values {}
+            foreach from $froms {
+              if {![dict exists $measured $key,$transition,$from,$slew,$load]} {
+                utl::error FLW 1304 "$model: the $side path from $input ($from) to $name ($transition) is timed at some transitions and loads only."
+              }
+              lappend values [dict get $measured $key,$transition,$from,$slew,$load]
+            }
+            lappend row [format %.5f [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$values]]
+          }
+          lappend rows "\"[join $row {, }]\""
+        }
+        set kind [expr {$quantity eq "delay" ? "cell_$transition" : "${transition}_transition"}]
+        append tables "\n${inner}$kind\(rce_input_arc\) \{\n${inner}  index_1(\"[join [lmap value $input_slews {format %.5f $value}] {, }]\");"
+        append tables "\n${inner}  index_2(\"[join [lmap value $loads {format %.5f $value}] {, }]\");"
+        append tables "\n${inner}  values([join $rows {, }]);\n${inner}\}"
+      }
+    }
+    set senses [lsort -unique $senses]
+    set sense [expr {[llength $senses] == 1 ? [lindex $senses 0] : "non"}]
+    append groups "\n${outer}timing() \{\n${inner}related_pin : \"$input\";\n${inner}timing_sense : ${sense}_unate;"
+    append groups "\n${inner}timing_type : combinational;"
+    if {$side eq "min"} {
+      append groups "\n${inner}min_delay_flag : true;\n${inner}sdf_cond : \"1'b1\";"
+    }
+    append groups "$tables\n${outer}\}"
+  }
+  return $groups
+}
+
 set worst_name ""
 set worst 0.0
 foreach record [lreverse $clocked] {
@@ -336,7 +456,19 @@ foreach record [lreverse $clocked] {
         "\\1\n${indent}min_delay_flag : true;\n${indent}sdf_cond : \"1'b1\";"]
     }
   }
-  set text [string replace $text $start $end "$late_body$early_body"]
+  regexp {^\n([ \t]*)timing\(\)} $late -> outer
+  set text [string replace $text $start $end "$late_body$early_body[input_arc_groups $name $outer]"]
+}
+# The table template of the arcs from data inputs, beside the first template
+if {[dict size $input_arcs]} {
+  set first [string first "lu_table_template(" $text]
+  set line_start [expr {[string last "\n" $text $first] + 1}]
+  set indent [string range $text $line_start [expr {$first - 1}]]
+  set template "lu_table_template(rce_input_arc) \{\n$indent  variable_1 : input_net_transition;\n"
+  append template "$indent  variable_2 : total_output_net_capacitance;\n"
+  append template "$indent  index_1(\"[join [lmap value $input_slews {format %.5f $value}] {, }]\");\n"
+  append template "$indent  index_2(\"[join [lmap value $loads {format %.5f $value}] {, }]\");\n$indent\}\n$indent"
+  set text [string range $text 0 [expr {$first - 1}]]$template[string range $text $first end]
 }
 # The output pins' capacitance
 set zeroed 0
@@ -362,6 +494,8 @@ foreach derate $derates {
 puts [format "Model %s: %d clocked output arcs and their early twins measured at %d loads, the writer's late\
   arcs %+.1f ps off at most (%s); capacitance 0 on %d output pins" $corner [llength $clocked] [llength $loads] \
   $worst $worst_name $zeroed]
+puts [format "Model %s: %d arcs from data inputs to outputs%s" $corner [dict size $input_arcs] \
+  [expr {[dict size $input_arcs] ? " ([join [lsort -unique [lmap arc [dict values $input_arcs] {lindex $arc 0}]] {, }])" : ""}]]
 
 set text [view_with_slew_limit $text $model $limit $corner]
 set stream [open $model.part w]

@@ -45,44 +45,20 @@ proc view_slews {limit} {
   return [list 10 [expr {$limit / 16.0}] [expr {$limit / 8.0}] [expr {$limit / 4.0}] [expr {$limit / 2.0}] $limit]
 }
 
-# Inputs that keep one transition in every write
-# A synchronizer's output and the reset gates behind it take the worst slew of all their arcs, so the
-# transition at an input that reaches them moves the clocked arcs of the outputs behind the gates
-# (core_rsp3_valid by 0.06 ps on full12 at SS), and the writes differed beyond their checks. Two kinds of
-# input reach them:
-#  - the asynchronous inputs (RCE_ASYNC_INPUTS, the raw resets), at each synchronizer's clear. They stay at
-#    the slew limit: their only check is the setup of their bound, which the slowest edge makes longest.
-#  - the static inputs (RCE_STATIC_INPUTS, test_mode), at the test bypass of each synchronizer's output.
-#    They stay at the sharpest point: test_mode is held in functional use, and its only check in this
-#    mode is hold, which the sharpest edge makes longest.
-proc view_input_transition {slew limit} {
-  set held [dict create]
-  foreach {key value} [list RCE_ASYNC_INPUTS $limit RCE_STATIC_INPUTS [lindex [view_slews $limit] 0]] {
-    foreach name [expr {[info exists ::env($key)] ? $::env($key) : {}}] {
-      if {[get_ports -quiet $name] eq ""} {
-        utl::error FLW 1244 "$key names $name, which is no port of the view."
-      }
-      dict set held $name $value
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![dict exists $held [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set_input_transition $slew $inputs
-  dict for {name value} $held {
-    set_input_transition $value [get_ports $name]
-  }
+# Every data input at one transition
+proc view_input_transition {slew} {
+  set_input_transition $slew [all_inputs -no_clocks]
 }
+
+# The delay tables of the writer's clocked output arcs, which timing_model.tcl measures again
+set view_arc_table_pattern {(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}}
 
 proc view_with_slew_tables {view library limit label} {
   set slews [view_slews $limit]
   set constraint_pattern {(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}}
   set texts {}
   foreach slew $slews {
-    view_input_transition $slew $limit
+    view_input_transition $slew
     set written $view.[llength $texts]
     write_timing_model -library_name $library $written
     set stream [open $written]
@@ -90,11 +66,18 @@ proc view_with_slew_tables {view library limit label} {
     close $stream
     file delete $written
   }
-  # The writes must differ in the checks' values alone.
-  set masked [lmap text $texts {regsub -all $constraint_pattern $text {\1_constraint(scalar)}}]
+  # The writes must differ in the checks' values alone, and in the values of the clocked output arcs,
+  # which timing_model.tcl measures again: the transition at an input also reaches those arcs where its
+  # slew merges with theirs, at a synchronizer's clear or test bypass (core_rsp3_valid by 0.06 ps on full12
+  # at SS).
+  set masked {}
+  foreach text $texts {
+    set text [regsub -all $constraint_pattern $text {\1_constraint(scalar)}]
+    lappend masked [regsub -all $::view_arc_table_pattern $text {\1(\2) { index_1("\3"); }}]
+  }
   foreach other [lrange $masked 1 end] {
     if {$other ne [lindex $masked 0]} {
-      utl::error FLW 1240 "$view: the views written at input transitions $slews differ beyond their checks' values."
+      utl::error FLW 1240 "$view: the views written at input transitions $slews differ beyond the values of their checks and output arcs."
     }
   }
   set tables [lmap text $texts {regexp -all -inline $constraint_pattern $text}]
