@@ -68,3 +68,4 @@ t03-store-gate-enable,999b35f worktree with the drain change (107a63e),tile,glob
 full13-clean-build,b508065 clean clone; restarted at the engine on 7785556 and 0d8c761 (bumps and lockup list),both,make signoff: layouts; both sign-offs; views; own checks beside it,tile 35837 placed; top 34929; engine 321625,tile 58.9; top 14.5 (cells and taps),tile +0.7 (sign-off SS); engine +5.5 (sign-off SS); flat +5.7 at SS,0,tile -0.54 at FF (2 scan inputs); engine +5.5 (FF); flat -0.1 at FF,0 at both levels,0 router markers at both; deck and LVS pass,tile 5231.8; top 5868.0,both SIGNOFF FAIL (tile: hold; engine: levels); record runs/full13-clean-build.rst
 t04-scan-input-hold,full13's tile from global routing with 0893799's tile_hold.tcl (worktree; four threads),tile,final database; sign-off slack and electrical only,not recorded,not recorded,+5.2 (flow after the threshold-voltage ECO),not recorded,hold +3.2 (flow); global route +9.6 from -12.7,0,not run,not recorded,on main; sign-off slack passes (setup +0.16; hold +3.2); electrical fails (11 slew pins up to 329.5 ps at SS); record runs/full13-clean-build.rst
 m01-engine-model-input-arcs,ddbc545 scripts on full13's routed engine and tile models (clone with full13's build; four threads),engine,timing model at SS and FF; model sessions of the model check against full13's flat results,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,model check 0 of 3732 figures beyond 5 ps (full13's models 25); largest +0.9 ps; record runs/m01-engine-model-input-arcs.rst
+full14-clean-build,ddbc545 clean clone; restarted at the engine on 64d1d16 (lockup list),both,make signoff: layouts; both sign-offs; views; own checks beside it,tile 35847 placed; top 35105; engine 321881,tile 58.9; top 14.6 (cells and taps),tile +0.9 (sign-off SS); engine +6.0 (sign-off SS); flat +5.5 at SS,0,tile +3.3 (FF); engine +4.0 (FF); flat +3.3 at FF,0 at both levels,0 router markers at both; deck and LVS pass,tile 5233.2; top 5904.1,tile SIGNOFF PASS; engine SIGNOFF OPEN (three throughput goals at latency 26); record runs/full14-clean-build.rst
