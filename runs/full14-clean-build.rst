@@ -73,6 +73,13 @@ ended and is not counted.
        instances without fill and taps, 791,313 with them)
      - 24 min; 10 min; 4 min; 18 min; under 1 min each
 
+``signoff run --release`` on the result, each level with a folder of its own
+(``--out build/signoff_rel_tile``, ``-j 4``; ``build/signoff_rel_engine``,
+``-j 6``): ``SIGNOFF PASS rce_tile`` (28 passed, 20 min);
+``SIGNOFF FAIL rce_engine`` (29 passed, 48 min), failed only on the goals,
+the three throughput figures at router latency 26, which the release bars do
+not allow to stay open.
+
 The same own checks in the make's own sequence after the views ran as well;
 the figures above are from the runs beside it, on the same databases.
 
