@@ -80,8 +80,11 @@ ended and is not counted.
 the three throughput figures at router latency 26, which the release bars do
 not allow to stay open.
 
-The same own checks in the make's own sequence after the views ran as well;
-the figures above are from the runs beside it, on the same databases.
+The same own checks in the make's own sequence after the views ran as well
+and passed (flat-timing 1,526 s, engine-model-check 532 s, clock-report
+212 s, ir-report 1,005 s); the figures above are from the runs beside it, on
+the same databases. The make ended with ``14 passed, 1 failed``, the failed
+step being signoff_engine's OPEN verdict.
 
 Findings
 --------

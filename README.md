@@ -161,7 +161,7 @@ Open:
 The make flow runs eight threads, and fourteen for each level's detailed
 route, which runs alone in `make signoff` (the router wrote the same tile
 database at 8 and 14 threads, run d14); the own checks run four. The runs in
-`runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min on a clean clone of 8e9c5a3 (run full7); full12 to full14 were restarted at the engine and are not timed as one run. `.ci/run` took 20 minutes on a clean clone of 6a5bd11 with an empty home folder (`9 passed, 0 failed`).
+`runs/runs.csv` name their own thread counts. `make signoff` took 3 h 11 min on a clean clone of 8e9c5a3 (run full7); full12 to full14 were restarted at the engine and are not timed as one run. `.ci/run` took 20 minutes on a clean clone of 6834b31 with an empty home folder (`9 passed, 0 failed`).
 
 ## Tools the project needs
 
