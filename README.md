@@ -121,6 +121,9 @@ Open:
   44-load select net, whose far loads the global-route estimate reads some
   50 ps faster than the extraction: the 20% reserve covers it with 16 ps to
   spare on this layout;
+- the message FLW-1302 of `flow/scripts/tile_hold.tcl` says "at 20% reserve"
+  but counts slew violations at the full limits; a change to it would restart
+  the tile from global routing, so it waits for the next tile change;
 - `test_mode`'s paths are timed in no mode: the flow cuts their setup, and
   sign-off holds the pin constant in both modes. It is set before a test
   session and held through it (`doc/constraints.rst`, Test pins). The
